@@ -8,6 +8,7 @@ module reset_sync (
 
   logic stage1;
   logic stage2;
+  logic functional;
 
   // These two flops are the only ones with an asynchronous clear, so they
   // stay off the scan chains.
@@ -22,6 +23,18 @@ module reset_sync (
   end
 
   // In test mode the port drives the reset directly, so scan controls it.
-  assign rst_sync_n = test_mode ? rst_n : stage2;
+  // The select is a kit cell (test_mode & rst_n | !test_mode & stage2), so
+  // that synthesis cannot fold the port into a term that test_mode does not
+  // gate: with test_mode held at 0, the raw reset then reaches only the
+  // asynchronous clears of the two stages.
+  assign functional = !test_mode;
+
+  AO22x1_ASAP7_75t_R u_test_select (
+    .A1(test_mode),
+    .A2(rst_n),
+    .B1(functional),
+    .B2(stage2),
+    .Y (rst_sync_n)
+  );
 
 endmodule
