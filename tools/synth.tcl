@@ -72,6 +72,19 @@ if {[llength $gates]} {
 }
 puts "clock gates kept: [llength $gates]"
 
+# The reset synchronizers' test selects stay as instantiated, so that the raw
+# reset never joins a term that test_mode does not gate.
+# Only the top has reset synchronizers.
+set selects [get_cells -hierarchical -filter "ref_name =~ AO22*"]
+set expected [expr {$level eq "niu" ? 3 : 0}]
+if {[llength $selects] != $expected} {
+    error "expected $expected reset synchronizer test selects, found [llength $selects]"
+}
+if {[llength $selects]} {
+    set_dont_touch $selects
+}
+puts "test selects kept: [llength $selects]"
+
 read_sdc -read_dir /opt/signoff constraints/${level}_func.sdc
 
 # The port budgets count from the registers' mean clock arrival, which the
