@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Open the abstract's obstructions in front of the pins at the block's edges.
 
-abstract_pins.py IN.lef OUT.lef [--clearance UM] [--margin UM] [--gap UM]
+abstract_pins.py IN.lef OUT.lef --def BLOCK.def [--clearance UM] [--margin UM] [--gap UM]
 
 The abstract grows the routed shapes until they merge, and on the pin layer
 that covers the pins themselves, so every wire that the top brings to such a
@@ -9,7 +9,9 @@ pin shorts the obstruction. Along each edge that holds pins, the obstruction
 of the pin layer is cut back to the pins' depth plus a clearance, over the
 x (or y) span of the pins widened by a margin. Spans closer than the gap are
 joined, so that no narrow finger of obstruction stays between pins, whose
-line ends broke the top's end-of-line rules.
+line ends broke the top's end-of-line rules. The block's supply straps (its
+DEF's special wires) that the cuts reach stay obstructions, whole: they run a
+little past the outline, and a top via that landed on one in a cut shorted it.
 """
 
 import argparse
@@ -49,6 +51,48 @@ def subtract(rect, box):
     return [p for p in pieces if p[2] - p[0] > EPSILON and p[3] - p[1] > EPSILON]
 
 
+SPECIAL = re.compile(r"^\s*(?:\+\s*ROUTED|NEW)\s+(M\d+)\s+(\d+)\s+\+\s+SHAPE\s+\w+\s+"
+                     r"\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(\*|-?\d+)\s+(\*|-?\d+)\s*\)")
+
+
+def special_wires(path):
+    """Rectangles (layer, x0, y0, x1, y1) in um of the DEF's special wires."""
+    units = None
+    inside = False
+    wires = []
+    for line in open(path):
+        if units is None:
+            match = re.match(r"\s*UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", line)
+            if match:
+                units = float(match.group(1))
+        if line.startswith("SPECIALNETS"):
+            inside = True
+        elif line.startswith("END SPECIALNETS"):
+            break
+        elif inside:
+            match = SPECIAL.match(line)
+            if not match:
+                continue
+            layer, width, x0, y0, x1, y1 = match.groups()
+            width = int(width)
+            if width == 0:
+                continue
+            x0, y0 = int(x0), int(y0)
+            x1 = x0 if x1 == "*" else int(x1)
+            y1 = y0 if y1 == "*" else int(y1)
+            half = width / 2
+            if x0 == x1:
+                rect = (x0 - half, min(y0, y1), x0 + half, max(y0, y1))
+            else:
+                rect = (min(x0, x1), y0 - half, max(x0, x1), y0 + half)
+            wires.append((layer, *(value / units for value in rect)))
+    if units is None or not inside:
+        sys.exit(f"abstract_pins: {path} has no units or no special nets")
+    if not wires:
+        sys.exit(f"abstract_pins: no special wires read from {path}")
+    return wires
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("source")
@@ -56,7 +100,9 @@ def main():
     parser.add_argument("--clearance", type=float, default=0.06)
     parser.add_argument("--margin", type=float, default=0.2)
     parser.add_argument("--gap", type=float, default=0.5)
+    parser.add_argument("--def", dest="block_def", required=True)
     args = parser.parse_args()
+    straps = special_wires(args.block_def)
     lines = open(args.source).read().splitlines()
 
     size = next((l for l in lines if re.match(r"\s*SIZE\s", l)), None)
@@ -129,6 +175,7 @@ def main():
     pin = None
     skipping = False
     dropped = 0
+    dropped_rects = []
     for line in lines[:obs_start]:
         words = line.split()
         if words[:1] == ["PIN"]:
@@ -136,10 +183,12 @@ def main():
         if pin in supply_layers and words[:1] == ["LAYER"]:
             top = max(supply_layers[pin], key=lambda name: order.get(name, -1))
             skipping = words[1] != top
+            layer = words[1]
             if skipping:
                 dropped += 1
                 continue
         elif pin in supply_layers and skipping and RECT.match(line):
+            dropped_rects.append((layer, tuple(map(float, RECT.match(line).groups()[1:]))))
             continue
         elif words[:1] in (["END"], ["PORT"]):
             skipping = False
@@ -166,6 +215,25 @@ def main():
             removed += 1
         indent = match.group(1)
         output.extend(f"{indent}RECT {x0:.4f} {y0:.4f} {x1:.4f} {y1:.4f} ;" for x0, y0, x1, y1 in pieces)
+    # The supply shapes left out of the pins are still metal, and the cuts in
+    # front of the pins may have opened the obstruction over them (an M5 strap
+    # beside a pin shorted a top wire's via): they go back as obstructions.
+    obs_end = next((i for i in range(len(output) - 1, obs_start, -1) if output[i].strip() == "END"), None)
+    if obs_end is None:
+        sys.exit("abstract_pins: the OBS section has no END")
+    reached = 0
+    for layer, x0, y0, x1, y1 in straps:
+        if any(subtract((x0, y0, x1, y1), box) != [(x0, y0, x1, y1)] for box in clear.get(layer, [])):
+            dropped_rects.append((layer, (x0, y0, x1, y1)))
+            reached += 1
+    print(f"abstract_pins: {reached} of {len(straps)} supply straps reached by the cuts")
+    restored = []
+    for layer in sorted({layer for layer, _ in dropped_rects}, key=lambda name: order.get(name, -1)):
+        restored.append(f"    LAYER {layer} ;")
+        restored.extend(f"      RECT {x0:.4f} {y0:.4f} {x1:.4f} {y1:.4f} ;"
+                        for shape_layer, (x0, y0, x1, y1) in dropped_rects if shape_layer == layer)
+    output[obs_end:obs_end] = restored
+    print(f"abstract_pins: {len(dropped_rects)} supply shapes kept as obstructions")
     open(args.target, "w").write("\n".join(output) + "\n")
     print(f"abstract_pins: {removed} obstruction rectangles cut back")
     if edge_pins and not removed:
