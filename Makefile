@@ -364,7 +364,7 @@ flow-gate: $(foreach level,$(LEVELS),$(BUILD)/$(level)/gate.metrics)
 flow-gate-selftest: $(BUILD)/$(PART)/gate.metrics
 	@mkdir -p $(CHECKS)/gate_bad
 	@sed 's/^router_drc .*/router_drc 3/' $(BUILD)/$(PART)/final.metrics > $(CHECKS)/gate_bad/final.metrics
-	@sed 's/^unrouted_nets .*/unrouted_nets 2/' $(BUILD)/$(PART)/gate.metrics > $(CHECKS)/gate_bad/gate.metrics
+	@sed -e "s/^unrouted_nets .*/unrouted_nets 2/" -e "s/^port_faults .*/port_faults 1/" $(BUILD)/$(PART)/gate.metrics > $(CHECKS)/gate_bad/gate.metrics
 	@if $(PYTHON) flow/flow_gate.py $(PART) --folder $(CHECKS)/gate_bad; then \
 	  echo "flow gate passed a bad input"; exit 1; fi
 	@echo "flow gate rejects the bad input as it must"

@@ -85,3 +85,15 @@ proc add_shift_mode {} {
   set_propagated_clock [all_clocks]
   set_mode func
 }
+
+# The timer gives nets that case analysis holds constant no slew, so repair
+# never sees the test inputs' trees, though sign-off holds them to the limits:
+# repair them with the test inputs released, then hold these again as the
+# functional constraints do.
+proc repair_test_inputs {} {
+  set ports [get_ports -quiet {scan_en test_mode}]
+  if {![llength $ports]} { return }
+  unset_case_analysis $ports
+  repair_design
+  set_case_analysis 0 $ports
+}

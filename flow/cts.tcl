@@ -72,6 +72,7 @@ source $flow_dir/timing.tcl
 add_shift_mode
 repair_timing -setup -setup_margin $clock_setup_margin_ps
 repair_timing -hold -hold_margin $clock_hold_margin_ps
+repair_test_inputs
 detailed_placement
 check_placement -verbose
 write_stage 3_cts

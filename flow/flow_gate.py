@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
 """Fail a level whose final database breaks a flow gate that signoff/pending does not list.
 
-Reads build/LEVEL/final.metrics (router markers, slack by corner) and
-build/LEVEL/gate.metrics (placement, macros, supplies, unrouted nets).
+Reads build/LEVEL/final.metrics (router markers, slack by corner, limits on
+the test inputs' nets) and build/LEVEL/gate.metrics (placement, macros,
+supplies, unrouted nets, port buffers).
 """
 import argparse
 import fnmatch
@@ -15,6 +16,8 @@ GATES = {
     "macro_faults": ("macros", "macros outside the die or not fixed"),
     "supply_faults": ("grid", "unconnected supply pins or a broken grid"),
     "unrouted_nets": ("routing", "unrouted signal nets"),
+    "port_faults": ("electrical", "ports without a buffer"),
+    "test_input_faults": ("electrical", "slew or capacitance violations with the test inputs released"),
 }
 SLACK = ("setup_wns_ss_ps", "hold_wns_ss_ps", "setup_wns_ff_ps", "hold_wns_ff_ps")
 

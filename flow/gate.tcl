@@ -49,10 +49,36 @@ foreach net [[block] getNets] {
   }
 }
 
+# Ports: each input meets only buffers (clocks their tree's root) and each
+# output is driven by a buffer, as sign-off asks of every port that switches
+set port_faults 0
+foreach bterm [[block] getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} { continue }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} { continue }
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || [string match TAPCELL* [$master getName]]} {
+      set buffered 0
+    } else {
+      set buffered [regexp {^(BUF|CKBUF)} [$master getName]]
+    }
+    if {[$bterm getIoType] eq "INPUT" && [$iterm isInputSignal] && !$buffered} {
+      incr port_faults
+      puts "gate: input [$bterm getName] meets [[$iterm getInst] getName] ([$master getName])"
+    }
+    if {[$bterm getIoType] eq "OUTPUT" && [$iterm isOutputSignal] && !$buffered} {
+      incr port_faults
+      puts "gate: output [$bterm getName] is driven by [[$iterm getInst] getName] ([$master getName])"
+    }
+  }
+}
+
 set metrics [open $out/gate.metrics w]
 puts $metrics "placement_faults $placement_faults"
 puts $metrics "macro_faults $outside_macros"
 puts $metrics "supply_faults $supply_faults"
 puts $metrics "unrouted_nets $unrouted"
+puts $metrics "port_faults $port_faults"
 close $metrics
 puts "gate: [join [split [exec cat $out/gate.metrics] \n] {, }]"

@@ -22,6 +22,7 @@ report_stage 4_1_groute [dict create adjusted_overflow [count_adjusted_overflow 
 # Repair on routed wires, then route again
 repair_timing -setup -setup_margin $clock_setup_margin_ps
 repair_timing -hold -hold_margin $clock_hold_margin_ps
+repair_test_inputs
 detailed_placement
 check_placement -verbose
 

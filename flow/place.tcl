@@ -30,6 +30,7 @@ buffer_ports
 # Slew, capacitance and fanout, then setup
 estimate_parasitics -placement
 repair_design
+repair_test_inputs
 repair_timing -setup
 write_stage 2_3_repair
 

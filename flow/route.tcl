@@ -60,6 +60,16 @@ if {$markers > $route_max_router_markers} {
 }
 extract_parasitics -ext_model_file $rules {*}[expr {$markers > 0 ? "-allow_connection_faults" : ""}]
 write_spef $out/final.spef
-report_stage final [dict create router_drc $markers antennas $antennas \
+
+# The timer gives nets that case analysis holds constant no slew, and repair
+# never sees them, but sign-off holds them to the limits too: count the
+# violations with the test inputs released, then hold them again.
+set test_ports [get_ports -quiet {test_mode scan_en}]
+unset_case_analysis $test_ports
+report_check_types -max_slew -max_capacitance -violators > $out/final.test_inputs.electrical.rpt
+set test_input_faults [regexp -all {VIOLATED} [exec cat $out/final.test_inputs.electrical.rpt]]
+set_case_analysis 0 $test_ports
+puts "route: $test_input_faults slew or capacitance violations with the test inputs released"
+report_stage final [dict create router_drc $markers antennas $antennas test_input_faults $test_input_faults \
   wiring_faults $wiring_faults clock_latency_ss_ps [format %.1f [mean_latency clk ss]] \
   clock_latency_ff_ps [format %.1f [mean_latency clk ff]]]

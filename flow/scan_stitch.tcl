@@ -256,13 +256,14 @@ while {$removed} {
   }
 }
 
-# scan_en tree: leaf buffers over tiles of SE pins, then coarser tiles up to the port
+# Test input trees: leaf buffers over tiles of loads, then coarser tiles, and
+# one root buffer beside the port, so that the port itself meets only that
+# buffer. Hardened blocks' pins are loads like the rest.
 proc buffer_tree {net leaf_master master tile max_fanout prefix} {
   set level 0
   set loads {}
-  # Pins of hardened blocks stay on the root net: each block has its own tree.
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isBlock]} { lappend loads $iterm }
+    if {[$iterm isInputSignal]} { lappend loads $iterm }
   }
   while {[llength $loads] > $max_fanout} {
     incr level
@@ -295,10 +296,27 @@ proc buffer_tree {net leaf_master master tile max_fanout prefix} {
       $buffer setPlacementStatus PLACED
       lappend next [$buffer findITerm A]
     }
-    puts "scan_en tree level $level: [llength $next] buffers"
+    puts "$prefix level $level: [llength $next] buffers"
     set loads $next
     set tile [expr {$tile * 3}]
   }
+  if {![llength $loads]} { return }
+  # root buffer at the port, pulled inside the core
+  set root [odb::dbInst_create [block] $master ${prefix}_root]
+  set root_net [odb::dbNet_create [block] ${prefix}_root_net]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $root_net
+  }
+  [$root findITerm Y] connect $root_net
+  [$root findITerm A] connect $net
+  set core [[block] getCoreArea]
+  set box [[lindex [$net getBTerms] 0] getBBox]
+  set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [[$root getMaster] getWidth])}]
+  set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [[$root getMaster] getHeight])}]
+  $root setLocation $x $y
+  $root setPlacementStatus PLACED
+  puts "$prefix root buffer with [llength $loads] loads"
 }
 
 # scan_en is timed in the functional mode too, so the tree uses strong
@@ -306,3 +324,17 @@ proc buffer_tree {net leaf_master master tile max_fanout prefix} {
 unset_dont_touch [get_nets $scan_enable_port]
 buffer_tree [port_net $scan_enable_port] [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R] \
   [[ord::get_db] findMaster BUFx16f_ASAP7_75t_R] [dbu 5.4] 12 scan_en_tree
+
+# test_mode gets a root buffer too, where it has loads. Both port nets keep
+# their one buffer from here on: repair may not hang loads on them.
+set test_port [[block] findBTerm test_mode]
+if {$test_port ne "NULL" && [$test_port getNet] ne "NULL"} {
+  buffer_tree [$test_port getNet] [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] \
+    [[ord::get_db] findMaster BUFx8_ASAP7_75t_L] [dbu 10.8] 12 test_mode_tree
+}
+foreach name [list $scan_enable_port test_mode] {
+  set bterm [[block] findBTerm $name]
+  if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
+    set_dont_touch [get_nets [[$bterm getNet] getName]]
+  }
+}
