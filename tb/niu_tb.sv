@@ -709,6 +709,66 @@ module niu_tb;
     u_apb.expect_read(TOP_STATUS, 32'h3, 32'h7, "TOP_STATUS after an acknowledgment from two resets back");
   endtask
 
+  // presetn cuts the replay that follows rst_n, several times over, and each
+  // time a PROMOTIONS read of partition 0 starts in the first cycle after it,
+  // so that it crosses ahead of the restarted replay. About one replay write
+  // gets through between cuts, so the reads see the partition after 0, 1, 2
+  // and more clock edges of its configuration since rst_n, and every read
+  // must be 0. Replies are promoted in partition 0 beforehand, so a count
+  // kept across the reset would show.
+  task automatic replay_cut_by_presetn(int cuts);
+    logic [31:0] value;
+    logic [15:0] promotions_before;
+    int waited;
+
+    // promoted replies
+    all_traffic(0, 0, 0, 0, 0, 0);
+    drain(20000);
+    config_write(2, 1);
+    u_apb.read(status_address(0, 2), value);
+    promotions_before = value[15:0];
+    u_router0.hold_adaptive = 1;
+    u_router1.hold_adaptive = 1;
+    repeat (24) core_push(0, 1);
+    waited = 0;
+    while ((core_busy(0) || expected.num() != 0) && waited < 5000) begin
+      cycles(1);
+      waited++;
+    end
+    u_router0.hold_adaptive = 0;
+    u_router1.hold_adaptive = 0;
+    drain(20000);
+    u_apb.read(status_address(0, 2), value);
+    $display("partition 0 promoted %0d replies before the cut replay", 16'(value[15:0] - promotions_before));
+    if (value[15:0] == promotions_before) fail("no reply of partition 0 was promoted before the reset");
+
+    // rst_n, then the cuts
+    assert_rst_n(20);
+    for (int cut = 0; cut < cuts; cut++) begin
+      @(negedge pclk);
+      presetn = 0;
+      fork
+        begin
+          repeat (4) @(negedge pclk);
+          presetn = 1;
+        end
+        begin
+          repeat (3) @(negedge pclk);
+          u_apb.expect_read(status_address(0, 2), 32'd0, 32'hFFFF,
+                            $sformatf("partition 0 PROMOTIONS in the first cycle after presetn cut %0d of the replay", cut));
+        end
+      join
+      repeat (5) @(negedge pclk);
+    end
+
+    // presetn returned the APB copies and EPOCH to their reset values, which the replay sends
+    niu_ref_pkg::reset_apb_copy();
+    niu_ref_pkg::epoch = 4'd0;
+    wait_run();
+    niu_ref_pkg::replay();
+    check_partition_copies("after a replay cut by presetn");
+  endtask
+
   // each reset alone in mid-traffic
   task automatic run_reset();
     logic [7:0]  hot_tile;
@@ -797,6 +857,8 @@ module niu_tb;
     check_partition_window();
     $display("fences answered: %0d %0d %0d %0d", fence_count[0], fence_count[1], fence_count[2], fence_count[3]);
     if (fence_count[0] < 1 || fence_count[1] < 1) fail("fences after rst_n were not answered");
+    replay_cut_by_presetn(8);
+    final_checks();
   endtask
 
   // One packet per core at a time, so each enters an empty adaptive channel
