@@ -16,7 +16,8 @@ module jtag_tap (
   output logic        mbist_clear,
   input  logic        mbist_ack,
   input  logic        mbist_done,
-  input  logic [37:0] mbist_fail
+  input  logic [37:0] mbist_fail,
+  input  logic        mbist_fail_any
 );
 
   localparam logic [3:0] IR_IDCODE = 4'h1;
@@ -115,7 +116,7 @@ module jtag_tap (
         case (ir)
           IR_IDCODE: dr_shift <= {8'd0, IDCODE_VALUE};
           IR_MBIST_CTRL: dr_shift <= {38'd0, command};
-          IR_MBIST_STATUS: dr_shift <= {mbist_fail, |mbist_fail, done_sync};
+          IR_MBIST_STATUS: dr_shift <= {mbist_fail, mbist_fail_any, done_sync};
           default: dr_shift <= 40'd0;
         endcase
       end

@@ -232,7 +232,14 @@ module ledger
     );
   end
 
-  assign sweep_done = &bank_sweep_done;
+  // Both banks swept, registered so that a single flop crosses to pclk
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sweep_done <= 1'b0;
+    end else begin
+      sweep_done <= &bank_sweep_done;
+    end
+  end
 
   // per-core totals
   logic [15:0] total [NUM_PARTS];

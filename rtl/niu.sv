@@ -491,6 +491,17 @@ module niu
     .clk_sweep_done (sweep_done)
   );
 
+  // Any SRAM failed, registered in clk so that one flop crosses to the TAP
+  logic       mbist_fail_any;
+
+  always_ff @(posedge clk) begin
+    if (!part_rst_n) begin
+      mbist_fail_any <= 1'b0;
+    end else begin
+      mbist_fail_any <= |mbist_fail;
+    end
+  end
+
   cfg_bridge u_bridge (
     .clk            (clk),
     .rst_n          (part_rst_n),
@@ -510,7 +521,7 @@ module niu
     .sweep_done     (sweep_done),
     .ledger_error   (ledger_error),
     .mbist_done     (mbist_done),
-    .mbist_fail_any (|mbist_fail),
+    .mbist_fail_any (mbist_fail_any),
     .core_total     (core_total),
     .port_free      (port_free),
     .error_clear    (error_clear),
@@ -554,7 +565,8 @@ module niu
     .mbist_clear (tap_clear),
     .mbist_ack   (engine_ack),
     .mbist_done  (mbist_done),
-    .mbist_fail  (mbist_fail)
+    .mbist_fail  (mbist_fail),
+    .mbist_fail_any (mbist_fail_any)
   );
 
 endmodule
