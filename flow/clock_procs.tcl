@@ -136,3 +136,73 @@ proc release_test_setup {} {
     set_false_path -setup -from $ports
   }
 }
+
+# Early and late clock arrival of a pin at one scene, in ps
+proc arrival_ps {pin clock corner} {
+  with_output_to_variable text { report_arrival -scene $corner -digits 3 $pin }
+  if {![regexp "\\($clock \\^\\) r (-?\[0-9\]\[0-9.\]*):(-?\[0-9\]\[0-9.\]*)" $text -> early late]} {
+    error "clock: no rising arrival of $clock at [get_full_name $pin]: $text"
+  }
+  return [list $early $late]
+}
+
+# View latency of a block pin, from the view's clock tree arcs at this corner
+proc view_latency_ps {master corner side} {
+  global block_libs
+  foreach path $block_libs {
+    if {![string match *_${corner}.lib $path]} { continue }
+    set handle [open $path]
+    set text [read $handle]
+    close $handle
+    set kind [expr {$side eq "max" ? "max_clock_tree_path" : "min_clock_tree_path"}]
+    # The first entry of the table, at the sharpest clock slew
+    set pattern "timing_type : $kind;"
+    append pattern {\s*cell_rise\([^)]*\) \{\s*values\("([-0-9.]+)}
+    if {[regexp $pattern $text -> value]} {
+      return $value
+    }
+  }
+  error "clock: no $side clock tree latency for $master at $corner"
+}
+
+# A hardened block's registers, as the top sees them: the clock pin's arrival
+# and the mean of the view's shortest and longest tree path, at one corner
+proc block_register_latency {inst clock corner} {
+  set pin [get_pins "[string map {\\ {}} [$inst getName]]/clk"]
+  lassign [arrival_ps $pin $clock $corner] early late
+  set early [expr {$early + [view_latency_ps [[$inst getMaster] getName] $corner min]}]
+  set late [expr {$late + [view_latency_ps [[$inst getMaster] getName] $corner max]}]
+  return [expr {($early + $late) / 2}]
+}
+
+# Each block's clock pin is delayed, one buffer at a time, until its
+# registers' mean arrival comes within half a buffer of the top's own
+# registers at the slow corner. The tree builder balances a block by its
+# longest tree path, which left the partitions' registers 36 ps ahead of the
+# top's at SS and 12 at FF, and hold repair then buffered the paths from
+# partition outputs to the top's ports.
+proc balance_blocks {clock buffer_master} {
+  foreach inst [[block] getInsts] {
+    if {![[$inst getMaster] isBlock] || [string match fakeregfile_* [[$inst getMaster] getName]]} { continue }
+    set name [string map {\\ {}} [$inst getName]]
+    set pads 0
+    set target [mean_latency $clock ss]
+    set latency [block_register_latency $inst $clock ss]
+    set before $latency
+    while {$pads < 8} {
+      set shortfall [expr {$target - $latency}]
+      if {$pads > 0 && $shortfall < $last_gain / 2} { break }
+      if {$pads == 0 && $shortfall < 5} { break }
+      incr pads
+      insert_buffer -load_pins [get_pins $name/clk] -buffer_cell $buffer_master \
+        -buffer_name ${name}_clk_delay$pads -net_name ${name}_clk_delay$pads
+      detailed_placement
+      estimate_parasitics -placement
+      set previous $latency
+      set latency [block_register_latency $inst $clock ss]
+      set last_gain [expr {$latency - $previous}]
+    }
+    puts [format "clock: %s registers %.1f -> %.1f ps at ss after %d delay buffers, the top's at %.1f" \
+      $name $before $latency $pads $target]
+  }
+}

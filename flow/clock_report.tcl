@@ -16,33 +16,6 @@ source $platform/setRC.tcl
 set_propagated_clock [all_clocks]
 
 # Early and late arrival of a clock's rising edge at a pin, in ps
-proc arrival_ps {pin clock corner} {
-  with_output_to_variable text { report_arrival -scene $corner -digits 3 $pin }
-  if {![regexp "\\($clock \\^\\) r (-?\[0-9\]\[0-9.\]*):(-?\[0-9\]\[0-9.\]*)" $text -> early late]} {
-    error "clock_report: no rising arrival of $clock at [get_full_name $pin]: $text"
-  }
-  return [list $early $late]
-}
-
-# View latency of a block pin, from the view's clock tree arcs at this corner
-proc view_latency_ps {master corner side} {
-  global block_libs
-  foreach path $block_libs {
-    if {![string match *_${corner}.lib $path]} { continue }
-    set handle [open $path]
-    set text [read $handle]
-    close $handle
-    set kind [expr {$side eq "max" ? "max_clock_tree_path" : "min_clock_tree_path"}]
-    # The first entry of the table, at the sharpest clock slew
-    set pattern "timing_type : $kind;"
-    append pattern {\s*cell_rise\([^)]*\) \{\s*values\("([-0-9.]+)}
-    if {[regexp $pattern $text -> value]} {
-      return $value
-    }
-  }
-  error "clock_report: no $side clock tree latency for $master at $corner"
-}
-
 puts "clock report: $level"
 foreach clock [all_clocks] {
   set name [get_name $clock]

@@ -43,6 +43,16 @@ release_test_setup
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Hardened blocks' registers with the top's own
+if {[info exists clock_balance_blocks] && $clock_balance_blocks} {
+  balance_blocks clk $clock_delay_buffer
+  read_sdc $::env(SDC)
+  source $flow_dir/timing.tcl
+  release_test_setup
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+}
+
 # Latency target
 # A tree that comes in early is delayed at its root, one buffer at a time.
 if {$clock_insertion_delay_ps > 0} {
