@@ -67,3 +67,11 @@ route_top_13_cts,niu,synthesis of aa84fd6,cts,-43.4,-193.0,19.9,,0,21780,75.1,37
 route_top_13_global_route,niu,synthesis of aa84fd6,global_route,-85.9,-1122.3,21.4,0,0,24931,75.5,373.572 x 241.650,route_second.rst,166.5,0.0,0.0,-6.2,-6.2,,3205.4,
 route_top_13_detailed_route,niu,synthesis of aa84fd6,detailed_route,-31.0,-764.1,21.7,,0,24931,75.5,373.572 x 241.650,route_second.rst,218.9,0.0,0.0,7.3,0.0,0,3205.4,
 route_top_13_final,niu,synthesis of aa84fd6,final,1.2,0.0,21.7,,0,24948,75.5,373.572 x 241.650,route_second.rst,238.4,0.0,0.0,7.9,0.0,0,3205.7,511.6
+route_part_6_cts,niu_part,synthesis of 0cc9d8d,cts,2.2,0.0,31.1,,0,56391,68.3,82.890 x 193.320,signoff_second.rst,66.8,0.0,0.0,15.0,0.0,,8393.6,311.5
+route_part_6_global_route,niu_part,synthesis of 0cc9d8d,global_route,-0.8,-0.8,33.3,0,0,57021,68.7,82.890 x 193.320,signoff_second.rst,71.3,0.0,0.0,14.2,0.0,,8467.6,
+route_part_6_detailed_route,niu_part,synthesis of 0cc9d8d,detailed_route,-1.6,-1.6,30.7,,0,57021,68.7,82.890 x 193.320,signoff_second.rst,74.4,0.0,0.0,15.0,0.0,0,8467.6,
+route_part_6_final,niu_part,synthesis of 0cc9d8d,final,1.1,0.0,44.6,,0,57795,69.1,82.890 x 193.320,signoff_second.rst,74.5,0.0,0.0,15.3,0.0,0,8533.0,299.8
+route_top_14_cts,niu,synthesis of 0cc9d8d,cts,3.8,0.0,21.4,,0,20593,75.0,373.572 x 241.650,signoff_second.rst,233.3,0.0,0.0,2.6,0.0,,2759.7,497.4
+route_top_14_global_route,niu,synthesis of 0cc9d8d,global_route,-1.7,-1.7,19.0,0,0,21725,75.1,373.572 x 241.650,signoff_second.rst,219.4,0.0,0.0,8.1,0.0,,2875.8,
+route_top_14_detailed_route,niu,synthesis of 0cc9d8d,detailed_route,-28.7,-75.7,19.4,,0,21725,75.1,373.572 x 241.650,signoff_second.rst,249.8,0.0,0.0,8.4,0.0,0,2875.8,
+route_top_14_final,niu,synthesis of 0cc9d8d,final,6.1,0.0,20.5,,0,21743,75.1,373.572 x 241.650,signoff_second.rst,251.6,0.0,0.0,9.1,0.0,0,2877.1,478.9

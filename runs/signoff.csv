@@ -1,0 +1,15 @@
+name,figure,value
+niu_part,bench_idle_store_latency_cycles,6
+niu_part,bench_router_flits_per_cycle,2
+niu_part,cell_area_um2,8532.97
+niu_part,core_area_um2,16024.3
+niu_part,die_area_um2,16024.3
+niu_part,excepted_endpoints,0
+niu_part,exceptions,5
+niu_part,hold_slack_ns,0.015107
+niu_part,period_ns,0.952
+niu_part,power_mw,14.6454
+niu_part,setup_slack_ns,0.031555
+niu_part,synth_cells,45706
+niu_part,timed_endpoints,83361
+niu_part,wire_length_um,377366
