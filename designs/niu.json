@@ -88,7 +88,8 @@
       "+test=promotion",
       "+test=fence",
       "+test=credit",
-      "+test=mbist"
+      "+test=mbist",
+      "+test=mbist_fault +sram_stuck_bit=5"
     ]
   },
   "macros": [

@@ -1333,6 +1333,53 @@ module niu_tb;
     final_checks();
   endtask
 
+  // March C- with a stuck read bit in every SRAM: the SRAM models read +sram_stuck_bit=N and return bit N of every word as 1.
+  // Every fail flag of the status must rise, in the TAP's MBIST_STATUS, in TOP_STATUS and in each partition's MBIST_FAIL, and the
+  // clear command must drop them all again.
+  task automatic run_mbist_fault();
+    logic [63:0] captured;
+    int polls;
+    int stuck_bit;
+    if (!$value$plusargs("sram_stuck_bit=%d", stuck_bit)) fail("the mbist_fault run needs +sram_stuck_bit");
+    u_jtag.reset_tap();
+    u_jtag.instruction(4'h8);
+    u_jtag.shift_dr(2, 64'h1, captured);
+    u_jtag.instruction(4'h9);
+    polls = 0;
+    do begin
+      u_jtag.shift_dr(40, 64'h0, captured);
+      polls++;
+      if (polls > 400) begin
+        fail("memory test with a stuck bit never finished");
+        break;
+      end
+    end while (captured[0] !== 1'b1);
+    $display("memory test with bit %0d stuck at 1 done after %0d polls at cycle %0d, status %010x", stuck_bit, polls, cycle,
+             captured[39:0]);
+    if (captured[39:0] !== 40'hFF_FFFF_FFFF)
+      fail($sformatf("memory test status %010x with a stuck bit in every SRAM, expected ffffffffff", captured[39:0]));
+    u_apb.expect_read(TOP_STATUS, 32'h18, 32'h18, "TOP_STATUS after the memory test with a stuck bit");
+    for (int p = 0; p < 4; p++)
+      u_apb.expect_read(status_address(p, 4), 32'h1FF, 32'h1FF, $sformatf("partition %0d MBIST_FAIL with a stuck bit", p));
+
+    // clear only: done and every fail flag fall
+    u_jtag.instruction(4'h8);
+    u_jtag.shift_dr(2, 64'h2, captured);
+    u_jtag.instruction(4'h9);
+    polls = 0;
+    do begin
+      u_jtag.shift_dr(40, 64'h0, captured);
+      polls++;
+      if (polls > 20) begin
+        fail($sformatf("memory test status %010x after the clear, expected 0000000000", captured[39:0]));
+        break;
+      end
+    end while (captured[39:0] !== 40'h0);
+    u_apb.expect_read(TOP_STATUS, 32'h00, 32'h18, "TOP_STATUS after the clear");
+    for (int p = 0; p < 4; p++)
+      u_apb.expect_read(status_address(p, 4), 32'd0, 32'h1FF, $sformatf("partition %0d MBIST_FAIL after the clear", p));
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test));
     debug_no_stop = $test$plusargs("debug");
@@ -1352,6 +1399,7 @@ module niu_tb;
       "fence": run_fence();
       "credit": run_credit();
       "mbist": run_mbist();
+      "mbist_fault": run_mbist_fault();
       default: fail($sformatf("unknown test %s", test));
     endcase
     $display("cycles %0d, packets %0d, flits %0d %0d", cycle, packets_done, port_flits[0], port_flits[1]);

@@ -19,10 +19,19 @@ module fakeregfile_64x64 (
     end
   end
 
+  // Fault for memory-test runs: +sram_stuck_bit=N reads bit N of every word as 1.
+  reg [63:0] stuck_mask;
+  integer    stuck_bit;
+
+  initial begin
+    stuck_mask = 64'd0;
+    if ($value$plusargs("sram_stuck_bit=%d", stuck_bit)) stuck_mask[stuck_bit] = 1'b1;
+  end
+
   // A read on the write's edge returns the old word.
   always @(posedge rclk) begin
     if (ren_in) begin
-      rdata_out <= mem[raddr_in];
+      rdata_out <= mem[raddr_in] | stuck_mask;
     end
   end
 
