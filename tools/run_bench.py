@@ -39,6 +39,7 @@ RUNS = [
     "+test=fence",
     "+test=credit",
     "+test=mbist",
+    "+test=mbist_fault +sram_stuck_bit=5",
 ]
 
 # The kit's clock-gate cell, which the RTL instantiates. Its model in the kit
