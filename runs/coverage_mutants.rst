@@ -254,18 +254,75 @@ Still alive at the top (all: 3, 4, 13, 16; control: 90, 91, 95, 103, 107,
   returned the right data. We did not follow it to the end, so we cannot say
   whether any access pattern would show it.
 
+Round on the RTL after freeze (commit 4675725)
+----------------------------------------------
+
+The RTL changes after freeze (the reset select cell, the registered sweep
+done and any-fail flag) moved the top's draw. On that draw the top missed
+the bar over all modules, at 25 of 30, in the function part of ``make ci``
+(``build/checks/niu_function``). The new survivors were 16, the reset
+select's ``!test_mode`` stuck at 0 in the ``pclk`` synchronizer, and 17,
+``test_clear`` of partition 3 stuck at 1, which holds that partition's SRAM
+fail flags clear. No run had a failing memory, so 17 and the old 103 (the
+memory test's reads stopped) could not fail any run.
+
+The testbench now has an eleventh run, ``mbist_fault``, with
+``+sram_stuck_bit=5``: both SRAM models in ``tb/models`` then read bit 5 of
+every word as 1. After March C-, ``MBIST_STATUS`` must read all 40 bits set
+(done, any fail and the 38 flags), ``TOP_STATUS`` bits 3 and 4 and every
+partition's ``MBIST_FAIL`` 0x1FF; after the clear command everything reads
+0. Without the plusarg the models are unchanged.
+
+Rerun with ``--only lock,design,bench,coverage,mutants``, default draw, on
+commit 4675725 (``build/checks/niu_function`` and
+``build/checks/niu_part_function``)::
+
+   niu       PASS  mutants      2 of 2 items passed, 450 s
+   niu_part  PASS  mutants      2 of 2 items passed, 190 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - All (bar 26 of 30)
+     - Control (bar 14 of 20)
+     - Survivors
+   * - ``niu_part``
+     - 26 of 30
+     - 16 of 20
+     - all 0, 12, 16, 19; control 91, 96, 97, 105
+   * - ``niu``
+     - 26 of 30
+     - 15 of 20
+     - all 3, 4, 13, 16; control 90, 91, 95, 107, 109
+
+The stuck bit caught 17 and 103 at the top and 103 at the partition. Of the
+survivors:
+
+* Top 16 sets the reset select's functional input to 1, so the output is
+  ``test_mode & rst_n | stage2``. ``stage2`` is cleared asynchronously by
+  the same pin, so it is 1 only while the pin is high, and the output cannot
+  differ in zero-delay simulation. We know of no test that shows it; the
+  proof was not decided in the check's time.
+* Partition 91 and top 13 need 65,535 promotions of one class, which no run
+  under the time limit reaches.
+* The rest are the kinds argued in the round above: gates held open
+  (top 3, 4; partition 12, 97), the fifth slot of a three-flit channel
+  (partition 0, 16, 96, 105; top 91, 95), the one uncovered branch of the
+  class queue (partition 19), reset values that the next edge inside the
+  reset overwrites (top 107, 109), and the APB state bit while a crossing
+  waits (top 90), not followed to the end.
+
 Open points
 -----------
 
-* The partition's mutant bar over all modules is missed, at 23 of 30 (24
-  of 30 expected with the last testbench commit). The six survivors left
-  after 31 cannot be reached by any input, as argued above, and 19 is the
-  only uncovered branch of its module. The row stays in ``tb/pending``.
+* Both levels now meet both mutant bars (round on commit 4675725). The
+  earlier partition miss (23 of 30) was closed by the later testbench
+  commits; the partition's whole sign-off runs since then count 26 of 30.
 * The single-packet count at the start of the promotion run promotes every
   packet in partitions 2 and 3 and none in partitions 0 and 1. The exact
   count with adaptive credits held covers all four.
-* The project testbench (``tools/run_bench.py``, latch-and-gate model) passed
-  10 of 10 on the RTL before the last three testbench commits. The final
-  testbench was run with no mutant only through the signoff runs above, on
-  the Yosys read.
+* The project testbench (``tools/run_bench.py``, latch-and-gate model)
+  passed all eleven runs on commit 4675725 (2.8 s together), and so did
+  the signoff bench checks of both levels on that commit.
 * No ``[[coverage.exclude]]`` or ``[[mutants.keep]]`` entry was added.
