@@ -225,7 +225,8 @@ def build(args, work):
         renamed = simulation_netlist(work / f"{level}_layout.v", target)
         print(f"{level}: {renamed} instances renamed for the simulator")
         netlists.append(str(target))
-    view = ROOT / args.build_dir / "niu_part" / "niu_part.lib"
+    # the partition's typical view, the corner of every power figure
+    view = ROOT / args.build_dir / "niu_part" / "niu_part_tt.lib"
     if not view.exists():
         fail(f"missing {view}")
     shutil.copyfile(view, work / "niu_part.lib")
