@@ -581,37 +581,54 @@ Clock tree
 The partition's tree is built to a mean register latency of 315 ps within
 10 ps at SS on estimated wires, with a skew bound of 30 ps. The top's tree
 balances the top's own registers to the latency that the partition views
-give, and has no target of its own. This matters most for the reservation
-loop, whose requests are launched behind the partitions' root gates.
+give. After the tree, the top pads each partition's clock pin with delay
+buffers until its registers, seen from the top at SS, reach the mean of the
+top's own registers (at most eight buffers a pin, and none for a shortfall
+under 5 ps). This matters most for the reservation loop, whose requests are
+launched behind the partitions' root gates, and for hold from partition
+outputs to the top's ports.
 
 The clock gates that drive the SRAM clock pins are taken off the clock
 before the tree is built and then joined, as ICGx4 cells, to the register
 leaf net nearest each of them. Each SRAM is thus clocked from the register
 tree with its own registers, and there is no separate macro tree.
 
-The clock report of the routed levels (``route_part_3`` and
-``route_top_9``, extracted, SS) reads as follows.
+The clock report of the routed levels (``make clock-report`` on
+``route_part_6`` and ``route_top_14``, extracted) reads as follows.
 
 .. list-table::
    :header-rows: 1
-   :widths: 70 30
+   :widths: 52 24 24
 
    * - Figure
-     - Value (ps)
+     - SS (ps)
+     - FF (ps)
    * - partition registers, mean latency
-     - 304.1
+     - 299.7
+     - 185.7
    * - partition registers, spread
-     - 16.0
+     - 21.1
+     - 18.9
    * - partition SRAM clock pins, after the registers' mean
-     - +57.3 to +69.8
-   * - top registers, mean latency
-     - 505.7
-   * - partition registers seen from the top, after the top's mean
-     - -36.1 to -37.7
+     - +59.8 to +75.0
+     - +32.0 to +40.2
+   * - top ``clk`` registers, mean latency and spread
+     - 478.8, 22.8
+     - 293.4, 10.8
+   * - partition registers seen from the top, means after the top's mean
+     - -5.6 to +1.2
+     - -0.5 to +4.4
+   * - top SRAM clock pins, after the registers' mean
+     - +83.3 to +85.0
+     - +45.0 to +46.9
+   * - ``pclk`` / ``tck`` registers, mean latency and spread
+     - 147.7, 9.2 / 120.2, 1.1
+     - 88.7, 9.1 / 71.2, 1.4
 
-The extracted partition mean is 0.9 ps under the band, and the top's
-registers follow the views' late arc (372 ps at SS), so the partitions'
-registers sit about 36 ps ahead of the top's.
+The tree met its target on estimated wires (311.5 ps after the tree in
+``route_part_6``), but the extracted mean of the routed partition is 299.7
+ps, 5.3 ps under the band. The top balances to the views of the routed
+partition, so the gap does not reach the top's skew.
 
 Test
 ----
@@ -619,7 +636,9 @@ Test
 Full scan covers every register of the three domains except the six reset
 synchronizer flops, which need an asynchronous clear that no ASAP7 scan
 flop has. In test mode the reset ports drive the synchronized resets
-directly. Chains never mix clocks, so no lockup latches are needed. Flops
+directly, through an instantiated kit AND-OR cell (``test_mode & port |
+!test_mode & stage2``), so that synthesis cannot merge the select into logic
+that passes the raw port with ``test_mode`` low. Chains never mix clocks, so no lockup latches are needed. Flops
 are swapped for ``SDFH`` cells after the floorplan and stitched by location
 after the first global placement, each chain as a U in a strip so that both
 of its ends lie at the edge with the scan ports (the east end of the north
@@ -695,9 +714,12 @@ The block's clock-domain crossings are the configuration handshake
 between ``pclk`` and ``clk`` (writes, status reads and clears), the memory
 test handshake between ``tck`` and ``clk`` with the engine's done flag, the
 synchronizer that brings the ``clk`` domain's reset, ``RUN`` and sweep done
-to ``pclk``, and the three reset synchronizers. The SRAM fail flags change
-only while a test runs and are read after done, so they cross as
-quasi-static signals. Each crossing is bounded by the period of the faster
+to ``pclk``, and the three reset synchronizers. The sweep done that crosses
+is a register in ``clk``, so that one flop launches it. The SRAM fail flags
+change only while a test runs and are read after done, so they cross as
+quasi-static signals; the any-fail bit of ``MBIST_STATUS`` is a register in
+``clk`` that ORs the 38 flags, and bit 4 of ``TOP_STATUS`` reads the same
+register. Each crossing is bounded by the period of the faster
 of its two clocks.
 
 Floorplan
