@@ -820,8 +820,9 @@ cross them. The top grid has M7 straps over the whole outline, joined to
 the partitions' M6 straps, and M8 and M9 meshes above them. The band, the
 strip and the channels have rails and M5 and M6 straps of their own.
 Flip-chip bumps lie on a 50 um pitch over the outline, alternating VDD and
-VSS in a checkerboard, and are the IR sources on M9. The top's straps
-repeat every 10.8 um on M7, 21.6 um on M8 and 25.0 um on M9.
+VSS in a checkerboard, and are the IR sources on M9: each 10 um pad feeds
+the M9 straps of its net under it. The top's straps of one net repeat every
+5.4 um on M7, 7.2 um on M8 and 6.0 um on M9 (2 um wide on M8 and M9).
 
 The specification allows a 3% static drop per rail at 1.25 times full-load
 power. Static drop scales with current, so the limit at full-load power is
@@ -838,12 +839,13 @@ maps.
 Power and drop estimates
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The figures below are estimates from the placed databases of both levels,
-before the clock tree, at TT (record "Power and IR drop of the placed
-levels"). Activity comes from the testbench's ``workload``, ``one_core``
-and ``idle`` runs on the placed netlists. The SRAM figures rest on the
-typical-only estimates of the Open points and scale with the counted
-access rates, so every figure that includes them is an estimate too.
+The figures below come from ``make power`` and ``make ir`` on the routed
+databases of ``route_part_6`` and ``route_top_14``, at TT. Activity comes
+from the testbench's ``workload``, ``one_core`` and ``idle`` runs on the
+final netlists. The SRAM figures rest on the typical-only estimates of the
+Open points and scale with the counted access rates, so every figure that
+includes them is an estimate too. The drop is the project's own run at 1.25
+times full load, with the bumps as sources.
 
 .. list-table::
    :header-rows: 1
@@ -854,46 +856,34 @@ access rates, so every figure that includes them is an estimate too.
      - Limit
      - Result
    * - unit standard-cell power, full load
-     - 55.00 mW
+     - 66.05 mW
      -
      -
-   * - idle over full load, unit
-     - 7.8%
+   * - idle over full load, unit, standard cells
+     - 10.1%
      - 15%
      - meets
-   * - one core over full load, unit
-     - 37.3%
+   * - one core over full load, unit, standard cells
+     - 38.2%
      - 40%
      - meets, with little room
    * - SRAM power, full load (38 macros)
-     - 26.71 mW
+     - 26.67 mW
      -
      - estimate
-   * - partition drop, VDD, 1.25 times full load
-     - 33.5 mV (4.79%)
+   * - partition drop, VDD / VSS, 1.25 times full load
+     - 2.93 mV (0.42%) / 2.73 mV (0.39%)
      - 0.75%
-     - misses
-   * - partition drop, VSS
-     - 32.1 mV (4.59%)
-     - 0.75%
-     - misses
-   * - top drop, VDD
-     - 43.3 mV (6.19%)
+     - meets
+   * - top drop, VDD / VSS, 1.25 times full load
+     - 9.35 mV (1.34%) / 6.97 mV (1.00%)
      - 2.25%
-     - misses
-   * - top drop, VSS
-     - 40.8 mV (5.83%)
-     - 2.25%
-     - misses
+     - meets
 
-Before the clock tree each clock gate drives all its registers itself, so
-the worst drop sits at the partition's root gate and at the ledger's bank
-gates. Apart from the clock-gate rows the partition stays within 3.0 mV
-(VDD) and 3.7 mV (VSS), inside its share, while the top still reads
-37.4 mV at ledger SRAM 0 and 26.6 mV at a pin of ``u_part3``. The top
-figures are provisional, because the analysis found the partitions' supply
-pins joined to no wire or via that reaches a bump. The drop must be run
-again on the routed databases once that is mended.
+The first estimates, from the placed databases before the clock tree, are
+in the record "Power and IR drop of the placed levels"; they missed every
+drop share, because each clock gate then drove all its registers itself and
+the partitions' supply pins were not yet joined to the top grid.
 
 Timing budgets and corners
 --------------------------
