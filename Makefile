@@ -172,8 +172,8 @@ $(foreach level,$(LEVELS),$(eval $(call route_rules,$(level))))
 # Partition views for the top from the routed database, one session a corner,
 # so that no corner's view takes another's clock-to-output. The LEF comes with
 # the slow corner's session. The top gets a LEF alone.
-$(BUILD)/$(PART)/views.inputs: $(BUILD)/$(PART)/route.done FORCE
-	@$(PYTHON) flow/stamp.py $@ $(BUILD)/$(PART)/route.done $(VIEW_SDC_$(PART)) $(COMMON_SCRIPTS) flow/views.tcl flow/abstract_pins.py
+$(BUILD)/$(PART)/views.inputs: $(BUILD)/$(PART)/route.done $(BUILD)/$(PART)/final.gds FORCE
+	@$(PYTHON) flow/stamp.py $@ $(BUILD)/$(PART)/route.done $(BUILD)/$(PART)/final.gds $(VIEW_SDC_$(PART)) $(COMMON_SCRIPTS) flow/views.tcl flow/abstract_pins.py
 
 $(BUILD)/$(PART)/views.done: $(BUILD)/$(PART)/views.inputs
 	$(foreach corner,$(VIEW_CORNERS),($(call run_stage,$(PART),views,$(corner),_$(corner))) && ) true
@@ -181,8 +181,8 @@ $(BUILD)/$(PART)/views.done: $(BUILD)/$(PART)/views.inputs
 
 $(PART_VIEWS): $(BUILD)/$(PART)/views.done
 
-$(BUILD)/$(TOP)/views.inputs: $(BUILD)/$(TOP)/route.done FORCE
-	@$(PYTHON) flow/stamp.py $@ $(BUILD)/$(TOP)/route.done $(COMMON_SCRIPTS) flow/views.tcl
+$(BUILD)/$(TOP)/views.inputs: $(BUILD)/$(TOP)/route.done $(BUILD)/$(TOP)/final.gds FORCE
+	@$(PYTHON) flow/stamp.py $@ $(BUILD)/$(TOP)/route.done $(BUILD)/$(TOP)/final.gds $(COMMON_SCRIPTS) flow/views.tcl flow/abstract_pins.py
 
 $(BUILD)/$(TOP)/views.done: $(BUILD)/$(TOP)/views.inputs
 	$(call run_stage,$(TOP),views,ss,_ss)

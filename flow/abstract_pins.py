@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Open the abstract's obstructions in front of the pins at the block's edges.
 
-abstract_pins.py IN.lef OUT.lef --def BLOCK.def [--clearance UM] [--margin UM] [--gap UM]
+abstract_pins.py IN.lef OUT.lef --def BLOCK.def --gds BLOCK.gds [--clearance UM] [--margin UM] [--gap UM]
 
 The abstract grows the routed shapes until they merge, and on the pin layer
 that covers the pins themselves, so every wire that the top brings to such a
@@ -12,11 +12,17 @@ joined, so that no narrow finger of obstruction stays between pins, whose
 line ends broke the top's end-of-line rules. The block's supply straps (its
 DEF's special wires) that the cuts reach stay obstructions, whole: they run a
 little past the outline, and a top via that landed on one in a cut shorted it.
+The block's own metal that the cuts open, read from its GDS, goes back as
+obstructions too, apart from a column over each pin (the pin widened by the
+access width on each side), where only the pin's own wire runs: a top wire
+that jogged inside a cut came 15 nm from a block wire beside the pins.
 """
 
 import argparse
 import re
 import sys
+
+GDS_LAYERS = {"M1": 19, "M2": 20, "M3": 30, "M4": 40, "M5": 50, "M6": 60, "M7": 70, "M8": 80, "M9": 90}
 
 RECT = re.compile(r"^(\s*)RECT\s+(?:MASK\s+\d+\s+)?([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s*;")
 EPSILON = 1e-6
@@ -93,6 +99,35 @@ def special_wires(path):
     return wires
 
 
+def block_metal(gds, layer, boxes, columns):
+    """Rectangles (x0, y0, x1, y1) in um of the block's metal on layer inside boxes, less the pin columns."""
+    import klayout.db as kdb
+    layout = kdb.Layout()
+    layout.read(gds)
+    tops = layout.top_cells()
+    if len(tops) != 1:
+        sys.exit(f"abstract_pins: {gds} has {len(tops)} top cells")
+    if layer not in GDS_LAYERS:
+        sys.exit(f"abstract_pins: no GDS layer known for {layer}")
+    index = layout.find_layer(GDS_LAYERS[layer], 0)
+    if index is None:
+        sys.exit(f"abstract_pins: {gds} has no {layer} shapes")
+    dbu = layout.dbu
+    metal = kdb.Region(tops[0].begin_shapes_rec(index))
+    metal.merge()
+    def region(rects):
+        result = kdb.Region()
+        for x0, y0, x1, y1 in rects:
+            result.insert(kdb.Box(round(x0 / dbu), round(y0 / dbu), round(x1 / dbu), round(y1 / dbu)))
+        return result.merged()
+    opened = (metal & region(boxes)) - region(columns)
+    rects = []
+    for polygon in opened.decompose_trapezoids_to_region().each():
+        box = polygon.bbox()
+        rects.append((box.left * dbu, box.bottom * dbu, box.right * dbu, box.top * dbu))
+    return rects
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("source")
@@ -101,6 +136,8 @@ def main():
     parser.add_argument("--margin", type=float, default=0.2)
     parser.add_argument("--gap", type=float, default=0.5)
     parser.add_argument("--def", dest="block_def", required=True)
+    parser.add_argument("--gds", required=True)
+    parser.add_argument("--access", type=float, default=0.03)
     args = parser.parse_args()
     straps = special_wires(args.block_def)
     lines = open(args.source).read().splitlines()
@@ -136,20 +173,25 @@ def main():
                 ("east", x1 >= width - EPSILON, width - x0, (y0, y1)),
                 ("west", x0 <= EPSILON, x1, (y0, y1))):
             if touches:
-                entry = edge_pins.setdefault((layer, edge), {"depth": 0.0, "spans": []})
+                entry = edge_pins.setdefault((layer, edge), {"depth": 0.0, "spans": [], "pins": []})
                 entry["depth"] = max(entry["depth"], depth)
                 entry["spans"].append((span[0] - args.margin, span[1] + args.margin))
+                entry["pins"].append(span)
 
     # Boxes to clear, by layer
     clear = {}
+    columns = {}
     for (layer, edge), entry in edge_pins.items():
         depth = entry["depth"] + args.clearance
+        def edge_box(low, high):
+            return {"north": (low, height - depth, high, height + 1.0),
+                    "south": (low, -1.0, high, depth),
+                    "east": (width - depth, low, width + 1.0, high),
+                    "west": (-1.0, low, depth, high)}[edge]
         for low, high in merge(entry["spans"], args.gap):
-            box = {"north": (low, height - depth, high, height + 1.0),
-                   "south": (low, -1.0, high, depth),
-                   "east": (width - depth, low, width + 1.0, high),
-                   "west": (-1.0, low, depth, high)}[edge]
-            clear.setdefault(layer, []).append(box)
+            clear.setdefault(layer, []).append(edge_box(low, high))
+        columns.setdefault(layer, []).extend(edge_box(low - args.access, high + args.access)
+                                             for low, high in entry["pins"])
         print(f"abstract_pins: {layer} {edge}: {len(entry['spans'])} pins, cleared to "
               f"{depth:.3f} um in {len(merge(entry['spans'], args.gap))} spans")
 
@@ -221,6 +263,10 @@ def main():
     obs_end = next((i for i in range(len(output) - 1, obs_start, -1) if output[i].strip() == "END"), None)
     if obs_end is None:
         sys.exit("abstract_pins: the OBS section has no END")
+    for layer, boxes in clear.items():
+        metal = block_metal(args.gds, layer, boxes, columns[layer])
+        dropped_rects.extend((layer, rect) for rect in metal)
+        print(f"abstract_pins: {layer}: {len(metal)} rectangles of the block's own metal in the cuts kept as obstructions")
     reached = 0
     for layer, x0, y0, x1, y1 in straps:
         if any(subtract((x0, y0, x1, y1), box) != [(x0, y0, x1, y1)] for box in clear.get(layer, [])):

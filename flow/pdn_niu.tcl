@@ -23,9 +23,12 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name partition -voltage_domains CORE -macro -cells $partition_master
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch 0.078
 
-# Ledger SRAMs: M5 straps over the M4 rails, then M6 straps under the M7 straps
+# Ledger SRAMs: M5 straps over the M4 rails, then M6 straps under the M7 straps.
+# The core rails stop 0.54 um from each SRAM, inside its placement halo: at
+# 1.08 um they stopped under an M7 strap east of the second SRAM, whose stacks
+# there got a 5-cut M4-M5 via with an M5 landing 0.336 um wide (M5.W.3).
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeregfile_128x64} \
-  -halo {1.08 0.54 1.08 0.54}
+  -halo {0.54 0.54 0.54 0.54}
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.5
 add_pdn_stripe -grid sram -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.0
 add_pdn_connect -grid sram -layers {M4 M5}

@@ -22,7 +22,7 @@ if {$corners eq "ss"} {
   file mkdir $out/abstract
   write_abstract_lef $out/abstract/${level}_grown.lef
   exec python3 $flow_dir/abstract_pins.py $out/abstract/${level}_grown.lef $out/$level.lef \
-    --def $out/final.def >@ stdout
+    --def $out/final.def --gds $out/final.gds >@ stdout
 }
 # Timing model from the extracted wires, for a level that has view
 # constraints. They leave out the port drivers, which the model would
