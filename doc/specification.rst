@@ -594,7 +594,7 @@ leaf net nearest each of them. Each SRAM is thus clocked from the register
 tree with its own registers, and there is no separate macro tree.
 
 The clock report of the routed levels (``make clock-report`` on
-``route_part_6`` and ``route_top_14``, extracted) reads as follows.
+``route_part_6`` and ``route_top_15``, extracted) reads as follows.
 
 .. list-table::
    :header-rows: 1
@@ -613,22 +613,27 @@ The clock report of the routed levels (``make clock-report`` on
      - +59.8 to +75.0
      - +32.0 to +40.2
    * - top ``clk`` registers, mean latency and spread
-     - 478.8, 22.8
-     - 293.4, 10.8
+     - 500.4, 16.9
+     - 305.8, 11.8
    * - partition registers seen from the top, means after the top's mean
-     - -5.6 to +1.2
-     - -0.5 to +4.4
+     - +17.2 to +22.9
+     - +11.9 to +16.3
    * - top SRAM clock pins, after the registers' mean
-     - +83.3 to +85.0
-     - +45.0 to +46.9
+     - +68.1 to +70.3
+     - +39.8 to +41.7
    * - ``pclk`` / ``tck`` registers, mean latency and spread
-     - 147.7, 9.2 / 120.2, 1.1
-     - 88.7, 9.1 / 71.2, 1.4
+     - 145.4, 11.8 / 121.3, 1.6
+     - 87.8, 9.8 / 71.9, 1.1
 
 The tree met its target on estimated wires (311.5 ps after the tree in
 ``route_part_6``), but the extracted mean of the routed partition is 299.7
 ps, 5.3 ps under the band. The top balances to the views of the routed
-partition, so the gap does not reach the top's skew.
+partition, so the gap does not reach the top's skew. The top padded each
+partition's clock pin with two buffers after its tree, to within 5 to 9 ps
+of the top's mean on estimated wires (535.3 ps); extracted, the top's own
+tree came out 35 ps shorter, so the partitions' registers now sit 17 to 23
+ps after the top's at SS. Flat timing and both sign-off runs are met with
+this skew (record "Whole sign-off of both levels").
 
 Test
 ----
@@ -840,7 +845,7 @@ Power and drop estimates
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The figures below come from ``make power`` and ``make ir`` on the routed
-databases of ``route_part_6`` and ``route_top_14``, at TT. Activity comes
+databases of ``route_part_6`` and ``route_top_15``, at TT. Activity comes
 from the testbench's ``workload``, ``one_core`` and ``idle`` runs on the
 final netlists. The SRAM figures rest on the typical-only estimates of the
 Open points and scale with the counted access rates, so every figure that
@@ -856,15 +861,15 @@ times full load, with the bumps as sources.
      - Limit
      - Result
    * - unit standard-cell power, full load
-     - 66.05 mW
+     - 66.74 mW
      -
      -
    * - idle over full load, unit, standard cells
-     - 10.1%
+     - 10.7%
      - 15%
      - meets
    * - one core over full load, unit, standard cells
-     - 38.2%
+     - 38.7%
      - 40%
      - meets, with little room
    * - SRAM power, full load (38 macros)
@@ -876,7 +881,7 @@ times full load, with the bumps as sources.
      - 0.75%
      - meets
    * - top drop, VDD / VSS, 1.25 times full load
-     - 9.35 mV (1.34%) / 6.97 mV (1.00%)
+     - 9.42 mV (1.35%) / 5.84 mV (0.83%)
      - 2.25%
      - meets
 

@@ -1,19 +1,19 @@
 name,figure,value
 niu,bench_idle_store_latency_cycles,6
 niu,bench_router_flits_per_cycle,2
-niu,cell_area_um2,2877.1
+niu,cell_area_um2,3149.22
 niu,core_area_um2,90273.7
 niu,die_area_um2,90273.7
 niu,excepted_endpoints,2214
 niu,exceptions,19
-niu,hold_slack_ns,0.009126
+niu,hold_slack_ns,0.006496
 niu,max_delays_ns,35.952
 niu,period_ns,0.952
-niu,power_mw,68.8566
-niu,setup_slack_ns,0.009757
+niu,power_mw,69.4594
+niu,setup_slack_ns,0.010382
 niu,synth_cells,13754
 niu,timed_endpoints,27848
-niu,wire_length_um,321231
+niu,wire_length_um,325807
 niu_part,bench_idle_store_latency_cycles,6
 niu_part,bench_router_flits_per_cycle,2
 niu_part,cell_area_um2,8532.97
