@@ -10,8 +10,11 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch $power_m7_pitch -offset 1.0
 add_pdn_stripe -grid core -layer M8 -width $power_m8_width -spacing 1.0 -pitch $power_m8_pitch -offset 1.0
-# A first M9 strap at the west edge was drawn past the die at its ends, so the mesh starts further in
-add_pdn_stripe -grid core -layer M9 -width $power_m9_width -spacing 1.0 -pitch $power_m9_pitch -offset 3.0
+# A first M9 strap at the west edge was drawn past the die at its ends, so the mesh starts further in.
+# Every M9 strap runs to the die's edge, so that both supplies have pins on M9, where the bumps land
+# (the VDD straps had stopped at the outermost VDD M8 straps, and its pins were on M8 only).
+add_pdn_stripe -grid core -layer M9 -width $power_m9_width -spacing 1.0 -pitch $power_m9_pitch -offset 3.0 \
+  -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 
 # Cut pitches that keep the V6 and V8 arrays within the deck's spacing
