@@ -79,3 +79,7 @@ route_top_15_cts,niu,synthesis of 0cc9d8d,cts,0.2,0.0,24.6,,0,22728,75.2,373.572
 route_top_15_global_route,niu,synthesis of 0cc9d8d,global_route,1.8,0.0,16.7,0,0,24421,75.4,373.572 x 241.650,signoff_third.rst,229.5,0.0,0.0,6.5,0.0,,3149.2,
 route_top_15_detailed_route,niu,synthesis of 0cc9d8d,detailed_route,-0.5,-0.8,17.4,,0,24421,75.4,373.572 x 241.650,signoff_third.rst,242.0,0.0,0.0,6.6,0.0,0,3149.2,
 route_top_15_final,niu,synthesis of 0cc9d8d,final,4.6,0.0,16.2,,0,24421,75.4,373.572 x 241.650,signoff_third.rst,246.8,0.0,0.0,6.6,0.0,0,3149.2,500.4
+route_top_16_cts,niu,synthesis of 0cc9d8d,cts,0.2,0.0,24.6,,0,22728,75.2,373.572 x 241.650,signoff_third.rst,236.5,0.0,0.0,7.1,0.0,,2947.9,535.3
+route_top_16_global_route,niu,synthesis of 0cc9d8d,global_route,1.8,0.0,16.7,0,0,24421,75.4,373.572 x 241.650,signoff_third.rst,229.5,0.0,0.0,6.5,0.0,,3149.2,
+route_top_16_detailed_route,niu,synthesis of 0cc9d8d,detailed_route,-0.4,-0.8,17.4,,0,24421,75.4,373.572 x 241.650,signoff_third.rst,242.0,0.0,0.0,6.6,0.0,0,3149.2,
+route_top_16_final,niu,synthesis of 0cc9d8d,final,4.6,0.0,16.2,,0,24421,75.4,373.572 x 241.650,signoff_third.rst,246.8,0.0,0.0,6.6,0.0,0,3149.2,500.6

@@ -10,7 +10,7 @@ niu,hold_slack_ns,0.006496
 niu,max_delays_ns,35.952
 niu,period_ns,0.952
 niu,power_mw,69.4594
-niu,setup_slack_ns,0.010382
+niu,setup_slack_ns,0.010406
 niu,synth_cells,13754
 niu,timed_endpoints,27848
 niu,wire_length_um,325807

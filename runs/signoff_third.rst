@@ -1,9 +1,10 @@
 Whole sign-off of both levels: SIGNOFF PASS
-==========================================
+===========================================
 
 The partition is ``route_part_6`` (flow at 0cc9d8d, rebuilt from the
 committed files with the same figures). The top was first run on
-``route_top_14`` and then on ``route_top_15``, after the two fixes below.
+``route_top_14``, then on ``route_top_15`` after the two fixes below, and
+last on ``route_top_16``, whose M9 straps reach the die's edge.
 The testbench is that of commit 4675725 (eleven runs, with ``mbist_fault``).
 Each run was ``signoff run signoff/LEVEL.toml --record``, the partition
 first, into the default folder ``build/signoff/LEVEL``, one whole run at a
@@ -111,11 +112,33 @@ setup +4.6 ps SS, hold +6.6 ps FF, 24,421 cells, 75.4% (``runs.csv``;
    * - Mutants, all / control
      - 26 of 30 / 15 of 20
 
-The deck ran on a fifth of the top's windows, as sign-off draws them; the
-other windows were not checked.
+The deck ran on a fifth of the top's windows, as sign-off draws them. Two
+more draws on ``route_top_15`` (``--only drc --seed 2`` and ``--seed 3``,
+190 windows each, which may overlap) passed as well; the remaining windows
+were not checked.
+
+Top, third run on ``route_top_16``
+----------------------------------
+
+The hand-off LEF of ``route_top_15`` had VDD's pins on M8 only: the VDD M9
+straps stopped at the outermost VDD M8 straps and did not reach the edge.
+Every M9 strap now runs to the die's edge, so both supplies have their pins
+on M9, where the bumps land. Signal routing is unchanged (setup +4.6 ps SS,
+hold +6.6 ps FF, 24,421 cells). The whole run, about 22 minutes at
+``-j 12``::
+
+    PASS  drc          3 of 3 items passed, 1220 s
+    PASS  ir           2 of 2 items passed, 790 s
+            note: static, with ideal supplies: VDD at the 168 points of power.sources; VSS at the 168 points of power.sources
+    SIGNOFF PASS niu: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup +10.4 ps SS, hold +6.5 ps FF, drop 0.66% VDD and 0.54% VSS, power
+69.46 mW, mutants 26 of 30 and 15 of 20: the figures of the second run.
+The project's own checks below ran on ``route_top_15``; the routed signal
+nets and cells of ``route_top_16`` are the same.
 
 Flat timing on ``route_part_6`` under ``route_top_15``
--------------------------------------------------------
+------------------------------------------------------
 
 ``make flat-timing`` (the top and the four partition netlists with their
 parasitics), slack in ps::
