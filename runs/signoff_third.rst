@@ -40,6 +40,10 @@ About 15 minutes::
    * - Gate simulation
      - every run passes from four starts on the synthesized and final netlists
 
+The deck ran on 36 of the partition's 180 windows. Four more draws
+(``--only drc --seed 2`` to ``--seed 5``, 36 windows each, which may
+overlap) passed as well.
+
 Top, first run on ``route_top_14``
 ----------------------------------
 
