@@ -89,3 +89,9 @@ min = 2.0
 [[goal]]
 figure = "bench_idle_store_latency_cycles"
 max = 8
+
+# Outline at RTL freeze: four partitions at 62% utilization in a row, 12 um
+# channels and the top band (373.572 x 241.650 um)
+[[goal]]
+figure = "die_area_um2"
+max = 90300

@@ -23,3 +23,8 @@ name = ["clk"]
 modes = ["func", "mbist"]
 period_ns = 0.952
 uncertainty_ns = [0.008, 0.030]
+
+# Outline at RTL freeze: 62% utilization of the frozen netlist (82.890 x 193.320 um)
+[[goal]]
+figure = "die_area_um2"
+max = 16030
