@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Apply each reset of a level alone to its netlist from unknown state, and require known control outputs."""
+"""Apply each reset of a level alone to its netlist, from unknown state and from a running state,
+and require known control outputs."""
 import argparse
 import os
 import re
@@ -17,10 +18,24 @@ from cells import SimulationError  # noqa: E402
 
 TESTBENCH = os.path.join(HERE, "reset_tb.sv")
 PENDING = os.path.join(HERE, "pending")
-RESETS = {"niu_part": ["rst_n"], "niu": ["trst_n", "presetn", "rst_n", "power-up", "sequence"]}
+RESETS = {"niu_part": ["rst_n", "running-rst_n"],
+          "niu": ["trst_n", "presetn", "rst_n", "power-up", "sequence",
+                  "running-rst_n", "running-presetn", "running-trst_n"]}
+LABELS = {"power-up": "rst_n with presetn", "sequence": "trst_n, presetn, rst_n in turn", "none": "no reset",
+          "running-rst_n": "rst_n alone from running", "running-presetn": "presetn alone from running",
+          "running-trst_n": "trst_n alone from running"}
+# Every check a running case must report; a missing one fails the run
+RUNNING_CHECKS = ["run after power-up", "traffic before the reset", "first access after the reset",
+                  "own domain after the reset"]
+TOP_CHECKS = RUNNING_CHECKS + ["other domains across the reset"]
+# Bad inputs of the self-test: each run must fail
+SELF_TESTS = [("none", []), ("running-rst_n", ["+no_power_up"])]
 INACTIVE_HIGH = {"rst_n", "presetn", "trst_n", "tms"}
 OUTPUT = re.compile(r"^OUTPUT (\w+): (\d+) bits, (known|UNKNOWN in \d+ samples), last ([01xz]+)$")
 SUMMARY = re.compile(r"^reset sim: ([\w-]+), (\d+) samples, (\d+) unknown$")
+CHECK = re.compile(r"^CHECK ([a-z -]+): (ok|FAILED), (.+)$")
+PHASE = re.compile(r"^PHASE (.+): (\d+) samples, (\d+) unknown$")
+SPAN = re.compile(r"^SPAN (\d+) ns simulated$")
 
 
 def write_ports(work, level, module):
@@ -39,12 +54,20 @@ def write_ports(work, level, module):
                 out.write(f"wire{width} {name};\n")
 
 
-def run(args, reset, netlists, work):
+def required_checks(level, reset):
+    if not reset.startswith("running-"):
+        return []
+    return TOP_CHECKS if level == "niu" else RUNNING_CHECKS
+
+
+def run(args, reset, netlists, work, plusargs):
     models = cells.model_files(work, netlists)
     files = os.path.join(work, "files.f")
     with open(files, "w") as out:
         out.write(f"+incdir+{os.path.abspath(work)}\n")
         out.write(f"+reset={reset}\n")
+        for plusarg in plusargs:
+            out.write(plusarg + "\n")
         for path in models + netlists + [TESTBENCH]:
             out.write(os.path.abspath(path) + "\n")
     log = os.path.join(work, f"reset_{reset}.log")
@@ -57,8 +80,20 @@ def run(args, reset, netlists, work):
     outputs = {}
     summary = None
     data = None
+    checks = {}
+    phases = []
+    span = None
     for line in open(log):
         line = line.strip()
+        match = CHECK.match(line)
+        if match:
+            checks[match.group(1)] = (match.group(2) == "ok", match.group(3))
+        match = PHASE.match(line)
+        if match:
+            phases.append((match.group(1), int(match.group(2)), int(match.group(3))))
+        match = SPAN.match(line)
+        if match:
+            span = int(match.group(1))
         match = OUTPUT.match(line)
         if match:
             outputs[match.group(1)] = (int(match.group(2)), f"{match.group(3)}, last {match.group(4)}")
@@ -69,7 +104,9 @@ def run(args, reset, netlists, work):
             data = line[5:]
     if summary is None or not outputs or data is None:
         raise SimulationError(f"{log}: no result of the {reset} run (status {status})")
-    return status, seconds, outputs, summary, data, log
+    if reset.startswith("running-") and (len(phases) != 2 or span is None):
+        raise SimulationError(f"{log}: no phase counts of the {reset} run (status {status})")
+    return status, seconds, outputs, summary, data, log, checks, phases, span
 
 
 def read_pending():
@@ -93,7 +130,9 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--simulator", required=True, help="command that runs a file list")
     parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--self-test", action="store_true", help="run without any reset and require a failure")
+    parser.add_argument("--only", action="append", default=[], help="run only this case (repeatable)")
+    parser.add_argument("--self-test", action="store_true",
+                        help="run without any reset, and from running without the power-up, and require failures")
     args = parser.parse_args()
 
     failures = []
@@ -107,39 +146,68 @@ def main():
         modules = netlist.read(args.netlist)
         if args.level not in modules:
             raise SimulationError(f"{args.netlist}: no module {args.level}")
-        resets = ["none"] if args.self_test else RESETS[args.level]
-        for reset in resets:
-            work = os.path.join(args.work, reset)
+        runs = SELF_TESTS if args.self_test else [(reset, []) for reset in RESETS[args.level]]
+        unknown_cases = [name for name in args.only if name not in [reset for reset, _ in runs]]
+        if unknown_cases:
+            raise SimulationError(f"no case {', '.join(unknown_cases)} at {args.level}")
+        if args.only:
+            runs = [(reset, plusargs) for reset, plusargs in runs if reset in args.only]
+        for reset, plusargs in runs:
+            work = os.path.join(args.work, reset + ("_no_power_up" if plusargs else ""))
             os.makedirs(work, exist_ok=True)
             write_ports(work, args.level, modules[args.level])
-            status, seconds, outputs, (samples, unknown), data, log = run(args, reset, netlists, work)
-            label = {"power-up": "rst_n with presetn", "sequence": "trst_n, presetn, rst_n in turn",
-                     "none": "no reset"}.get(reset, f"{reset} alone")
+            status, seconds, outputs, (samples, unknown), data, log, checks, phases, span = \
+                run(args, reset, netlists, work, plusargs)
+            label = LABELS.get(reset, f"{reset} alone") + (" without power-up" if plusargs else "")
             print(f"{args.level}, {label}: {samples} samples in {seconds:.0f} s, {unknown} unknown, log {log}")
+            if span is not None:
+                print(f"  {span} ns simulated")
+            for phase, phase_samples, phase_unknown in phases:
+                print(f"  {phase}: {phase_samples} samples, {phase_unknown} unknown")
             for name, (width, state) in sorted(outputs.items()):
                 print(f"  {name:18} {width:>3} bits  {state}")
             print(f"  data outputs: {data}")
-            failed = status != 0 or unknown != 0
-            if (args.level, reset) in pending and not args.self_test:
+            missing = []
+            for name in required_checks(args.level, reset):
+                if name not in checks:
+                    missing.append(name)
+                    print(f"  check {name}: NOT REACHED")
+                else:
+                    ok, detail = checks[name]
+                    print(f"  check {name}: {'ok' if ok else 'FAILED'}, {detail}")
+            failed_checks = [name for name, (ok, _) in checks.items() if not ok]
+            failed = status != 0 or unknown != 0 or bool(missing) or bool(failed_checks)
+            if args.self_test:
+                print(f"  self-test run {'fails as it must' if failed else 'PASSES'}")
+                if not failed:
+                    failures.append(f"{label}: a bad input passed")
+                continue
+            if (args.level, reset) in pending:
                 if failed:
-                    misses.append(f"{reset}: {unknown} unknown samples, a listed miss")
+                    misses.append(f"{reset}: {unknown} unknown samples"
+                                  + (f", checks failed: {', '.join(failed_checks)}" if failed_checks else "")
+                                  + (f", checks not reached: {', '.join(missing)}" if missing else "")
+                                  + ", a listed miss")
                 else:
                     failures.append(f"{reset}: listed in {PENDING} but passes now")
             elif failed:
-                failures.append(f"{reset}: status {status}, {unknown} unknown samples")
+                failures.append(f"{reset}: status {status}, {unknown} unknown samples"
+                                + (f", checks failed: {', '.join(failed_checks)}" if failed_checks else "")
+                                + (f", checks not reached: {', '.join(missing)}" if missing else ""))
     except SimulationError as error:
         cells.fail(str(error))
 
     if args.self_test:
-        if not failures:
-            cells.fail("the run without a reset passed, so the check cannot see unknown outputs")
-        print("self-test: passed, the run without a reset fails on unknown outputs")
+        if failures:
+            cells.fail(f"self-test of {args.level}: {'; '.join(failures)}, so the check cannot see the fault")
+        print("self-test: passed, the run without a reset and the running case without power-up both fail")
         return
     for miss in misses:
         print(f"MISS {miss}")
     if failures:
         cells.fail(f"reset of {args.level}: {'; '.join(failures)}")
     print(f"PASS: every control output of {args.level} is known after each reset run"
+          f"{' given by --only' if args.only else ''}"
           f"{', apart from the listed misses' if misses else ''}")
 
 
