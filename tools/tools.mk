@@ -18,7 +18,7 @@ SYNTH_BLACKBOXES_niu := niu_part
 SYNTH_NETLIST = $(SYNTH_DIR)/$(1)/netlist.v
 SYNTH_SDC = $(SYNTH_DIR)/$(1)/$(1)_$(2).sdc
 SYNTH_SDC_MODES_niu_part := func shift mbist views
-SYNTH_SDC_MODES_niu := func shift mbist
+SYNTH_SDC_MODES_niu := func shift mbist views
 
 # place and route (OpenROAD's command line and Tcl), pinned to eight threads
 PNR_THREADS := 8
