@@ -65,8 +65,13 @@ asynchronously. Each has its own synchronizer inside the block.
   unknown, and the gate-level reset simulation shows the effect at the
   outputs (the class and fence readies unknown after a lone ``rst_n``, and
   ``apb_pready`` after a lone ``presetn``).
-* ``presetn`` is applied only together with ``rst_n``. A lone ``presetn``
-  returns the epoch to 0 while the data path keeps using the old one.
+* A lone ``presetn`` may be applied at any time, but at least 8 ``pclk``
+  cycles clear of both edges of ``rst_n``. It returns the APB registers to
+  their reset values and keeps ``EPOCH``. ``presetn`` and ``rst_n`` closer
+  than that count as asserted together, which is a power-up of the block:
+  ``EPOCH`` returns to 0, so no acknowledgment of the block's stores may
+  still be in the mesh. At power-up they must overlap for at least 3
+  ``pclk`` cycles (15 ns), so that the block sees them together.
 * ``trst_n`` should be held low whenever the TAP is not in use. Every TAP
   output is masked while its synchronizer holds the TAP in reset, so a TAP
   that was never reset cannot start a memory test.
@@ -101,19 +106,23 @@ steps.
 5. Write ``LINK_ENABLE`` back. The replay restores the value of step 1, so
    the links stay closed until this write.
 
+``rst_n`` may also be asserted at any time, as the reset run of the
+testbench does in mid-traffic. The steps above only keep the accepted
+acknowledgments and replies from being lost.
+
 The reset epoch in every store header lets the block discard
-acknowledgments of stores sent before a reset. It is 4 bits and returns to
-0 on ``presetn``, so the integration must also ensure two things.
-
-* Every acknowledgment arrives before the 16th ``rst_n`` after its store,
-  because the 16th brings the store's epoch back. Software can confirm the
-  drain before step 3 by waiting until every ``CORE_TOTAL`` reads zero,
-  with a time-out, because a store lost to a reset elsewhere is never
-  acknowledged.
-* ``presetn`` is applied only with ``rst_n``, as above.
-
-An acknowledgment delayed across 16 resets, or across a lone ``presetn``
-followed by ``rst_n``, could still match in hardware. This case is open.
+acknowledgments of stores sent before a reset. It is 4 bits, advances at an
+``rst_n`` only if the links were opened since the last advance, and the
+replay opens the links at most once in 512 ``pclk`` cycles. So an epoch
+value comes back no sooner than 7,680 ``pclk`` cycles (38.4 us at
+200 MHz) after the ``rst_n`` that ended its use, and only after 16 more
+values. Every acknowledgment must therefore arrive within 7,680 ``pclk``
+cycles of the ``rst_n`` that follows its store, or before the 16th advance
+of ``EPOCH`` after that ``rst_n``, whichever is later. The chip must also
+not hold a store to a tile in reset for longer than that. Software can
+confirm the drain before step 3 by waiting until every ``CORE_TOTAL`` reads
+zero, with a time-out, because a store lost to a reset elsewhere is never
+acknowledged.
 
 Acknowledgment events and the epoch
 -----------------------------------

@@ -422,14 +422,17 @@ The configuration registers are written through APB and broadcast on
      - ``EPOCH``
      - ``[3:0]``
      - 0
-     - Reset epoch. Read-only on APB; advanced by one at each ``rst_n``
-       assertion.
+     - Reset epoch. Read-only on APB. Advanced by one at the assertion of
+       ``rst_n`` if the replay has issued a ``RUN`` write since the last
+       advance. Kept through a lone ``presetn``; 0 after power-up.
    * - 0x04
      - ``RUN``
      - ``[0]``
      - 0
      - Written to 1 by the configuration bridge as the last step of the
-       replay. Read-only on APB.
+       replay, at least 512 ``pclk`` cycles after the previous ``RUN``
+       write, and taken only once ``EPOCH`` has been written since the
+       reset and the ledger sweep is done. Read-only on APB.
    * - 0x10 + 2k
      - ``HASH_MASK_LO[k]``
      - ``[31:0]``
@@ -568,12 +571,16 @@ least 16 ``clk`` cycles.
        state must be reset with it. After it ends the bridge replays every
        configuration register, the ledger sweeps both banks to zero (128
        cycles), and only then does ``RUN`` let the readies rise. ``EPOCH``
-       has advanced by one (at power-up, when ``presetn`` is also asserted,
-       it stays 0). APB accesses wait during the reset and the replay.
+       has advanced by one if the links were opened since its last advance
+       (at power-up, when ``presetn`` is also asserted, it is 0). The
+       ``RUN`` write waits until 512 ``pclk`` cycles have passed since the
+       previous one. APB accesses wait during the reset and the replay.
    * - ``presetn``
-     - Resets the APB registers to their reset values and the bridge. The
-       ``clk`` domain keeps running with its copies, which are overwritten
-       by the next write or replay.
+     - Resets the APB registers to their reset values and the bridge,
+       except ``EPOCH``, its used flag and the ``RUN`` spacing counter,
+       which are kept. The ``clk`` domain keeps running with its copies,
+       which are overwritten by the next write or replay. A replay that
+       was running starts again.
    * - ``trst_n``
      - Resets the TAP to Test-Logic-Reset and drops any MBIST request. A
        test that is running finishes.

@@ -484,14 +484,34 @@ The following rules are settled for resets that meet traffic.
   error-marked flits up to the tail, and the destination discards such a
   packet. This is an integration rule, because the NIU alone cannot finish
   a packet whose data it has just dropped.
-* ``EPOCH`` is 4 bits, kept in the APB domain and advanced at each ``rst_n``
-  assertion. The ledger accepts an acknowledgment event only when its epoch
-  equals the ledger's own copy and the sweep and replay are done. A fence
-  covers the stores accepted since the last ``rst_n``. The 16th ``rst_n``
-  after a store brings its epoch back, and ``presetn`` returns the epoch to
-  0, so every acknowledgment must arrive before the 16th ``rst_n`` after its
-  store, and ``presetn`` is applied only with ``rst_n``. Both are
-  integration rules, and the hardware case stays open (see Open points).
+* ``EPOCH`` is 4 bits and kept in the APB domain. It advances by one at
+  the assertion of ``rst_n``, but only if the replay has issued a ``RUN``
+  write since the last advance, because no store can have carried an epoch
+  before that write. The replay's ``RUN`` writes are at least
+  ``EPOCH_HOLD_CYCLES`` = 512 ``pclk`` cycles apart (2.56 us), counted by a
+  saturating counter that starts full at power-up. ``EPOCH``, its used flag
+  and the counter survive a lone ``presetn``. They are reset only when
+  ``presetn`` is asserted while the ``clk`` domain is seen in reset through
+  a synchronizer that has no reset of its own, which is the power-up case.
+* The ledger accepts an acknowledgment event only when its epoch equals the
+  ledger's own copy and the sweep and replay are done. A fence covers the
+  stores accepted since the last ``rst_n``.
+* An epoch value that was used returns no sooner than 15 counter periods
+  (7,680 ``pclk`` cycles, 38.4 us) after the ``rst_n`` that ended its use,
+  and only after 16 more values have been used. Take value v in use until
+  ``rst_n`` at time a. Every value is used before the next is created, the
+  ``RUN`` write of v+1 comes after a, and the ``RUN`` write of v+16 comes
+  at least 15 x 512 ``pclk`` cycles after that of v+1. An acknowledgment of
+  v arriving before the ``RUN`` write of v+1 is discarded because ``RUN``
+  is 0, and a later one meets a different epoch until v returns. So every
+  acknowledgment must arrive within 7,680 ``pclk`` cycles of the ``rst_n``
+  that follows its store, or before the 16th advance of ``EPOCH`` after
+  it, whichever is later. Software can see the advances in ``EPOCH``.
+* The configuration bridge broadcasts a ``RUN`` write only once ``EPOCH``
+  has been written since the ``clk``-domain reset and the ledger sweep is
+  done. A ``RUN`` command still held from before a short ``rst_n`` is
+  acknowledged and dropped, and the APB block replays again when it sees
+  the reset.
 * Every acknowledgment event is discarded from the assertion of ``rst_n``
   until both the ledger sweep and the configuration replay are done.
 * A tile fence marker, and any repeated read for a waiting fence, is
@@ -1136,9 +1156,12 @@ that the free count is back to 32 on both ports when traffic drains.
 Open points
 -----------
 
-* The epoch's wrap and its return to 0 on ``presetn`` (see Resets) are kept
-  out only by integration rules. A hardware fix would need an epoch that
-  survives ``presetn`` and a wider field, or a drain check in hardware.
+* A lone ``presetn`` within the synchronizer's delay of an ``rst_n`` edge
+  (about 3 ``pclk`` cycles) can be taken for a power-up and return
+  ``EPOCH`` to 0. The integration rules keep a lone ``presetn`` at least 8
+  ``pclk`` cycles clear of both edges of ``rst_n``, and treat both resets
+  closer than that as a power-up of the block. A hardware fix would need a
+  power-on reset port of its own.
 * Power and drop are estimates from the placed databases. SRAM power uses
   the specification's estimates (4 mW for a 128x64 and 2 mW for a 64x64
   accessed every cycle, 0.2 mW deselected) scaled by the access rates of

@@ -3,6 +3,9 @@
 // crosses to clk as a held command under a request and acknowledge. Status
 // reads wait for the crossing. After each clk-domain reset the block replays
 // every configuration register and writes RUN once the ledger sweep is done.
+// EPOCH, its used flag and the RUN spacing counter are kept through a lone
+// presetn; they return to their reset values only when presetn and the clk
+// domain's reset are seen together, as at power-up.
 module apb_regs
   import niu_pkg::*;
 (
@@ -37,6 +40,7 @@ module apb_regs
   localparam logic [1:0] OP_READ = 2'd1;
   localparam logic [1:0] OP_CLEAR = 2'd2;
   localparam int REPLAY_STEPS = 21;
+  localparam logic [9:0] RUN_GAP = 10'(EPOCH_HOLD_CYCLES);
 
   // crossing controls
   logic ack_sync;
@@ -49,6 +53,17 @@ module apb_regs
     .rst_n (presetn),
     .d     ({ack, clk_rst_n, clk_run, clk_sweep_done}),
     .q     ({ack_sync, clk_up, run_seen, sweep_seen})
+  );
+
+  // The clk domain's reset seen without a reset of our own, so that it tells
+  // a power-up from a lone presetn
+  logic clk_up_kept;
+
+  sync_2ff #(.WIDTH(1)) u_power_sync (
+    .clk   (pclk),
+    .rst_n (1'b1),
+    .d     (clk_rst_n),
+    .q     (clk_up_kept)
   );
 
   // configuration copies, clocked only on a write or in reset
@@ -131,8 +146,14 @@ module apb_regs
   // Epoch and RUN follow the clk-domain reset. RUN reads the clk-domain value,
   // so it stays right after a reset of the APB side alone.
   logic       clk_up_before;
-  logic [3:0] epoch;
   logic       run_copy;
+
+  // kept through a lone presetn
+  logic       kept_up_before;
+  logic [3:0] epoch;
+  logic       epoch_used;
+  logic [9:0] run_gap;
+  logic       run_issue;
 
   // replay
   logic       replay_active;
@@ -205,7 +226,6 @@ module apb_regs
       cmd_data <= 32'd0;
       owner_apb <= 1'b0;
       clk_up_before <= 1'b0;
-      epoch <= 4'd0;
       run_copy <= 1'b0;
       replay_active <= 1'b0;
       replay_step <= 5'd0;
@@ -261,7 +281,7 @@ module apb_regs
 
       // crossing: issue when the handshake is idle, finish on the acknowledge
       if (!req && !ack_sync) begin
-        if (replay_active && (!replay_last || sweep_seen)) begin
+        if (replay_active && (!replay_last || (sweep_seen && run_gap == RUN_GAP))) begin
           req <= 1'b1;
           owner_apb <= 1'b0;
           cmd_op <= OP_WRITE;
@@ -290,11 +310,8 @@ module apb_regs
         end
       end
 
-      // clk-domain reset: advance the epoch when it starts, replay after it
+      // clk-domain reset: replay after it
       clk_up_before <= clk_up;
-      if (clk_up_before && !clk_up) begin
-        epoch <= epoch + 4'd1;
-      end
       if (!clk_up) begin
         run_copy <= 1'b0;
         replay_active <= 1'b0;
@@ -302,6 +319,34 @@ module apb_regs
       end else if (!run_seen && !run_copy && !replay_active) begin
         replay_active <= 1'b1;
         replay_step <= 5'd0;
+      end
+    end
+  end
+
+  // The epoch advances when a clk-domain reset starts, but only if a RUN write
+  // has gone out since the last advance, because only then can a store have
+  // carried it. RUN writes are at least RUN_GAP pclk cycles apart, so an
+  // epoch value returns no sooner than 15 gaps after the reset that ended
+  // its use.
+  assign run_issue = presetn && !req && !ack_sync && replay_active && replay_last && sweep_seen && run_gap == RUN_GAP;
+
+  always_ff @(posedge pclk) begin
+    if (!presetn && !clk_up_kept) begin
+      kept_up_before <= 1'b0;
+      epoch <= 4'd0;
+      epoch_used <= 1'b0;
+      run_gap <= RUN_GAP;
+    end else begin
+      kept_up_before <= clk_up_kept;
+      if (kept_up_before && !clk_up_kept && epoch_used) begin
+        epoch <= epoch + 4'd1;
+        epoch_used <= 1'b0;
+      end
+      if (run_issue) begin
+        epoch_used <= 1'b1;
+        run_gap <= 10'd0;
+      end else if (run_gap != RUN_GAP) begin
+        run_gap <= run_gap + 10'd1;
       end
     end
   end

@@ -67,6 +67,21 @@ module cfg_bridge
     .q     (req_sync)
   );
 
+  // A RUN write is broadcast only once EPOCH has been written since the reset
+  // and the sweep is done. A RUN command still held from before a short
+  // rst_n would otherwise open the links with the reset epoch; it is
+  // acknowledged and dropped, and the APB block replays again once it sees
+  // the reset.
+  logic epoch_written;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      epoch_written <= 1'b0;
+    end else if (cfg_wr_valid && cfg_wr_addr == CFG_EPOCH) begin
+      epoch_written <= 1'b1;
+    end
+  end
+
   typedef enum logic [1:0] {
     BRIDGE_IDLE,
     BRIDGE_PART,
@@ -120,7 +135,7 @@ module cfg_bridge
         BRIDGE_IDLE: begin
           if (req_sync) begin
             if (cmd_op == OP_WRITE) begin
-              cfg_wr_valid <= 1'b1;
+              cfg_wr_valid <= cmd_addr != 10'(CFG_RUN) || (epoch_written && sweep_done);
               cfg_wr_addr <= cmd_addr[5:0];
               cfg_wr_data <= cmd_data;
               ack <= 1'b1;

@@ -35,6 +35,8 @@ package niu_pkg;
   localparam int BEAT_PAYLOAD_LSB = 72;
 
   localparam int EPOCH_BITS = 4;
+  // pclk cycles between two RUN writes of the replay
+  localparam int EPOCH_HOLD_CYCLES = 512;
 
   // configuration register indices
   localparam logic [5:0] CFG_TILE_ID = 6'h00;

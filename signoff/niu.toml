@@ -82,7 +82,9 @@ modes = ["func", "mbist"]
 reason = "asynchronous assert, synchronous release after two tck edges; the test select takes trst_n only with test_mode high"
 
 # Levels into pclk: the bridge's acknowledge, the clk domain's registered
-# reset, RUN and the ledger's sweep done, each bit on its own
+# reset, RUN and the ledger's sweep done, each bit on its own. The reset
+# level has a second synchronizer with no reset (u_apb.u_power_sync), which
+# reads through presetn and tells a power-up from a lone presetn.
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_bridge.ack", "part_rst_n", "u_bridge.run", "u_ledger.sweep_done"]
