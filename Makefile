@@ -169,32 +169,46 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call route_rules,$(level))))
 
-# Partition views for the top from the routed database, one session a corner,
-# so that no corner's view takes another's clock-to-output. The LEF comes with
-# the slow corner's session. The top gets a LEF alone.
-$(BUILD)/$(PART)/views.inputs: $(BUILD)/$(PART)/route.done $(BUILD)/$(PART)/final.gds FORCE
-	@$(PYTHON) flow/stamp.py $@ $(BUILD)/$(PART)/route.done $(BUILD)/$(PART)/final.gds $(VIEW_SDC_$(PART)) $(COMMON_SCRIPTS) flow/views.tcl flow/abstract_pins.py
+# Views of both levels from their routed databases, one session a corner, so
+# that no corner's view takes another's clock-to-output. The LEF comes with
+# the slow corner's session. The top's timing model holds the partitions as
+# their views of the same corner.
+VIEW_SDC_$(TOP) ?= $(call SYNTH_SDC,$(TOP),views)
+TOP_LIBS := $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(TOP)/$(TOP)_$(corner).lib)
 
-$(BUILD)/$(PART)/views.done: $(BUILD)/$(PART)/views.inputs
-	$(foreach corner,$(VIEW_CORNERS),($(call run_stage,$(PART),views,$(corner),_$(corner))) && ) true
-	cp $< $@
+.PHONY: views-top liberty-check liberty-check-selftest
+
+views-top: $(BUILD)/$(TOP)/views.done
+
+define views_rules
+$(BUILD)/$(1)/views.inputs: $(BUILD)/$(1)/route.done $(BUILD)/$(1)/final.gds $(VIEW_SDC_$(1)) \
+    $(if $(BLOCK_VIEWS_$(1)),$(BUILD)/$(PART)/views.done) FORCE
+	@$(PYTHON) flow/stamp.py $$@ $(BUILD)/$(1)/route.done $(BUILD)/$(1)/final.gds $(VIEW_SDC_$(1)) $(COMMON_SCRIPTS) \
+	  flow/views.tcl flow/abstract_pins.py $(if $(BLOCK_VIEWS_$(1)),$(PART_VIEWS))
+
+$(BUILD)/$(1)/views.done: $(BUILD)/$(1)/views.inputs
+	$$(foreach corner,$$(VIEW_CORNERS),($$(call run_stage,$(1),views,$$(corner),_$$(corner))) && ) true
+	cp $$< $$@
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call views_rules,$(level))))
 
 $(PART_VIEWS): $(BUILD)/$(PART)/views.done
+$(BUILD)/$(TOP)/$(TOP).lef $(TOP_LIBS): $(BUILD)/$(TOP)/views.done
 
-$(BUILD)/$(TOP)/views.inputs: $(BUILD)/$(TOP)/route.done $(BUILD)/$(TOP)/final.gds FORCE
-	@$(PYTHON) flow/stamp.py $@ $(BUILD)/$(TOP)/route.done $(BUILD)/$(TOP)/final.gds $(COMMON_SCRIPTS) flow/views.tcl flow/abstract_pins.py
-
-$(BUILD)/$(TOP)/views.done: $(BUILD)/$(TOP)/views.inputs
-	$(call run_stage,$(TOP),views,ss,_ss)
-	cp $< $@
-
-$(BUILD)/$(TOP)/$(TOP).lef: $(BUILD)/$(TOP)/views.done
-
-# Hand-off views of both levels
+# Hand-off views of both levels. The top's netlist holds the partition's
+# module ahead of its own, and its constraints come one file a mode, with the
+# view constraints that its models were written from.
 HANDOFF := $(BUILD)/handoff
+HANDOFF_MODES := func shift mbist views
+HANDOFF_SDC_func := $(SDC_$(TOP))
+HANDOFF_SDC_shift := $(SHIFT_SDC_$(TOP))
+HANDOFF_SDC_mbist := $(call SYNTH_SDC,$(TOP),mbist)
+HANDOFF_SDC_views := $(VIEW_SDC_$(TOP))
 HANDOFF_FILES_$(PART) := $(PART).gds $(PART).lef $(foreach corner,$(VIEW_CORNERS),$(PART)_$(corner).lib) \
   $(PART).v $(PART).spef $(PART).sdc $(PART)_views.sdc
-HANDOFF_FILES_$(TOP) := $(TOP).gds $(TOP).lef $(TOP).v $(TOP).spef $(TOP).sdc
+HANDOFF_FILES_$(TOP) := $(TOP).gds $(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(TOP)_$(corner).lib) \
+  $(TOP).v $(TOP).spef $(foreach mode,$(HANDOFF_MODES),$(TOP)_$(mode).sdc)
 
 handoff: $(foreach level,$(LEVELS),$(addprefix $(HANDOFF)/$(level)/,$(HANDOFF_FILES_$(level))))
 
@@ -202,29 +216,115 @@ define handoff_rules
 $(HANDOFF)/$(1)/$(1).gds: $(BUILD)/$(1)/final.gds
 	@mkdir -p $$(@D)
 	cp $$< $$@
-$(HANDOFF)/$(1)/$(1).v: $(BUILD)/$(1)/final.v
-	@mkdir -p $$(@D)
-	cp $$< $$@
 $(HANDOFF)/$(1)/$(1).spef: $(BUILD)/$(1)/final.spef
 	@mkdir -p $$(@D)
 	cp $$< $$@
-$(HANDOFF)/$(1)/$(1).sdc: $(SDC_$(1))
+$(HANDOFF)/$(1)/%.lef: $(BUILD)/$(1)/%.lef
 	@mkdir -p $$(@D)
 	cp $$< $$@
-$(HANDOFF)/$(1)/%.lef: $(BUILD)/$(1)/%.lef
+$(HANDOFF)/$(1)/%.lib: $(BUILD)/$(1)/%.lib
 	@mkdir -p $$(@D)
 	cp $$< $$@
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
 
-$(HANDOFF)/$(PART)/%.lib: $(BUILD)/$(PART)/%.lib
+$(HANDOFF)/$(PART)/$(PART).v: $(BUILD)/$(PART)/final.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/$(TOP)/$(TOP).v: $(BUILD)/$(PART)/final.v $(BUILD)/$(TOP)/final.v
+	@mkdir -p $(@D)
+	cat $^ > $@
+
+$(HANDOFF)/$(PART)/$(PART).sdc: $(SDC_$(PART))
 	@mkdir -p $(@D)
 	cp $< $@
 
 $(HANDOFF)/$(PART)/$(PART)_views.sdc: $(VIEW_SDC_$(PART))
 	@mkdir -p $(@D)
 	cp $< $@
+
+define handoff_sdc_rule
+$(HANDOFF)/$(TOP)/$(TOP)_$(1).sdc: $(HANDOFF_SDC_$(1))
+	@mkdir -p $$(@D)
+	cp $$< $$@
+endef
+
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc_rule,$(mode))))
+
+# The top's Liberty views against the routed block's own timing (tests/views/):
+# the block with the partitions' views in the router, the view alone in sta,
+# one session a corner on each side. The selftest must see the check fail on
+# a view with one arc scaled by 5%, on a view with a broken line, on tables
+# without the acknowledgment group and on a missing table.
+STA ?= sta
+LIBERTY_CHECK := $(BUILD)/liberty_check
+LIBERTY_CORNERS := ss ff
+LIBERTY_BAD := $(LIBERTY_CHECK)/selftest
+VIEW_CHECK_PNR = $(subst -threads $(PNR_THREADS),-threads $(TOOL_THREADS),$(PNR))
+CHECK_LIBERTY := $(PYTHON) tests/views/check_liberty.py
+
+# Port table of the routed block at corner $(1) into $(2).txt
+define block_timing
+SIDE=block CORNER=$(1) CORNERS=$(1) FLOW_DIR=$(CURDIR)/flow LEVEL=$(TOP) OUT=$(CURDIR)/$(BUILD)/$(TOP) \
+  BLOCK_VIEWS="$(BLOCK_VIEWS_$(TOP))" PORT_TIMING=$(2).txt $(VIEW_CHECK_PNR) tests/views/port_timing.tcl \
+  > $(2).log 2>&1 || { tail -20 $(2).log; exit 1; }
+endef
+
+# Port table of view $(2) at corner $(1) into $(3).txt
+define model_timing
+SIDE=model CORNER=$(1) VIEW=$(2) PORT_TIMING=$(3).txt $(STA) -no_init -no_splash -exit -threads $(TOOL_THREADS) \
+  tests/views/port_timing.tcl > $(3).log 2>&1 || { tail -20 $(3).log; exit 1; }
+endef
+
+# Check command of view $(2) at corner $(1) on the port tables $(3) (block) and $(4) (view)
+liberty_compare = $(CHECK_LIBERTY) check --corner $(1) --view $(2) --block $(3) --model $(4)
+
+# Runs a check that must fail, and fail for the reason given
+define expect_liberty_fail
+if $(2) > $(3) 2>&1; then echo "liberty check passed $(1)"; exit 1; fi; \
+grep -m1 -F '$(4)' $(3) || { echo "liberty check rejected $(1) for another reason:"; tail -5 $(3); exit 1; }; \
+echo "liberty check rejects $(1) as it must"
+endef
+
+liberty-check: $(BUILD)/$(TOP)/views.done
+	@mkdir -p $(LIBERTY_CHECK)
+	@rm -f $(LIBERTY_CHECK)/*.txt
+	@for corner in $(LIBERTY_CORNERS); do \
+	  $(call block_timing,$$corner,$(LIBERTY_CHECK)/block_$$corner); \
+	  $(call model_timing,$$corner,$(BUILD)/$(TOP)/$(TOP)_$$corner.lib,$(LIBERTY_CHECK)/model_$$corner); \
+	done
+	@status=0; for corner in $(LIBERTY_CORNERS); do \
+	  $(call liberty_compare,$$corner,$(BUILD)/$(TOP)/$(TOP)_$$corner.lib,$(LIBERTY_CHECK)/block_$$corner.txt,\
+	    $(LIBERTY_CHECK)/model_$$corner.txt) > $(LIBERTY_CHECK)/check_$$corner.txt || status=1; \
+	  cat $(LIBERTY_CHECK)/check_$$corner.txt; echo; \
+	done; exit $$status
+
+# Bad inputs for the selftest, from the slow corner's view and tables
+LIBERTY_SS_VIEW := $(BUILD)/$(TOP)/$(TOP)_ss.lib
+LIBERTY_SCALED_CHECK = $(call liberty_compare,ss,$(LIBERTY_BAD)/scaled.lib,$(LIBERTY_BAD)/block_ss.txt,$(LIBERTY_BAD)/model_scaled.txt)
+LIBERTY_BROKEN_CHECK = $(call liberty_compare,ss,$(LIBERTY_BAD)/broken.lib,$(LIBERTY_BAD)/block_ss.txt,$(LIBERTY_BAD)/model_ss.txt)
+LIBERTY_NO_GROUP_CHECK = $(call liberty_compare,ss,$(LIBERTY_SS_VIEW),$(LIBERTY_BAD)/block_no_ack.txt,$(LIBERTY_BAD)/model_no_ack.txt)
+LIBERTY_MISSING_CHECK = $(call liberty_compare,ss,$(LIBERTY_SS_VIEW),$(LIBERTY_BAD)/block_ss.txt,$(LIBERTY_BAD)/absent.txt)
+LIBERTY_SCALED_MISS := MISS rt0_flit_valid: max_arrival
+LIBERTY_NO_GROUP_MISS := group ack events: no setup figure
+
+liberty-check-selftest: $(BUILD)/$(TOP)/views.done
+	@mkdir -p $(LIBERTY_BAD)
+	@rm -f $(LIBERTY_BAD)/*
+	@$(call block_timing,ss,$(LIBERTY_BAD)/block_ss)
+	@$(call model_timing,ss,$(LIBERTY_SS_VIEW),$(LIBERTY_BAD)/model_ss)
+	@$(CHECK_LIBERTY) scale-arc $(LIBERTY_SS_VIEW) $(LIBERTY_BAD)/scaled.lib --pin rt0_flit_valid \
+	  --timing-type rising_edge --factor 1.05
+	@$(call model_timing,ss,$(LIBERTY_BAD)/scaled.lib,$(LIBERTY_BAD)/model_scaled)
+	@$(call expect_liberty_fail,a view with one arc scaled,$(LIBERTY_SCALED_CHECK),$(LIBERTY_BAD)/scaled.report,$(LIBERTY_SCALED_MISS))
+	@sed '/^  cell ("$(TOP)") {/a\    area 1.0 ;' $(LIBERTY_SS_VIEW) > $(LIBERTY_BAD)/broken.lib
+	@$(call expect_liberty_fail,a view with a broken line,$(LIBERTY_BROKEN_CHECK),$(LIBERTY_BAD)/broken.report,unparsed line)
+	@$(CHECK_LIBERTY) drop-ports $(LIBERTY_BAD)/block_ss.txt $(LIBERTY_BAD)/block_no_ack.txt --prefix ack_
+	@$(CHECK_LIBERTY) drop-ports $(LIBERTY_BAD)/model_ss.txt $(LIBERTY_BAD)/model_no_ack.txt --prefix ack_
+	@$(call expect_liberty_fail,tables without a group,$(LIBERTY_NO_GROUP_CHECK),$(LIBERTY_BAD)/no_group.report,$(LIBERTY_NO_GROUP_MISS))
+	@$(call expect_liberty_fail,a missing table,$(LIBERTY_MISSING_CHECK),$(LIBERTY_BAD)/missing.report,cannot read)
 
 # Clock skew and insertion delay of both levels, on the routed databases
 clock-report: $(BUILD)/$(PART)/route.done $(BUILD)/$(TOP)/route.done $(BUILD)/$(PART)/views.done
@@ -259,11 +359,14 @@ $(foreach level,$(LEVELS),$(eval FINAL_NETLIST_$(level) := $(BUILD)/$(level)/fin
 include tools/equiv.mk
 
 # ---------------------------------------------------------------------------
-# Power of the three workloads, static IR drop at 1.25 times full load and
-# the SLVT share (tests/power/). POWER_STAGE names the layout stage whose
-# netlist and database are read; the activity comes from a gate-level run of
-# the testbench on both levels' netlists. These targets read what the flow
-# has built and never rebuild it: a missing input stops them.
+# Power of the three workloads, static IR drop at full load and 1.25 times
+# full load, and the SLVT share (tests/power/). POWER_STAGE names the layout
+# stage whose netlist and database are read; the activity comes from a
+# gate-level run of the testbench on both levels' netlists. These targets
+# read what the flow has built and never rebuild it: a missing input stops
+# them. `make power ir slvt` writes the maps runs/ir_<level>_<net>_full.png
+# (full load) and runs/ir_<level>_<net>.png (1.25 times) and the table
+# runs/power_table.rst.
 
 POWER_STAGE ?= final
 POWER_DIR := $(BUILD)/power/$(POWER_STAGE)
@@ -271,24 +374,16 @@ POWER_DIR := $(BUILD)/power/$(POWER_STAGE)
 POWER_ARGS = --stage $(POWER_STAGE) --threads $(TOOL_THREADS) \
   --pnr "$(subst -threads $(PNR_THREADS),-threads $(TOOL_THREADS),$(PNR))"
 POWER_SUPPLY := 0.70
-# Drawn in full red: each level's share of 3% at 1.25 times full load
-IR_MAP_LIMIT_$(PART) := 0.75
-IR_MAP_LIMIT_$(TOP) := 2.25
 
 .PHONY: power ir slvt
 
 power:
 	$(PYTHON) tests/power/run_power.py $(POWER_ARGS) --steps build,simulate,power,check-power
 
-ir:
-	$(PYTHON) tests/power/run_power.py $(POWER_ARGS) --supply $(POWER_SUPPLY) --steps ir
-	@for level in $(LEVELS); do for net in VDD VSS; do \
-	  $(PYTHON) tests/power/ir_map.py $(POWER_DIR)/ir_$$level/$$net.voltage.csv runs/ir_$${level}_$$net.png \
-	    --net $$net --supply $(POWER_SUPPLY) \
-	    --limit-pct $$( [ $$level = $(PART) ] && echo $(IR_MAP_LIMIT_$(PART)) || echo $(IR_MAP_LIMIT_$(TOP)) ) \
-	    || exit 1; \
-	done; done
-	$(PYTHON) tests/power/run_power.py $(POWER_ARGS) --steps check-ir
+# The IR run reads the power run's figures, so under -j it waits for a power run in the same call
+ir: $(if $(filter power own-checks,$(MAKECMDGOALS)),power)
+	$(PYTHON) tests/power/run_power.py $(POWER_ARGS) --supply $(POWER_SUPPLY) \
+	  --steps ir,table,self-test,check-ir
 
 # The check must also reject a netlist with three of five cells in SLVT
 slvt:
@@ -326,16 +421,29 @@ scan-sim-selftest: $(FINAL_NETLIST_$(PART))
 	@$(call gate_check,$(PYTHON) tests/scan/run_scan.py --level $(PART) --netlist $(FINAL_NETLIST_$(PART)) \
 	  --work $(SIM_DIR)/$(PART)/scan --simulator "$(GATE_SIM)" --self-test,$(SIM_DIR)/$(PART)/scan_selftest.txt)
 
+# Each reset alone from unknown state, and from a running state that follows a
+# power-up with every reset together
 reset-sim: $(FINAL_NETLIST_$(PART)) $(FINAL_NETLIST_$(TOP))
 	@$(call gate_check,$(PYTHON) tests/reset/run_reset.py --level $(PART) --netlist $(FINAL_NETLIST_$(PART)) \
 	  --work $(SIM_DIR)/$(PART)/reset --simulator "$(GATE_SIM)",$(SIM_DIR)/$(PART)/reset.txt)
 	@$(call gate_check,$(PYTHON) tests/reset/run_reset.py --level $(TOP) --netlist $(FINAL_NETLIST_$(TOP)) \
 	  --block $(FINAL_NETLIST_$(PART)) --work $(SIM_DIR)/$(TOP)/reset --simulator "$(GATE_SIM)",$(SIM_DIR)/$(TOP)/reset.txt)
 
-# The partition with no reset applied must fail on unknown outputs
-reset-sim-selftest: $(FINAL_NETLIST_$(PART))
+# Both levels with no reset applied, and from running without the power-up,
+# must fail
+reset-sim-selftest: $(FINAL_NETLIST_$(PART)) $(FINAL_NETLIST_$(TOP))
 	@$(call gate_check,$(PYTHON) tests/reset/run_reset.py --level $(PART) --netlist $(FINAL_NETLIST_$(PART)) \
 	  --work $(SIM_DIR)/$(PART)/reset --simulator "$(GATE_SIM)" --self-test,$(SIM_DIR)/$(PART)/reset_selftest.txt)
+	@$(call gate_check,$(PYTHON) tests/reset/run_reset.py --level $(TOP) --netlist $(FINAL_NETLIST_$(TOP)) \
+	  --block $(FINAL_NETLIST_$(PART)) --work $(SIM_DIR)/$(TOP)/reset --simulator "$(GATE_SIM)" --self-test,$(SIM_DIR)/$(TOP)/reset_selftest.txt)
+
+# The crossings check lists no crossing into the APB block's power-up
+# synchronizer, so its structure is checked here on the final top netlist.
+# The self-test adds a gate on the first stage's output, which must be found.
+.PHONY: sync-check
+sync-check: $(FINAL_NETLIST_$(TOP))
+	$(PYTHON) tests/gates/sync_check.py $(FINAL_NETLIST_$(TOP))
+	$(PYTHON) tests/gates/sync_check.py $(FINAL_NETLIST_$(TOP)) --self-test
 
 # ---------------------------------------------------------------------------
 # Continuous integration and the whole sign-off. CI runs the testbench and
@@ -346,7 +454,7 @@ SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 4
 CHECKS := $(BUILD)/checks
 
-.PHONY: ci ci-function ci-flow ci-early flow-gate flow-gate-selftest signoff signoff-part signoff-top own-checks model
+.PHONY: ci ci-function ci-flow-stream ci-flow ci-early ci-early-part ci-early-top flow-gate flow-gate-selftest signoff signoff-part signoff-top own-checks model
 
 define gate_rules
 $(BUILD)/$(1)/gate.metrics: $(BUILD)/$(1)/route.done flow/gate.tcl flow/common.tcl
@@ -369,17 +477,34 @@ flow-gate-selftest: $(BUILD)/$(PART)/gate.metrics
 	  echo "flow gate passed a bad input"; exit 1; fi
 	@echo "flow gate rejects the bad input as it must"
 
-ci: ci-function ci-flow ci-early
+# CI runs two streams side by side on 15 cores. The function checks, which
+# need only the RTL, take seven: the top's mutants first, as the longest
+# step. The flow takes eight, and the two early runs share them once both
+# levels are placed and routed.
+CI_FUNCTION_CORES := 7
+CI_EARLY_CORES := 4
+FUNCTION_CHECKS := lock,design,bench,coverage,mutants
+
+ci:
+	$(MAKE) -j2 ci-function ci-flow-stream
 
 ci-function:
-	$(SIGNOFF) run signoff/$(PART).toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(CHECKS)/$(PART)_function
-	$(SIGNOFF) run signoff/$(TOP).toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(CHECKS)/$(TOP)_function
+	$(SIGNOFF) run signoff/$(TOP).toml -j $(CI_FUNCTION_CORES) --only $(FUNCTION_CHECKS) --out $(CHECKS)/$(TOP)_function
+	$(SIGNOFF) run signoff/$(PART).toml -j $(CI_FUNCTION_CORES) --only $(FUNCTION_CHECKS) --out $(CHECKS)/$(PART)_function
+
+ci-flow-stream:
+	$(MAKE) -j1 ci-flow
+	$(MAKE) -j2 ci-early-part ci-early-top
 
 ci-flow: route-part route-top flow-gate flow-gate-selftest check-floorplan equiv equiv-selftest
 
-ci-early: $(BUILD)/$(PART)/place.done $(BUILD)/$(TOP)/place.done
-	$(SIGNOFF) run signoff/$(PART).toml -j $(SIGNOFF_CORES) --early $(BUILD)/$(PART)/2_4_place.def --out $(CHECKS)/$(PART)_early
-	$(SIGNOFF) run signoff/$(TOP).toml -j $(SIGNOFF_CORES) --early $(BUILD)/$(TOP)/2_4_place.def --out $(CHECKS)/$(TOP)_early
+ci-early: ci-early-part ci-early-top
+
+ci-early-part: $(BUILD)/$(PART)/place.done
+	$(SIGNOFF) run signoff/$(PART).toml -j $(CI_EARLY_CORES) --early $(BUILD)/$(PART)/2_4_place.def --out $(CHECKS)/$(PART)_early
+
+ci-early-top: $(BUILD)/$(TOP)/place.done
+	$(SIGNOFF) run signoff/$(TOP).toml -j $(CI_EARLY_CORES) --early $(BUILD)/$(TOP)/2_4_place.def --out $(CHECKS)/$(TOP)_early
 
 # The whole sign-off, one level at a time, then the project's own scripts
 signoff: signoff-part signoff-top own-checks
@@ -390,7 +515,9 @@ signoff-part: route-part handoff
 signoff-top: route-top handoff
 	$(SIGNOFF) run signoff/$(TOP).toml -j $(SIGNOFF_CORES)
 
-own-checks: flow-gate check-floorplan equiv scan-sim reset-sim clock-report power ir slvt
+own-checks: flow-gate flow-gate-selftest check-floorplan equiv equiv-selftest scan-sim scan-sim-selftest \
+  reset-sim reset-sim-selftest sync-check clock-report power ir slvt flat-timing flat-timing-selftest \
+  liberty-check liberty-check-selftest
 
 model:
 	$(MAKE) -C model

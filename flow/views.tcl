@@ -1,5 +1,4 @@
-# Views of a routed level at one corner: abstract LEF (slow corner) and, for a
-# partition, its timing model
+# Views of a routed level at one corner: abstract LEF (slow corner) and timing model
 
 set flow_dir $::env(FLOW_DIR)
 source $flow_dir/common.tcl
@@ -16,7 +15,31 @@ if {[info exists routing_stripe_layer] && $corners eq "ss"} {
     }
   }
 }
+
+# The grid gives the M9 straps pins only where they end on the die edge, but
+# the bumps land on the straps themselves, so every M9 strap of a supply
+# becomes a pin shape of the abstract. The database is not written back.
 if {$corners eq "ss"} {
+  set bump_layer [[ord::get_db_tech] findLayer M9]
+  foreach net [[block] getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} { continue }
+    set bterm [[block] findBTerm [$net getName]]
+    if {$bterm eq "NULL"} { continue }
+    set straps 0
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [$box getTechLayer] ne $bump_layer} { continue }
+        set pin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $pin $bump_layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+        $pin setPlacementStatus FIRM
+        incr straps
+      }
+    }
+    if {$straps} {
+      puts "views: [$net getName] has $straps M9 straps as pins"
+    }
+  }
+
   # The grown abstract stays out of the level's folder, whose LEFs the GDS
   # merge reads along with the DEF.
   file mkdir $out/abstract
@@ -24,13 +47,12 @@ if {$corners eq "ss"} {
   exec python3 $flow_dir/abstract_pins.py $out/abstract/${level}_grown.lef $out/$level.lef \
     --def $out/final.def --gds $out/final.gds >@ stdout
 }
-# Timing model from the extracted wires, for a level that has view
-# constraints. They leave out the port drivers, which the model would
-# otherwise count into every arc.
-if {$::env(VIEW_SDC) ne ""} {
-  read_spef $out/final.spef
-  set ::clock_tree_built 1
-  read_sdc $::env(VIEW_SDC)
-  set_propagated_clock [all_clocks]
-  write_timing_model -library_name ${level}_$corners -cell_name $level $out/${level}_$corners.lib
-}
+
+# Timing model from the extracted wires, with the partitions' views at the
+# same corner. The view constraints leave out the port drivers, which the
+# model would otherwise count into every arc.
+read_spef $out/final.spef
+set ::clock_tree_built 1
+read_sdc $::env(VIEW_SDC)
+set_propagated_clock [all_clocks]
+write_timing_model -library_name ${level}_$corners -cell_name $level $out/${level}_$corners.lib
