@@ -1,4 +1,5 @@
-# Typical views of a level for power and IR, with its placed wires estimated
+# Typical views of a level for power and IR, with its extracted wires if
+# it is routed and its placed wires estimated if not
 
 set flow_dir $::env(FLOW_DIR)
 set platform $::env(FLOW_HOME)/platforms/asap7
@@ -22,4 +23,8 @@ read_db $::env(DB)
 read_sdc $::env(SDC)
 source $platform/setRC.tcl
 source $flow_dir/timing.tcl
-estimate_parasitics -placement
+if {$::env(SPEF) ne ""} {
+  read_spef $::env(SPEF)
+} else {
+  estimate_parasitics -placement
+}

@@ -34,6 +34,54 @@ def colour(fraction):
     return stops[low] * (1 - weight) + stops[low + 1] * weight
 
 
+def read_drops(path, net, supply):
+    """Instances, x, y (um) and drop (V) of every node in a voltage file."""
+    names, xs, ys, drops = [], [], [], []
+    with open(path) as table:
+        reader = csv.DictReader(table)
+        missing = {"Instance", "X location", "Y location", "Voltage"} - set(reader.fieldnames or [])
+        if missing:
+            sys.exit(f"ir_map: {path} has no column {', '.join(sorted(missing))}")
+        for row in reader:
+            try:
+                volts = float(row["Voltage"])
+                xs.append(float(row["X location"]))
+                ys.append(float(row["Y location"]))
+            except (TypeError, ValueError):
+                sys.exit(f"ir_map: {path}: unparsed line {row}")
+            names.append(row["Instance"])
+            drops.append(supply - volts if net == "VDD" else volts)
+    if not drops:
+        sys.exit(f"ir_map: no nodes in {path}")
+    return names, numpy.array(xs), numpy.array(ys), numpy.array(drops)
+
+
+def draw(png, xs, ys, drops, supply, limit_pct, width=240, bins=60):
+    # Worst drop in each bin, bins without a cell in grey, then scaled up
+    x0, x1, y0, y1 = xs.min(), xs.max(), ys.min(), ys.max()
+    step = max((x1 - x0) / bins, 1e-6)
+    bins_y = int((y1 - y0) / step) + 1
+    columns = numpy.minimum(((xs - x0) / step).astype(int), bins - 1)
+    rows = bins_y - 1 - ((ys - y0) / step).astype(int)
+    worst = numpy.full((bins_y, bins), -1.0)
+    numpy.maximum.at(worst, (rows, columns), drops)
+    limit = supply * limit_pct / 100.0
+    pixels = colour(worst / limit)
+    pixels[worst < 0] = [200, 200, 200]
+    scale = max(1, width // bins)
+    pixels = pixels.repeat(scale, axis=0).repeat(scale, axis=1)
+
+    # Worst point framed in black
+    peak = drops.argmax()
+    top, left = rows[peak] * scale, columns[peak] * scale
+    frame = max(3, scale // 2)
+    box = (slice(max(0, top - frame), top + scale + frame), slice(max(0, left - frame), left + scale + frame))
+    inner = pixels[box].copy()
+    pixels[box] = [0, 0, 0]
+    pixels[box][2:-2, 2:-2] = inner[2:-2, 2:-2]
+    write_png(png, pixels)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("voltages")
@@ -45,33 +93,11 @@ def main():
     parser.add_argument("--bins", type=int, default=60, help="bins across the width")
     args = parser.parse_args()
 
-    xs, ys, drops = [], [], []
-    with open(args.voltages) as table:
-        for row in csv.DictReader(table):
-            volts = float(row["Voltage"])
-            xs.append(float(row["X location"]))
-            ys.append(float(row["Y location"]))
-            drops.append(args.supply - volts if args.net == "VDD" else volts)
-    if not drops:
-        sys.exit(f"ir_map: no nodes in {args.voltages}")
-    xs, ys, drops = numpy.array(xs), numpy.array(ys), numpy.array(drops)
-
-    # Worst drop in each bin, bins without a cell in grey, then scaled up
-    x0, x1, y0, y1 = xs.min(), xs.max(), ys.min(), ys.max()
-    step = max((x1 - x0) / args.bins, 1e-6)
-    bins_y = int((y1 - y0) / step) + 1
-    columns = numpy.minimum(((xs - x0) / step).astype(int), args.bins - 1)
-    rows = bins_y - 1 - ((ys - y0) / step).astype(int)
-    worst = numpy.full((bins_y, args.bins), -1.0)
-    numpy.maximum.at(worst, (rows, columns), drops)
-    limit = args.supply * args.limit_pct / 100.0
-    pixels = colour(worst / limit)
-    pixels[worst < 0] = [200, 200, 200]
-    scale = max(1, args.width // args.bins)
-    pixels = pixels.repeat(scale, axis=0).repeat(scale, axis=1)
-    write_png(args.png, pixels)
-    print(f"{args.net}: worst {1e3 * drops.max():.2f} mV ({100 * drops.max() / args.supply:.2f}% of "
-          f"{args.supply:.2f} V) at {xs[drops.argmax()]:.1f}, {ys[drops.argmax()]:.1f} um; "
+    names, xs, ys, drops = read_drops(args.voltages, args.net, args.supply)
+    draw(args.png, xs, ys, drops, args.supply, args.limit_pct, args.width, args.bins)
+    peak = drops.argmax()
+    print(f"{args.net}: worst {1e3 * drops[peak]:.2f} mV ({100 * drops[peak] / args.supply:.2f}% of "
+          f"{args.supply:.2f} V) at {xs[peak]:.1f}, {ys[peak]:.1f} um ({names[peak]}); "
           f"red at {args.limit_pct}%; {args.png}")
 
 

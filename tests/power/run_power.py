@@ -2,8 +2,11 @@
 """Power of the three workloads on the netlists of the partition and the top."""
 
 import argparse
+import contextlib
 import csv
 import gzip
+import hashlib
+import io
 import json
 import os
 import re
@@ -13,6 +16,9 @@ import subprocess
 import sys
 import time
 from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import ir_map  # noqa: E402
 
 ROOT = Path(__file__).resolve().parent.parent.parent
 PERIOD_NS = 0.952
@@ -43,15 +49,21 @@ WORKLOADS = {
     "idle": {"test": "idle", "from_ns": 3000.0, "to_ns": 15000.0},
 }
 
+LABELS = {"full": "full load", "one_core": "one core", "idle": "idle"}
+
 # The specification's limits: standard-cell power ratios of the whole unit,
-# and each level's share of the drop at 1.25 times full load
+# and each level's share of the drop, at full load and at 1.25 times
 IDLE_LIMIT_PCT = 15.0
 ONE_CORE_LIMIT_PCT = 40.0
-IR_LIMIT_PCT = {"niu_part": 0.75, "niu": 2.25}
+IR_LOADS = {"full": 1.0, "125": 1.25}
+IR_LIMIT_PCT = {"full": {"niu_part": 0.6, "niu": 1.8}, "125": {"niu_part": 0.75, "niu": 2.25}}
+IR_MAPS = {"full": "ir_{level}_{net}_full.png", "125": "ir_{level}_{net}.png"}
+MAP_WIDTH = {"niu_part": 240, "niu": 480}
 
 # SRAM estimates in mW: every cycle a read and a write, and deselected
-SRAM_ACCESS_MW = {"fakeregfile_128x64": 4.0, "fakeregfile_64x64": 2.0}
+SRAM_ACCESS_MW = {"128x64": 4.0, "64x64": 2.0}
 SRAM_IDLE_MW = 0.2
+SRAMS_PER_SCOPE = {"partition": {"128x64": 8, "64x64": 1}, "top": {"128x64": 2}}
 
 
 def fail(message):
@@ -212,12 +224,19 @@ def build(args, work):
     # annotates.
     pnr = shlex.split(args.pnr)
     netlists = []
+    database = {"commit": git_state()}
     for level in ("niu_part", "niu"):
         source = ROOT / args.build_dir / level / args.stage
-        for suffix in (".odb", ".def"):
+        # a routed stage brings its extracted wires
+        suffixes = (".odb", ".def", ".metrics") + ((".spef",) if args.stage == "final" else ())
+        for suffix in suffixes:
             if not source.with_suffix(suffix).exists():
                 fail(f"missing {source.with_suffix(suffix)}")
             shutil.copyfile(source.with_suffix(suffix), work / f"{level}{suffix}")
+        with open(work / f"{level}.odb", "rb") as odb:
+            digest = hashlib.file_digest(odb, "sha256").hexdigest()
+        database[level] = {"odb": str(source.with_suffix(".odb").relative_to(ROOT)), "sha256": digest,
+                           "run": run_of(level, args.stage, work / f"{level}.metrics")}
         script = work / f"write_{level}.tcl"
         script.write_text(f"read_db {work / (level + '.odb')}\nwrite_verilog {work / (level + '_layout.v')}\n")
         run_logged(pnr + [str(script)], work / f"write_{level}.log")
@@ -230,6 +249,7 @@ def build(args, work):
     if not view.exists():
         fail(f"missing {view}")
     shutil.copyfile(view, work / "niu_part.lib")
+    (work / "database.json").write_text(json.dumps(database, indent=1))
 
     # One model of the partition for its four copies keeps the build small
     config = work / "power.vlt"
@@ -292,14 +312,69 @@ def simulate(args, work):
         raw.unlink()
         counts = {}
         for line in log_path.read_text().splitlines():
-            match = re.match(r"SRAM (\S+)\.access_count reads (\d+) writes (\d+)", line)
-            if match:
-                counts[match.group(1)] = (int(match.group(2)), int(match.group(3)))
-        if len(counts) != 4 * 9 + 2:
-            fail(f"{name}: {len(counts)} SRAM counts, expected 38")
+            if not line.startswith("SRAM "):
+                continue
+            match = re.fullmatch(r"SRAM (\S+)\.access_count (\d+x\d+) reads (\d+) writes (\d+)", line)
+            if not match or match.group(2) not in SRAM_ACCESS_MW:
+                fail(f"{name}: unparsed line '{line}' in {log_path}")
+            counts[match.group(1)] = {"kind": match.group(2), "reads": int(match.group(3)),
+                                      "writes": int(match.group(4))}
+        check_sram_set(name, counts)
         accesses[name] = {"cycles": window / PERIOD_NS, "srams": counts}
         print(f"{name}: {seconds:.0f} s, {len(counts)} SRAMs counted")
     (work / "accesses.json").write_text(json.dumps(accesses, indent=1))
+
+
+def check_sram_set(name, counts):
+    for scope in PARTITIONS + [None]:
+        kinds = {}
+        for path, count in counts.items():
+            if scope_of(path) == scope:
+                kinds[count["kind"]] = kinds.get(count["kind"], 0) + 1
+        expected = SRAMS_PER_SCOPE["top" if scope is None else "partition"]
+        if kinds != expected:
+            fail(f"{name}: SRAMs of {scope or 'the top'} are {kinds}, expected {expected}")
+
+
+def scope_of(path):
+    match = re.search(r"\.dut\.(u_part\d)\.", path)
+    return match.group(1) if match else None
+
+
+# Database and scripts behind the figures: the row of runs/runs.csv whose
+# figures equal the stage's metrics names the run.
+RUN_FIGURES = {"cells": "cells", "setup_wns_ps": "setup_wns_ss_ps", "hold_wns_ps": "hold_wns_ss_ps",
+               "setup_wns_ff_ps": "setup_wns_ff_ps", "hold_wns_ff_ps": "hold_wns_ff_ps",
+               "cell_area_um2": "cell_area_um2", "clock_latency_ps": "clock_latency_ss_ps"}
+
+
+def run_of(level, stage, metrics_path):
+    metrics = dict(line.split(None, 1) for line in metrics_path.read_text().splitlines() if len(line.split()) > 1)
+    table = ROOT / "runs" / "runs.csv"
+    if not table.exists():
+        fail(f"missing {table}")
+    with open(table, newline="") as handle:
+        rows = [row for row in csv.DictReader(handle) if row["level"] == level and row["stage"] == stage]
+    matches = [row for row in rows if all(row.get(column, "") == metrics.get(key, "").strip()
+                                          for column, key in RUN_FIGURES.items())]
+    if not matches:
+        return {"name": None, "netlist": None}
+    return {"name": matches[-1]["run"].removesuffix(f"_{stage}"), "netlist": matches[-1]["netlist"]}
+
+
+READ_FILES = set(BENCH_FILES) | {"Makefile", "flow/power.tcl", "flow/ir.tcl", "flow/power_views.tcl",
+                                 "flow/timing.tcl", "runs/runs.csv"}
+
+
+def git_state():
+    def git(*words):
+        result = subprocess.run(["git", "--no-optional-locks", *words], cwd=ROOT, capture_output=True, text=True)
+        if result.returncode != 0:
+            fail(f"git {' '.join(words)}: {result.stderr.strip()}")
+        return result.stdout
+
+    changed = [line[3:] for line in git("status", "--porcelain", "--untracked-files=no").splitlines()]
+    return {"commit": git("rev-parse", "--short", "HEAD").strip(), "changed": changed}
 
 
 def level_env(args, work, level, report_dir):
@@ -308,6 +383,8 @@ def level_env(args, work, level, report_dir):
                DB=str(work / f"{level}.odb"),
                SDC=str(ROOT / args.build_dir / "synth" / level / f"{level}_func.sdc"),
                REPORT_DIR=str(report_dir))
+    spef = work / f"{level}.spef"
+    env["SPEF"] = str(spef) if spef.exists() else ""
     for key in ("DB", "SDC"):
         if not Path(env[key]).exists():
             fail(f"missing {env[key]}")
@@ -315,25 +392,50 @@ def level_env(args, work, level, report_dir):
 
 
 GROUPS = ("Sequential", "Combinational", "Clock", "Macro", "Pad", "Total")
+COLUMNS = ("internal", "switching", "leakage", "total")
 
 
+# Figures in mW. Registers take their clock pins' power, and the clock tree
+# its buffers, inverters and clock gates; leakage is split off all three.
 def parse_power(path):
+    if not path.exists():
+        fail(f"missing {path}")
     groups = {}
     for line in path.read_text().splitlines():
         fields = line.split()
-        if fields and fields[0] in GROUPS and len(fields) >= 5:
-            groups[fields[0]] = float(fields[4]) * 1e3
+        if not fields or fields[0] not in GROUPS:
+            continue
+        try:
+            values = [float(field) * 1e3 for field in fields[1:5]]
+        except ValueError:
+            fail(f"{path}: unparsed line '{line}'")
+        if len(values) != 4:
+            fail(f"{path}: unparsed line '{line}'")
+        group = dict(zip(COLUMNS, values))
+        if abs(sum(values[:3]) - values[3]) > 0.02 * values[3] + 1e-3:
+            fail(f"{path}: {fields[0]} columns do not add up to its total")
+        groups[fields[0]] = group
     if set(groups) != set(GROUPS):
         fail(f"{path}: power groups missing ({sorted(set(GROUPS) - set(groups))})")
-    groups["cells"] = groups["Total"] - groups["Macro"] - groups["Pad"]
-    return groups
+    cell_groups = [groups[name] for name in ("Sequential", "Combinational", "Clock")]
+    return {
+        "groups": groups,
+        "clock_tree": groups["Clock"]["internal"] + groups["Clock"]["switching"],
+        "registers": groups["Sequential"]["internal"] + groups["Sequential"]["switching"],
+        "combinational": groups["Combinational"]["internal"] + groups["Combinational"]["switching"],
+        "leakage": sum(group["leakage"] for group in cell_groups),
+        "cells": sum(group["total"] for group in cell_groups),
+        "macro": groups["Macro"]["total"],
+    }
 
 
 def parse_annotation(path):
+    if not path.exists():
+        fail(f"missing {path}")
     counts = dict(re.findall(r"^(saif|unannotated)\s+(\d+)", path.read_text(), re.M))
-    if "saif" not in counts:
-        fail(f"{path}: no annotated pins")
-    annotated, missing = int(counts["saif"]), int(counts.get("unannotated", 0))
+    if "saif" not in counts or "unannotated" not in counts:
+        fail(f"{path}: no annotated or unannotated pin count")
+    annotated, missing = int(counts["saif"]), int(counts["unannotated"])
     return 100.0 * annotated / (annotated + missing)
 
 
@@ -342,16 +444,20 @@ def sram_mw(accesses, name):
     over twice the cycles, so that a read and a write every cycle is full."""
     load = accesses[name]
     result = {}
-    for path, (reads, writes) in load["srams"].items():
-        kind = "fakeregfile_64x64" if "ack" in path else "fakeregfile_128x64"
-        rate = min(1.0, (reads + writes) / (2.0 * load["cycles"]))
-        result[path] = (kind, rate, SRAM_IDLE_MW + (SRAM_ACCESS_MW[kind] - SRAM_IDLE_MW) * rate)
+    for path, count in load["srams"].items():
+        kind = count["kind"]
+        rate = min(1.0, (count["reads"] + count["writes"]) / (2.0 * load["cycles"]))
+        upper = min(1.0, (count["reads"] + count["writes"]) / load["cycles"])
+        result[path] = {"kind": kind, "rate": rate, "mw": SRAM_IDLE_MW + (SRAM_ACCESS_MW[kind] - SRAM_IDLE_MW) * rate,
+                        "upper_mw": SRAM_IDLE_MW + (SRAM_ACCESS_MW[kind] - SRAM_IDLE_MW) * upper}
     return result
 
 
 def power(args, work):
     report_dir = work / "reports"
-    report_dir.mkdir(exist_ok=True)
+    if report_dir.exists():
+        shutil.rmtree(report_dir)
+    report_dir.mkdir()
     accesses = json.loads((work / "accesses.json").read_text())
     pnr = shlex.split(args.pnr)
     results = {}
@@ -372,31 +478,54 @@ def power(args, work):
                 results[key]["annotated"] = parse_annotation(report_dir / f"{key}.annotation")
     srams = {name: sram_mw(accesses, name) for name in WORKLOADS}
     (work / "power.json").write_text(json.dumps({"cells": results, "srams": srams}, indent=1))
-    report(work, results, srams)
+    print(summary_text(results, srams), end="")
 
 
+PARTS = ("clock_tree", "registers", "combinational", "leakage", "cells")
 
-def report(work, results, srams):
-    def level_mw(level, name):
-        scopes = PARTITIONS if level == "niu_part" else ["dut"]
-        return sum(results[f"{level}.{name}.{scope}"]["cells"] for scope in scopes)
 
-    def sram_total(name, top):
-        return sum(mw for path, (_, _, mw) in srams[name].items() if ("u_part" in path) != top)
-
-    lines = [f"{'level':14s} {'full mW':>9s} {'one core':>9s} {'idle':>9s} {'idle/full':>10s} {'one/full':>9s}"]
+def level_rows(results, srams, name):
+    """Power of each partition copy, the four together, the top and the unit."""
     rows = {}
-    for label, level in (("partition x4", "niu_part"), ("top", "niu")):
-        rows[label] = [level_mw(level, name) for name in WORKLOADS]
-    rows["chip"] = [a + b for a, b in zip(rows["partition x4"], rows["top"])]
-    rows["SRAM (est.)"] = [sram_total(name, False) + sram_total(name, True) for name in WORKLOADS]
-    for label, (full, one, idle) in rows.items():
-        lines.append(f"{label:14s} {full:9.2f} {one:9.2f} {idle:9.2f} {100 * idle / full:9.1f}% {100 * one / full:8.1f}%")
-    for key, value in sorted(results.items()):
-        lines.append(f"  {key:32s} cells {value['cells']:8.3f} mW  clock {value['Clock']:7.3f}  annotated {value['annotated']:.1f}%")
-    text = "\n".join(lines) + "\n"
-    (work / "power_summary.txt").write_text(text)
-    print(text, end="")
+    for scope in PARTITIONS:
+        row = {part: results[f"niu_part.{name}.{scope}"][part] for part in PARTS}
+        row["srams"] = sum(sram["mw"] for path, sram in srams[name].items() if scope_of(path) == scope)
+        row["srams_upper"] = sum(sram["upper_mw"] for path, sram in srams[name].items() if scope_of(path) == scope)
+        rows[scope] = row
+    rows["partitions"] = {key: sum(rows[scope][key] for scope in PARTITIONS) for key in rows[PARTITIONS[0]]}
+    top = {part: results[f"niu.{name}.dut"][part] for part in PARTS}
+    top["srams"] = sum(sram["mw"] for path, sram in srams[name].items() if scope_of(path) is None)
+    top["srams_upper"] = sum(sram["upper_mw"] for path, sram in srams[name].items() if scope_of(path) is None)
+    rows["top"] = top
+    rows["unit"] = {key: rows["partitions"][key] + top[key] for key in top}
+    return rows
+
+
+def ratios(results, srams):
+    units = {name: level_rows(results, srams, name)["unit"] for name in WORKLOADS}
+    figures = {}
+    for name, limit in (("idle", IDLE_LIMIT_PCT), ("one_core", ONE_CORE_LIMIT_PCT)):
+        figures[name] = {
+            "limit": limit,
+            "cells": 100.0 * units[name]["cells"] / units["full"]["cells"],
+            "with_srams": 100.0 * (units[name]["cells"] + units[name]["srams"])
+            / (units["full"]["cells"] + units["full"]["srams"]),
+            "with_srams_upper": 100.0 * (units[name]["cells"] + units[name]["srams_upper"])
+            / (units["full"]["cells"] + units["full"]["srams_upper"]),
+        }
+    return figures
+
+
+def summary_text(results, srams):
+    lines = [f"{'mW':12s} {'clock':>7s} {'regs':>7s} {'comb':>7s} {'leak':>7s} {'cells':>7s} {'SRAMs':>7s}"]
+    for name in WORKLOADS:
+        lines.append(LABELS[name])
+        for label, row in level_rows(results, srams, name).items():
+            lines.append(f"  {label:10s} " + " ".join(f"{row[key]:7.3f}" for key in PARTS + ("srams",)))
+    for name, figure in ratios(results, srams).items():
+        lines.append(f"{name}/full: cells {figure['cells']:.1f}%, with SRAMs {figure['with_srams']:.1f}% "
+                     f"(limit {figure['limit']:.0f}%)")
+    return "\n".join(lines) + "\n"
 
 
 # Bumps on a square pitch over the outline, VDD and VSS alternating as on a
@@ -433,46 +562,59 @@ def ir(args, work):
     saved = json.loads((work / "power.json").read_text())
     results, srams = saved["cells"], saved["srams"]
     pnr = shlex.split(args.pnr)
+    maps_dir = ROOT / args.maps_dir
     figures = {}
     for level in ("niu_part", "niu"):
-        report_dir = work / f"ir_{level}"
-        report_dir.mkdir(exist_ok=True)
-        env = level_env(args, work, level, report_dir)
-        env["ACTIVITY"] = str(work / "full_x1.25.saif")
-        env["SUPPLY_V"] = str(args.supply)
-        inst_power = []
-        if level == "niu_part":
-            # the busiest copy of the partition at full load
-            scope = max(PARTITIONS, key=lambda s: results[f"niu_part.full.{s}"]["cells"])
-            env["SCOPE"] = f"power_tb/bench/dut/{scope}"
-            for path, (_, _, mw) in srams["full"].items():
-                if f".{scope}." in path:
-                    inst_power += [sram_instance(path, scope), f"{1.25 * mw * 1e-3:.6g}"]
-        else:
-            env["SCOPE"] = "power_tb/bench/dut"
-            for part in PARTITIONS:
-                part_mw = results[f"niu_part.full.{part}"]["cells"] + sum(
-                    mw for path, (_, _, mw) in srams["full"].items() if f".{part}." in path)
-                inst_power += [part, f"{1.25 * part_mw * 1e-3:.6g}"]
-            for path, (_, _, mw) in srams["full"].items():
-                if "u_part" not in path:
-                    inst_power += [sram_instance(path, None), f"{1.25 * mw * 1e-3:.6g}"]
-            paths, count = bump_sources(die_area(work / f"{level}.def"),
-                                        args.bump_pitch, args.bump_size, args.supply, report_dir)
-            env["VSRC_VDD"], env["VSRC_VSS"] = str(paths["VDD"]), str(paths["VSS"])
-            print(f"{level}: {count} bumps on a {args.bump_pitch} um pitch")
-        env["INST_POWER"] = " ".join(inst_power)
-        log_path = work / f"ir_{level}.log"
-        seconds = run_logged(pnr + [str(ROOT / "flow" / "ir.tcl")], log_path, env=env)
-        figures[level] = parse_ir(log_path, args.supply)
-        for net in ("VDD", "VSS"):
-            figures[level][net].update(drop_apart(report_dir / f"{net}.voltage.csv", net, args.supply))
-        figures[level]["power_mw"] = parse_power(report_dir / "ir_power.rpt")
-        print(f"{level}: IR {seconds:.0f} s " + ", ".join(
-            f"{net} {figures[level][net]['worst_mv']:.2f} mV ({figures[level][net]['worst_pct']:.2f}%), "
-            f"apart from clock gates {figures[level][net]['apart_mv']:.2f} mV at {figures[level][net]['apart_instance']}"
-            for net in ("VDD", "VSS")))
-        print(f"{level}: cells {figures[level]['power_mw']['cells']:.2f} mW in the IR run")
+        figures[level] = {}
+        for load, factor in IR_LOADS.items():
+            report_dir = work / f"ir_{level}_{load}"
+            if report_dir.exists():
+                shutil.rmtree(report_dir)
+            report_dir.mkdir()
+            env = level_env(args, work, level, report_dir)
+            env["ACTIVITY"] = str(work / ("full.saif" if factor == 1.0 else "full_x1.25.saif"))
+            env["SUPPLY_V"] = str(args.supply)
+            inst_power = []
+            if level == "niu_part":
+                # the busiest copy of the partition at full load
+                scope = max(PARTITIONS, key=lambda s: results[f"niu_part.full.{s}"]["cells"])
+                env["SCOPE"] = f"power_tb/bench/dut/{scope}"
+                for path, sram in srams["full"].items():
+                    if scope_of(path) == scope:
+                        inst_power += [sram_instance(path, scope), f"{factor * sram['mw'] * 1e-3:.6g}"]
+            else:
+                scope = "dut"
+                env["SCOPE"] = "power_tb/bench/dut"
+                for part in PARTITIONS:
+                    part_mw = results[f"niu_part.full.{part}"]["cells"] + sum(
+                        sram["mw"] for path, sram in srams["full"].items() if scope_of(path) == part)
+                    inst_power += [part, f"{factor * part_mw * 1e-3:.6g}"]
+                for path, sram in srams["full"].items():
+                    if scope_of(path) is None:
+                        inst_power += [sram_instance(path, None), f"{factor * sram['mw'] * 1e-3:.6g}"]
+                paths, count = bump_sources(die_area(work / f"{level}.def"),
+                                            args.bump_pitch, args.bump_size, args.supply, report_dir)
+                env["VSRC_VDD"], env["VSRC_VSS"] = str(paths["VDD"]), str(paths["VSS"])
+            env["INST_POWER"] = " ".join(inst_power)
+            log_path = work / f"ir_{level}_{load}.log"
+            seconds = run_logged(pnr + [str(ROOT / "flow" / "ir.tcl")], log_path, env=env)
+
+            figure = parse_ir(log_path, args.supply)
+            figure["scope"] = scope
+            figure["power_mw"] = parse_power(report_dir / "ir_power.rpt")
+            if factor == 1.0:
+                expected = results[f"{level}.full.{scope}"]["cells"]
+                if abs(figure["power_mw"]["cells"] - expected) > 0.02 * expected:
+                    fail(f"{level}: cells take {figure['power_mw']['cells']:.2f} mW in the IR run at full load "
+                         f"against {expected:.2f} mW in the power run")
+            for net in ("VDD", "VSS"):
+                figure[net].update(worst_point(report_dir / f"{net}.voltage.csv", net, args.supply,
+                                               figure[net]["worst_mv"], maps_dir / IR_MAPS[load].format(level=level, net=net),
+                                               IR_LIMIT_PCT[load][level], MAP_WIDTH[level]))
+            figures[level][load] = figure
+            print(f"{level} at {factor:g} x full load: IR {seconds:.0f} s, cells {figure['power_mw']['cells']:.2f} mW, " +
+                  ", ".join(f"{net} {figure[net]['worst_mv']:.2f} mV ({figure[net]['worst_pct']:.2f}%) "
+                            f"at {figure[net]['x']:.1f}, {figure[net]['y']:.1f} um" for net in ("VDD", "VSS")))
     (work / "ir.json").write_text(json.dumps(figures, indent=1))
 
 
@@ -484,23 +626,20 @@ def sram_instance(path, scope):
     return inner
 
 
-# Before the clock tree, each clock gate drives all its registers itself, so
-# the tree's whole current comes out of one cell. The drop is also given
-# without the rows next to clock gates (6 um either side).
-def drop_apart(path, net, supply):
-    rows = []
-    with open(path) as table:
-        for row in csv.DictReader(table):
-            volts = float(row["Voltage"])
-            rows.append((row["Instance"], float(row["X location"]), float(row["Y location"]),
-                         supply - volts if net == "VDD" else volts))
-    if not rows:
-        fail(f"{path}: no nodes")
-    gates = [(x, y) for name, x, y, _ in rows if name.endswith("u_icg")]
-    apart = [row for row in rows if all(abs(row[1] - x) > 6.0 or abs(row[2] - y) > 0.3 for x, y in gates)]
-    worst = max(apart, key=lambda row: row[3])
-    return {"apart_mv": worst[3] * 1e3, "apart_pct": 100.0 * worst[3] / supply,
-            "apart_at": [worst[1], worst[2]], "apart_instance": worst[0]}
+# The voltage file holds the cells' supply terminals, the report the worst
+# node of the whole grid: the two may differ by the last grid segment, but
+# by more only if they come from different runs.
+def worst_point(path, net, supply, reported_mv, png, limit_pct, width):
+    if not path.exists():
+        fail(f"missing {path}")
+    names, xs, ys, drops = ir_map.read_drops(path, net, supply)
+    peak = int(drops.argmax())
+    cell_mv = 1e3 * drops[peak]
+    if abs(cell_mv - reported_mv) > max(0.05, 0.02 * reported_mv):
+        fail(f"{path}: worst cell terminal {cell_mv:.3f} mV against a reported worst {reported_mv:.3f} mV")
+    ir_map.draw(png, xs, ys, drops, supply, limit_pct, width)
+    return {"x": float(xs[peak]), "y": float(ys[peak]), "instance": names[peak], "cell_mv": cell_mv,
+            "map": str(png.relative_to(ROOT))}
 
 
 def parse_ir(log_path, supply):
@@ -516,18 +655,16 @@ def parse_ir(log_path, supply):
     return figures
 
 
-def check_power(args, work):
+def check_power(args, work, path=None):
     misses = []
-    saved = json.loads((work / "power.json").read_text())["cells"]
-    chip = {name: sum(saved[f"niu_part.{name}.{part}"]["cells"] for part in PARTITIONS) + saved[f"niu.{name}.dut"]["cells"]
-            for name in WORKLOADS}
-    for name, limit in (("idle", IDLE_LIMIT_PCT), ("one_core", ONE_CORE_LIMIT_PCT)):
-        ratio = 100.0 * chip[name] / chip["full"]
-        verdict = "ok" if ratio <= limit else "MISS"
-        print(f"{verdict:4s} standard-cell {name}/full {ratio:.1f}% (limit {limit:.0f}%)")
-        if ratio > limit:
+    saved = json.loads((path or work / "power.json").read_text())
+    for name, figure in ratios(saved["cells"], saved["srams"]).items():
+        verdict = "ok" if figure["cells"] <= figure["limit"] else "MISS"
+        print(f"{verdict:4s} standard-cell {name}/full {figure['cells']:.1f}% (limit {figure['limit']:.0f}%), "
+              f"with SRAMs {figure['with_srams']:.1f}%")
+        if figure["cells"] > figure["limit"]:
             misses.append(name)
-    for key, value in saved.items():
+    for key, value in saved["cells"].items():
         if value["annotated"] < 95.0:
             print(f"MISS activity of {key} covers {value['annotated']:.1f}% of the pins")
             misses.append(key)
@@ -535,17 +672,229 @@ def check_power(args, work):
         fail(f"{len(misses)} miss(es): {', '.join(misses)}")
 
 
-def check_ir(args, work):
+def check_ir(args, work, path=None):
     misses = []
-    for level, figures in json.loads((work / "ir.json").read_text()).items():
-        for net in ("VDD", "VSS"):
-            drop = figures[net]["worst_pct"]
-            verdict = "ok" if drop <= IR_LIMIT_PCT[level] else "MISS"
-            print(f"{verdict:4s} {level} {net} drop {drop:.2f}% at 1.25x (limit {IR_LIMIT_PCT[level]}%)")
-            if drop > IR_LIMIT_PCT[level]:
-                misses.append(f"{level} {net}")
+    for level, loads in json.loads((path or work / "ir.json").read_text()).items():
+        if set(loads) != set(IR_LOADS):
+            fail(f"{level}: IR figures for {sorted(loads)}, expected {sorted(IR_LOADS)}")
+        for load, figures in loads.items():
+            limit = IR_LIMIT_PCT[load][level]
+            for net in ("VDD", "VSS"):
+                drop = figures[net]["worst_pct"]
+                verdict = "ok" if drop <= limit else "MISS"
+                print(f"{verdict:4s} {level} {net} drop {drop:.2f}% at {IR_LOADS[load]:g} x full load (limit {limit}%)")
+                if drop > limit:
+                    misses.append(f"{level} {net} at {IR_LOADS[load]:g} x")
     if misses:
         fail(f"{len(misses)} miss(es): {', '.join(misses)}")
+
+
+def table(args, work):
+    saved = json.loads((work / "power.json").read_text())
+    results, srams = saved["cells"], saved["srams"]
+    irs = json.loads((work / "ir.json").read_text())
+    database = json.loads((work / "database.json").read_text())
+    accesses = json.loads((work / "accesses.json").read_text())
+    now = git_state()
+
+    def run_name(level):
+        run = database[level]["run"]
+        name = f"``{run['name']}``" if run["name"] else "a run that ``runs/runs.csv`` does not list"
+        return (f"{name} (``{database[level]['odb']}``, SHA-256 {database[level]['sha256'][:12]}, "
+                f"{run['netlist'] or 'netlist unknown'})")
+
+    def commit_text(state):
+        changed = [path for path in state["changed"] if path in READ_FILES or path.startswith("tests/power/")]
+        text = f"commit {state['commit']}"
+        if changed:
+            text += " with uncommitted changes to " + ", ".join(f"``{path}``" for path in changed)
+        return text
+
+    lines = [
+        f".. Generated by tests/power/run_power.py (--steps table) from {work.relative_to(ROOT)}; rerun"
+        " ``make power ir`` rather than edit.",
+        "",
+        f"Power and static drop of the partition at {run_name('niu_part')} and the top at {run_name('niu')},"
+        f" made by ``make power ir`` at {commit_text(database['commit'])}.",
+    ]
+    if commit_text(now) != commit_text(database["commit"]):
+        lines[-1] += f" The table was written at {commit_text(now)}."
+    lines += [
+        "Every figure is at TT (0.70 V, 25 C), the specification's corner for power and IR drop, from the"
+        " typical Liberty views of all three threshold flavours and wires estimated from placement.",
+        "Activity comes from the gate-level runs of the testbench on both levels' netlists over the windows"
+        " below, with every pin annotated from the run's own SAIF file.",
+        "",
+        ".. list-table:: Workloads",
+        "   :header-rows: 1",
+        "",
+        "   * - Load",
+        "     - Run",
+        "     - Window (ns)",
+        "     - Cycles",
+    ]
+    for name, load in WORKLOADS.items():
+        lines += [f"   * - {LABELS[name]}", f"     - ``+test={load['test']}``",
+                  f"     - {load['from_ns']:.0f} to {load['to_ns']:.0f}", f"     - {accesses[name]['cycles']:.0f}"]
+    lines += [
+        "",
+        "Registers include their clock pins, and the clock tree its buffers, inverters and clock gates.",
+        "Leakage is that of all standard cells, split off the three groups before it.",
+        f"An SRAM takes {SRAM_IDLE_MW} mW deselected, rising in proportion to its access rate to"
+        f" {SRAM_ACCESS_MW['128x64']:g} mW (128x64) or {SRAM_ACCESS_MW['64x64']:g} mW (64x64) when accessed every cycle.",
+        "The access rate is the reads and writes counted at its ports in the window over twice the cycles,"
+        " so that a read and a write in every cycle count as full access.",
+        "If every read or write counted as a full cycle of access instead, the SRAMs would take the"
+        " figures in the last column.",
+        "",
+    ]
+    headers = ["Level", "Clock tree", "Registers", "Combinational", "Leakage", "Standard cells", "SRAMs",
+               "With SRAMs", "SRAMs, each access a cycle"]
+    names = {scope: f"partition ``{scope}``" for scope in PARTITIONS}
+    names.update(partitions="partitions, four", top="top", unit="unit (top and four partitions)")
+    for name in WORKLOADS:
+        lines += [f".. list-table:: Power at {LABELS[name]} (mW, TT)", "   :header-rows: 1", ""]
+        lines += ["   * - " + headers[0]] + [f"     - {header}" for header in headers[1:]]
+        for label, row in level_rows(results, srams, name).items():
+            values = [row["clock_tree"], row["registers"], row["combinational"], row["leakage"], row["cells"],
+                      row["srams"], row["cells"] + row["srams"], row["srams_upper"]]
+            cells = [f"{value:.3f}" if index == 3 else f"{value:.2f}" for index, value in enumerate(values)]
+            if label in ("partitions", "unit"):
+                cells = [f"**{cell}**" if index == 4 else cell for index, cell in enumerate(cells)]
+            lines += [f"   * - {names[label]}"] + [f"     - {cell}" for cell in cells]
+        lines.append("")
+    full_macro = sum(results[f"niu_part.full.{scope}"]["macro"] for scope in PARTITIONS) + results["niu.full.dut"]["macro"]
+    lines += [
+        f"The SRAMs' own Liberty views, which the power analysis reads but the table leaves out, give"
+        f" {full_macro:.2f} mW for all 38 at full load.",
+        "",
+        ".. list-table:: The unit's ratios to full load",
+        "   :header-rows: 1",
+        "",
+        "   * - Ratio",
+        "     - Standard cells",
+        "     - Limit",
+        "     - Result",
+        "     - With SRAMs",
+        "     - With SRAMs, each access a cycle",
+    ]
+    for name, figure in ratios(results, srams).items():
+        lines += [f"   * - {LABELS[name]} / full load", f"     - {figure['cells']:.1f}%", f"     - {figure['limit']:.0f}%",
+                  "     - meets" if figure["cells"] <= figure["limit"] else "     - misses",
+                  f"     - {figure['with_srams']:.1f}%", f"     - {figure['with_srams_upper']:.1f}%"]
+    lines += [
+        "",
+        "The limits are the specification's, for the standard cells of the unit. With SRAMs the ratios are"
+        " estimates and are not judged.",
+        "",
+        "The drop is static. The partition is the copy that takes most power at full load, fed at its own"
+        " pins. The top is fed from flip-chip bumps on a"
+        f" {args.bump_pitch:g} um checkerboard, each a {args.bump_size:g} um source on M9, and each partition"
+        " is a current sink of its cells and SRAMs at full load. SRAMs take their estimates above. At 1.25 times"
+        " full load every toggle count is scaled by 1.25, and so are the SRAMs and partitions. Clock nets and"
+        " leakage do not follow the toggle counts, so that run takes less than 1.25 times the cells' power."
+        " Static drop is linear in the currents, so 1.25 times the full-load drop is given beside it; it meets"
+        " the limit at 1.25 times exactly when the full-load drop meets its own. Percentages are"
+        f" of {args.supply:.2f} V. The worst point is the cell supply terminal with the largest drop, and the"
+        " map's black frame marks it. A map shows the worst drop in each bin, blue at none and red at the limit"
+        " and above.",
+        "",
+        ".. list-table:: Static drop",
+        "   :header-rows: 1",
+        "",
+        "   * - Level",
+        "     - Rail",
+        "     - Load",
+        "     - Worst drop",
+        "     - Full-load drop times the factor",
+        "     - Worst point (x, y in um)",
+        "     - Limit",
+        "     - Result",
+        "     - Map",
+    ]
+    for level in ("niu_part", "niu"):
+        for load, factor in IR_LOADS.items():
+            for net in ("VDD", "VSS"):
+                figure = irs[level][load][net]
+                limit = IR_LIMIT_PCT[load][level]
+                instance = figure["instance"].replace("\\", "")
+                lines += [f"   * - {'partition' if level == 'niu_part' else 'top'}", f"     - {net}",
+                          f"     - {'full load' if factor == 1.0 else f'{factor:g} x full load'}",
+                          f"     - {figure['worst_mv']:.2f} mV ({figure['worst_pct']:.2f}%)",
+                          "     -" if factor == 1.0 else
+                          f"     - {factor * irs[level]['full'][net]['worst_mv']:.2f} mV "
+                          f"({factor * irs[level]['full'][net]['worst_pct']:.2f}%)",
+                          f"     - {figure['x']:.1f}, {figure['y']:.1f} (``{instance}``)",
+                          f"     - {limit}%",
+                          "     - meets" if figure["worst_pct"] <= limit else "     - misses",
+                          f"     - ``{figure['map']}``"]
+    lines.append("")
+    target = ROOT / args.table
+    target.write_text("\n".join(lines))
+    print(f"wrote {target.relative_to(ROOT)}")
+
+
+# The checks must reject damaged copies of this run's own reports
+def self_test(args, work):
+    scratch = work / "self_test"
+    if scratch.exists():
+        shutil.rmtree(scratch)
+    scratch.mkdir()
+    report = work / "reports" / "niu_part.full.u_part0.power"
+    text = report.read_text()
+    ir_log = work / "ir_niu_full.log"
+    voltages = work / "ir_niu_full" / "VDD.voltage.csv"
+    power = json.loads((work / "power.json").read_text())
+    irs = json.loads((work / "ir.json").read_text())
+
+    def damaged(name, content):
+        path = scratch / name
+        path.write_text(content)
+        return path
+
+    over = json.loads(json.dumps(power))
+    for scope in PARTITIONS:
+        over["cells"][f"niu_part.idle.{scope}"]["cells"] = over["cells"][f"niu_part.full.{scope}"]["cells"]
+    high = json.loads(json.dumps(irs))
+    high["niu"]["full"]["VSS"]["worst_pct"] = 1.9
+    partial = json.loads(json.dumps(irs))
+    del partial["niu_part"]["full"]
+    cases = [
+        ("power report without its clock group",
+         lambda: parse_power(damaged("no_clock.power", re.sub(r"^Clock .*\n", "", text, flags=re.M)))),
+        ("power report with an unparsed figure",
+         lambda: parse_power(damaged("unparsed.power", text.replace("Combinational  ", "Combinational  x", 1)))),
+        ("annotation report without the unannotated count",
+         lambda: parse_annotation(damaged("no_count.annotation", "saif        235477\n"))),
+        ("IR log without the VSS report",
+         lambda: parse_ir(damaged("no_vss.log", ir_log.read_text().split("Net              : VSS")[0]), args.supply)),
+        ("voltage file with no nodes",
+         lambda: worst_point(damaged("empty.csv", voltages.read_text().splitlines(True)[0]), "VDD", args.supply,
+                             1.0, scratch / "empty.png", 1.0, 60)),
+        ("voltage file from another run",
+         lambda: worst_point(voltages, "VDD", args.supply, 2 * irs["niu"]["full"]["VDD"]["worst_mv"] + 1.0,
+                             scratch / "other.png", 1.0, 60)),
+        ("SRAM count with a macro missing",
+         lambda: check_sram_set("self-test", dict(list(json.loads((work / "accesses.json").read_text())
+                                                      ["full"]["srams"].items())[1:]))),
+        ("idle power equal to full load in the partitions",
+         lambda: check_power(args, work, damaged("over.json", json.dumps(over)))),
+        ("top VSS drop of 1.9% at full load",
+         lambda: check_ir(args, work, damaged("high.json", json.dumps(high)))),
+        ("IR figures without the partition at full load",
+         lambda: check_ir(args, work, damaged("partial.json", json.dumps(partial)))),
+    ]
+    passed = []
+    for label, case in cases:
+        try:
+            with contextlib.redirect_stdout(io.StringIO()):
+                case()
+        except SystemExit as stop:
+            print(f"rejects {label} as it must ({str(stop.code).splitlines()[0]})")
+            continue
+        passed.append(label)
+    if passed:
+        fail(f"self-test: accepted {', '.join(passed)}")
 
 
 def main():
@@ -558,12 +907,19 @@ def main():
     parser.add_argument("--supply", type=float, default=0.70)
     parser.add_argument("--bump-pitch", type=float, default=50.0)
     parser.add_argument("--bump-size", type=float, default=10.0)
+    parser.add_argument("--maps-dir", default="runs")
+    parser.add_argument("--table", default="runs/power_table.rst")
     args = parser.parse_args()
     work = ROOT / args.build_dir / "power" / args.stage
     work.mkdir(parents=True, exist_ok=True)
+    steps = {"build": build, "simulate": simulate, "power": power, "ir": ir, "table": table, "self-test": self_test,
+             "check-power": check_power, "check-ir": check_ir}
     for step in args.steps.split(","):
-        {"build": build, "simulate": simulate, "power": power, "ir": ir, "check-power": check_power,
-         "check-ir": check_ir}[step](args, work)
+        if step not in steps:
+            fail(f"no step {step} (steps: {', '.join(steps)})")
+        started = time.time()
+        steps[step](args, work)
+        print(f"step {step}: {time.time() - started:.0f} s")
 
 
 if __name__ == "__main__":
