@@ -78,8 +78,14 @@ source $flow_dir/timing.tcl
   estimate_parasitics -placement
 }
 
-# Timing repair: setup first, then hold with the level's margin in both modes
+# Timing repair: setup first, then hold with the level's margin in both modes.
+# The shift scenes come after the last estimate and carry no wires until the
+# next one. The tree then looks about 120 ps shorter at FF in shift than in
+# func, and hold repair put some 2,000 buffers at the top on inputs to the
+# partitions against misses that the extracted layout does not have. So the
+# wires are estimated again once the shift scenes exist.
 add_shift_mode
+estimate_parasitics -placement
 repair_timing -setup -setup_margin $clock_setup_margin_ps
 repair_timing -hold -hold_margin $clock_hold_margin_ps
 repair_test_inputs

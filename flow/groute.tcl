@@ -20,8 +20,9 @@ estimate_parasitics -global_routing
 report_stage 4_1_groute [dict create adjusted_overflow [count_adjusted_overflow $out/4_1_groute.congestion.rpt]]
 
 # Repair on routed wires, then route again
+set groute_hold_margin [expr {[info exists route_groute_hold_margin_ps] ? $route_groute_hold_margin_ps : $clock_hold_margin_ps}]
 repair_timing -setup -setup_margin $clock_setup_margin_ps
-repair_timing -hold -hold_margin $clock_hold_margin_ps
+repair_timing -hold -hold_margin $groute_hold_margin
 repair_test_inputs
 detailed_placement
 check_placement -verbose
