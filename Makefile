@@ -452,6 +452,8 @@ sync-check: $(FINAL_NETLIST_$(TOP))
 
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 4
+# --record, --release or a --seed, for a run of the whole sign-off
+SIGNOFF_FLAGS ?=
 CHECKS := $(BUILD)/checks
 
 .PHONY: ci ci-function ci-flow-stream ci-flow ci-early ci-early-part ci-early-top flow-gate flow-gate-selftest signoff signoff-part signoff-top own-checks model
@@ -510,10 +512,10 @@ ci-early-top: $(BUILD)/$(TOP)/place.done
 signoff: signoff-part signoff-top own-checks
 
 signoff-part: route-part handoff
-	$(SIGNOFF) run signoff/$(PART).toml -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/$(PART).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 signoff-top: route-top handoff
-	$(SIGNOFF) run signoff/$(TOP).toml -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/$(TOP).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 own-checks: flow-gate flow-gate-selftest check-floorplan equiv equiv-selftest scan-sim scan-sim-selftest \
   reset-sim reset-sim-selftest sync-check clock-report power ir slvt flat-timing flat-timing-selftest \

@@ -3,8 +3,10 @@ Delgany-NIU design review
 
 Each fault is listed with its failing case, its severity, its fix or the
 reason for none, and the test or run that covers it. Rows 1 to 10 come from
-the first review of the plan, 11 to 16 from the second, and 17 on from the
-runs of the built design. A cover is named only where it exists now in the
+the first review of the plan, 11 to 16 from the second, 17 to 24 from the
+runs of the built design, and 25 on from the review of the reset epoch
+change after RTL freeze, which was read against the requirements and the
+changed sections only. A cover is named only where it exists now in the
 testbench (``tb/niu_tb.sv``), the Murphi models, the floorplan check, the
 flow gate or the scan and reset simulation, and a missing cover is stated
 as such.
@@ -139,11 +141,10 @@ as such.
        matches again and decrements the count of a newer store, so a fence
        completes early.
      - serious (rare)
-     - The epoch is 4 bits. It still repeats after 16 resets and returns to
-       0 on ``presetn``, which the integration rules keep out.
-     - open and listed. ``reset`` run for one reset, Murphi message model
-       (``credit_msgs-epoch``). The directed case of two resets and a late
-       acknowledgment is not written.
+     - The epoch is 4 bits. Its reuse after 16 resets and its return to 0
+       on ``presetn`` are closed by rows 25 and 26.
+     - ``reset`` run, Murphi message model (``credit_msgs-epoch``), and the
+       covers of rows 25 and 26
    * - 15
      - An old acknowledgment arrives after ``rst_n`` but before the replay
        has delivered the new epoch, matches the copy's reset value and
@@ -179,56 +180,121 @@ as such.
        the final netlist stopped.
      - serious (flow)
      - Each tree net is named apart from its buffer.
-     - Missing. No check of the project looks for the clash. Sign-off's
-       reader is the only cover, and no run record shows it reading the
-       final netlists since the fix.
+     - Sign-off's netlist reader, which reads both final netlists in its
+       equivalence and gate simulation checks (both pass in the record of
+       the release run, ``runs/signoff_release.rst``). No check of the
+       project looks for the clash.
    * - 19
      - Gate simulation starts every register at random or at all ones, and
        the RTL assertions, guarded only by the registered reset, fired at
        the first clock edge.
      - minor (verification)
      - Each checking block is armed by a flag that a low reset sets.
-     - Partly. The partition's gate-level check passes 18 of 20 runs. The
-       two memory test runs from the all-ones start still fail and are
-       open.
+     - Sign-off's gate simulation of both levels, which passes every run
+       (``runs/signoff_release.rst``)
    * - 20
      - In ``shift`` the removal checks of the reset synchronizers miss in
        flat timing, ``rst_n`` to the ``clk`` synchronizer's first stage by
        140.1 ps (SS) and 74.2 ps (FF), ``presetn`` to its first stage by
        54.4 ps (SS).
      - serious (test)
-     - None yet. Open.
+     - No longer seen. Flat timing of the routed levels meets hold in
+       ``shift`` at SS and FF (``runs/signoff_release.rst``).
      - flat timing run of the routed levels (``make flat-timing``)
    * - 21
      - The routed top keeps 121 router markers, most of them top wires
        shorted to partition pins under the abstract's obstructions.
      - serious
-     - None yet. Three ways of clearing the pins in the abstract made it
-       worse and were withdrawn. The stage lets the top keep up to 200
-       markers so that its views are built. Open.
-     - the flow gate, which fails on router markers. It has not yet run
-       on the present databases.
+     - The partition's abstract keeps its own metal in the cuts before its
+       pins (``flow/abstract_pins.py``), and the top routes with no marker.
+     - the flow gate, which fails on any router marker, in CI and in the
+       release run
    * - 22
      - All four rails miss their drop limits in the placed estimate, and
        the partitions' supply pins are joined to no wire or via of the top
        grid.
      - serious
-     - None yet. The drop must be run again on the routed databases once
-       the pins are joined. Open.
-     - the IR run of the placed levels (``make ir``)
+     - The top grid joins the partitions' M6 supply pins, and sign-off's
+       drop is fed at the bumps.
+     - sign-off's IR check of both routed levels, and ``make ir`` at full
+       load and 1.25 times full load
    * - 23
      - A lone ``rst_n`` or a lone ``presetn`` from the power-up state leaves
        the other domain unknown, and control outputs go unknown.
      - minor
      - None in hardware. All three resets are asserted together at
        power-up, an integration rule.
-     - reset simulation (power-up and resets in turn pass, the two lone
-       resets are listed misses)
+     - reset simulation. Power-up passes, and each reset alone from a
+       running state passes at both levels. The two lone resets from the
+       unknown power-up state stay listed misses.
    * - 24
      - The simulator misread the variable part-select of the ledger's entry
        update in the Yosys read, lost increments and stopped the top-level
        mutant check.
      - minor (verification)
      - The entry update writes a fixed slice per entry.
-     - Missing. The top-level mutant check has not been run since, and
-       ``tb/pending`` still lists it as blocked.
+     - the top-level mutant check, which runs in CI and passes
+       (``runs/coverage_mutants.rst``)
+   * - 25
+     - After power-up, stores of epoch 1 are in the mesh. A lone ``presetn``
+       returns ``EPOCH`` to 0 and the next ``rst_n`` advances it to 1, so a
+       late acknowledgment of an old store matches, clears a new store's
+       count and a fence completes with that store in flight.
+     - serious
+     - ``EPOCH``, its used flag and the ``RUN`` spacing counter are kept
+       through a lone ``presetn``. They are reset only when ``presetn`` is
+       asserted while the ``clk`` domain is seen in reset through a
+       synchronizer with no reset of its own.
+     - ``reset`` run, lone ``presetn`` case (``epoch_kept_through_presetn``):
+       old acknowledgments held across a lone ``presetn`` and an ``rst_n``
+       are discarded, and a fence waits for the new store
+   * - 26
+     - Sixteen ``rst_n`` in quick succession bring ``EPOCH`` back to the
+       value of stores still in the mesh, with the same result as row 25.
+     - serious
+     - ``EPOCH`` advances only if a ``RUN`` write was issued since its last
+       advance, and ``RUN`` writes are at least 512 ``pclk`` cycles apart. A
+       used value then returns no sooner than 7,680 ``pclk`` cycles (38.4 us)
+       after the ``rst_n`` that ended its use, and integration keeps every
+       acknowledgment within that time or 16 advances, whichever is later.
+     - ``reset`` run, wrap case (``epoch_wrap``): sixteen used epochs and an
+       ``rst_n`` that cuts a replay, with a bench monitor of every header's
+       epoch against the time since its value's last use
+   * - 27
+     - The power-up test reads the ``clk`` domain's reset about 3 ``pclk``
+       cycles late. A lone ``presetn`` just after ``rst_n`` ends is taken
+       for a power-up and returns ``EPOCH`` to 0.
+     - serious
+     - None in hardware, which would need a power-on reset port. The
+       integration rules keep a lone ``presetn`` at least 8 ``pclk`` cycles
+       clear of both edges of ``rst_n``, and treat closer resets as a
+       power-up, after which no acknowledgment of the block's stores may be
+       in the mesh. The register reset is synchronous, so all of its bits
+       act in the same cycle.
+     - integration rule only
+   * - 28
+     - A ``RUN`` command still held across a short ``rst_n`` is carried out
+       by the bridge once the reset ends, before the sweep and before
+       ``EPOCH`` is replayed, so the links open with the reset epoch.
+     - serious
+     - The bridge broadcasts a ``RUN`` write only once ``EPOCH`` has been
+       written since the reset and the sweep is done, and drops it
+       otherwise. The APB block replays again once it sees the reset,
+       which a reset of the required 16 ``clk`` cycles guarantees.
+     - Missing. No run asserts ``rst_n`` while the ``RUN`` write crosses.
+   * - 29
+     - A fixed 38.4 us rule for acknowledgments forbids cases that are safe,
+       such as one ``rst_n`` a second with acknowledgments of 1 ms.
+     - minor
+     - The rule is stated as 7,680 ``pclk`` cycles or 16 advances of
+       ``EPOCH``, whichever is later. Software can read ``EPOCH``.
+     - integration rule only
+   * - 30
+     - The changed text allowed ``rst_n`` only through the reset procedure,
+       which conflicts with the required test of each reset alone in
+       mid-traffic.
+     - minor
+     - ``rst_n`` may be asserted at any time. The procedure only keeps the
+       accepted acknowledgments and replies from being lost.
+     - ``reset`` run, each reset alone in mid-traffic, and the procedure
+       case (``reset_in_operation``)

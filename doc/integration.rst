@@ -172,6 +172,51 @@ Pins and layout
      - APB, ``pclk`` and ``presetn``, JTAG, ``test_mode``, ``scan_en``,
        ``scan_in`` and ``scan_out``
 
+Every port is timed against its own clock. The budgets below are the
+external delays of the block's constraints, counted from the mean clock
+arrival at the block's registers, not from the clock pin. An input must be
+stable at the pin by its budget after that edge, and an output is stable by
+its budget before the next one. Inputs are assumed driven by a
+``BUFx2_ASAP7_75t_R`` and outputs loaded with 5 fF. Minimum delays are 0
+for every port, so the chip's wiring provides the hold time at the pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 14 38
+
+   * - Ports
+     - Edge
+     - Clock
+     - Budget (maximum external delay)
+   * - core links ``cl?_*``, in and out
+     - south
+     - ``clk``
+     - 380 ps of 952 ps
+   * - router flits ``rt?_flit_*``, out
+     - north
+     - ``clk``
+     - 475 ps
+   * - router credits ``rt?_credit_*`` and ``ack_*``, in
+     - north
+     - ``clk``
+     - 430 ps
+   * - APB ``apb_*``, in and out
+     - east
+     - ``pclk``
+     - 2,000 ps of 5,000 ps (40%)
+   * - JTAG ``tms``, ``tdi``, ``tdo``
+     - east
+     - ``tck``
+     - 8,000 ps of 20,000 ps (40%)
+   * - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
+     - east
+     - chain's own clock
+     - 40% of the chain clock's period (``shift`` only)
+   * - ``rst_n``, ``presetn``, ``trst_n``
+     - north, east, east
+     - none
+     - at most one period of their domain's clock to the synchronizer
+
 Signals use M2 to M7 inside the block, and M8 and M9 carry only power. The
 partitions leave a third of their M6 tracks free, a 3.6 um stripe in every
 10.8 um of height, for the top's east-west routing over them. The block's
