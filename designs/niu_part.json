@@ -65,6 +65,7 @@
       "+test=latency",
       "+test=reset",
       "+test=promotion",
+      "+test=saturation",
       "+test=fence",
       "+test=credit",
       "+test=mbist",

@@ -298,3 +298,14 @@ as such.
        accepted acknowledgments and replies from being lost.
      - ``reset`` run, each reset alone in mid-traffic, and the procedure
        case (``reset_in_operation``)
+   * - 31
+     - An ``rst_n`` during the replay leaves a replay command crossing. The
+       bridge carries it out again after the reset, and its acknowledge
+       was taken as the first step of the replay that starts again, so
+       ``TILE_ID`` was never sent and the partitions kept tile 0 (found by
+       the wrap case of row 26, which cuts a replay).
+     - serious
+     - A replay command crossing when the ``clk`` domain's reset is seen is
+       marked stale, and its acknowledge no longer counts as a step.
+     - ``reset`` run, wrap case, which checks every partition's copies
+       after the cut replay

@@ -206,10 +206,13 @@ module apb_regs
   end
 
   // A pending replay goes ahead of a new APB command; a command already
-  // crossing finishes first.
+  // crossing finishes first. A replay command still crossing when the clk
+  // domain's reset is seen is stale: its acknowledge must not count as a
+  // step of the replay that starts again.
   logic       apb_wants;
   logic [1:0] apb_op;
   logic       owner_apb;
+  logic       replay_current;
 
   always_ff @(posedge pclk) begin
     if (!presetn) begin
@@ -225,6 +228,7 @@ module apb_regs
       cmd_addr <= 10'd0;
       cmd_data <= 32'd0;
       owner_apb <= 1'b0;
+      replay_current <= 1'b0;
       clk_up_before <= 1'b0;
       run_copy <= 1'b0;
       replay_active <= 1'b0;
@@ -284,6 +288,7 @@ module apb_regs
         if (replay_active && (!replay_last || (sweep_seen && run_gap == RUN_GAP))) begin
           req <= 1'b1;
           owner_apb <= 1'b0;
+          replay_current <= 1'b1;
           cmd_op <= OP_WRITE;
           cmd_addr <= {5'd0, replay_index};
           cmd_data <= replay_last ? 32'd1 : copy_read(replay_index, tile_id, link_enable, promo_limit, epoch, run_copy, mask_low, mask_high);
@@ -301,7 +306,7 @@ module apb_regs
           apb_prdata <= (apb_op == OP_READ) ? rdata : 32'd0;
           apb_pready <= 1'b1;
           state <= APB_RESP;
-        end else if (replay_active) begin
+        end else if (replay_active && replay_current) begin
           replay_step <= replay_step + 5'd1;
           if (replay_last) begin
             replay_active <= 1'b0;
@@ -313,6 +318,7 @@ module apb_regs
       // clk-domain reset: replay after it
       clk_up_before <= clk_up;
       if (!clk_up) begin
+        replay_current <= 1'b0;
         run_copy <= 1'b0;
         replay_active <= 1'b0;
         replay_step <= 5'd0;

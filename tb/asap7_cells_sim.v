@@ -7,6 +7,19 @@ module ICGx1_ASAP7_75t_R (GCLK, ENA, SE, CLK);
   reg enable_latched;
   always @* if (!CLK) enable_latched = ENA | SE;
   assign GCLK = CLK & enable_latched;
+
+  // Enable probe for the testbench. Sign-off's bench may not look inside the
+  // design, so only this model carries it: while the bench declares the unit
+  // quiet, every gate, SRAM port gates included, must have both enables low.
+  initial scoreboard_pkg::gate_probes++;
+
+  always @(scoreboard_pkg::probe_strobe) begin
+    if (scoreboard_pkg::gates_quiet) begin
+      scoreboard_pkg::gate_samples++;
+      if (ENA !== 1'b0 || SE !== 1'b0)
+        scoreboard_pkg::fail($sformatf("clock gate %m open on a quiet unit (enable %b, test enable %b)", ENA, SE));
+    end
+  end
 endmodule
 
 // AND-OR cell of the kit, instantiated as the reset synchronizers' test select

@@ -10,8 +10,9 @@ module mesh_model (
 
   import scoreboard_pkg::*;
 
-  // set by the test
+  // set by the test: every event held, or those of one core
   bit pause = 0;
+  bit hold_core [4] = '{default: 0};
   ack_t extra [$];
 
   longint delivered = 0;
@@ -63,7 +64,7 @@ module mesh_model (
     end else if (!pause) begin
       pick = -1;
       foreach (mesh_acks[i]) begin
-        if (mesh_acks[i].due <= cycle) begin
+        if (mesh_acks[i].due <= cycle && !hold_core[mesh_acks[i].core]) begin
           pick = i;
           break;
         end

@@ -6,6 +6,9 @@ package niu_ref_pkg;
   localparam int PORT_FLITS = 32;
   localparam int ESCAPE_RESERVE = 3;
   localparam int SWEEP_CYCLES = 128;
+  localparam int EPOCH_HOLD = 512;
+  localparam real PCLK_NS = 5.0;
+  localparam real EPOCH_REUSE_NS = 15.0 * EPOCH_HOLD * PCLK_NS;
 
   // configuration copies in the clk domain, as used by the partitions
   logic [7:0]  tile_id = 0;
@@ -14,6 +17,10 @@ package niu_ref_pkg;
 
   // configuration as held by the APB block
   logic [31:0] apb_reg [32] = '{default: 0};
+
+  // EPOCH in the APB block, and whether a RUN write has gone out since it advanced
+  logic [3:0]  apb_epoch = 0;
+  bit          epoch_used = 0;
 
   // ledger: current-epoch stores sent and not yet acknowledged
   int ledger_count [4][256] = '{default: '{default: 0}};
@@ -31,14 +38,33 @@ package niu_ref_pkg;
     endcase
   endfunction
 
+  // presetn alone: EPOCH is kept
   function automatic void reset_apb_copy();
     for (int i = 0; i < 32; i++) apb_reg[i] = apb_reset_value(i);
+    apb_reg[3] = {28'd0, apb_epoch};
+  endfunction
+
+  // presetn and rst_n together
+  function automatic void power_up_epoch();
+    apb_epoch = 0;
+    epoch_used = 0;
+    apb_reg[3] = 0;
+  endfunction
+
+  function automatic void epoch_at_rst_n();
+    if (epoch_used) apb_epoch++;
+    epoch_used = 0;
+    apb_reg[3] = {28'd0, apb_epoch};
+  endfunction
+
+  function automatic void run_written();
+    epoch_used = 1;
   endfunction
 
   // copy the APB values into the clk domain, as the replay does
   function automatic void replay();
     tile_id = apb_reg[0][7:0];
-    epoch = apb_reg[3][3:0];
+    epoch = apb_epoch;
     for (int k = 0; k < 8; k++) hash_mask[k] = {apb_reg[17 + 2 * k][7:0], apb_reg[16 + 2 * k]};
   endfunction
 

@@ -194,7 +194,11 @@ module niu_tb;
   longint release_cycle = 0;
   longint reset_low_cycles = 0;
   bit     ready_seen = 0;
-  bit     epoch_known = 0;
+  real    release_ns = 0.0;
+  bit     run_rise_counted = 0;
+  real    run_rise_ns = -1.0;
+  real    run_spacing_min_ns = 0.0;
+  int     run_spacings = 0;
   logic [31:0] status_mask = 32'h7;
   int     watchdog_cycles = 60000;
 
@@ -351,11 +355,9 @@ module niu_tb;
     end while (value[1:0] !== 2'b11);
     u_apb.expect_read(12'h010, 32'd1, 32'h1, "RUN after replay");
     u_apb.read(12'h00C, value);
-    if (epoch_known && value[3:0] !== niu_ref_pkg::epoch)
-      fail($sformatf("EPOCH reads %0d after rst_n, expected %0d", value[3:0], niu_ref_pkg::epoch));
-    niu_ref_pkg::apb_reg[3] = {28'd0, value[3:0]};
-    niu_ref_pkg::epoch = value[3:0];
-    epoch_known = 1;
+    if (value[3:0] !== niu_ref_pkg::apb_epoch)
+      fail($sformatf("EPOCH reads %0d after rst_n, expected %0d", value[3:0], niu_ref_pkg::apb_epoch));
+    niu_ref_pkg::run_written();
   endtask
 
   task automatic assert_rst_n(int low_cycles);
@@ -366,7 +368,9 @@ module niu_tb;
     drop_all();
     niu_ref_pkg::clear_ledger();
     niu_ref_pkg::ledger_error = 0;
-    if (epoch_known) niu_ref_pkg::epoch = niu_ref_pkg::epoch + 4'd1;
+    niu_ref_pkg::epoch_at_rst_n();
+    niu_ref_pkg::epoch = niu_ref_pkg::apb_epoch;
+    epoch_rst_n();
     for (int c = 0; c < 4; c++) begin
       core_port_flits[c][0] = 0;
       core_port_flits[c][1] = 0;
@@ -376,8 +380,18 @@ module niu_tb;
     rst_n = 1;
     link_reset = 0;
     release_cycle = cycle;
+    release_ns = $realtime;
     ready_seen = 0;
+    run_rise_counted = niu_ref_pkg::apb_reg[1][3:0] != 4'd0;
   endtask
+
+  // EPOCH, its used flag and the RUN spacing as after presetn and rst_n together
+  function automatic void power_up_epoch_state();
+    niu_ref_pkg::power_up_epoch();
+    niu_ref_pkg::epoch = 0;
+    epoch_power_up();
+    run_rise_ns = -1.0;
+  endfunction
 
   // resets at power-up
   task automatic power_up(bit tap_reset);
@@ -388,12 +402,15 @@ module niu_tb;
     presetn = 0;
     trst_n = 0;
     link_reset = 1;
+    power_up_epoch_state();
     niu_ref_pkg::reset_apb_copy();
     niu_ref_pkg::clear_ledger();
     cycles(4);
     checking = 1;
     cycles(8);
-    @(negedge pclk);
+
+    // presetn overlaps rst_n by more than 6 pclk cycles, twice what a power-up needs
+    repeat (6) @(negedge pclk);
     presetn = 1;
     if (tap_reset) begin
       @(negedge tck);
@@ -403,6 +420,9 @@ module niu_tb;
     assert_rst_n(20);
     wait_run();
     if (niu_ref_pkg::epoch !== 4'd0) fail($sformatf("EPOCH is %0d after power-up, expected 0", niu_ref_pkg::epoch));
+    if (run_rise_ns < release_ns) fail("no ready rose after power-up");
+    else if (run_rise_ns - release_ns > niu_ref_pkg::EPOCH_HOLD * niu_ref_pkg::PCLK_NS)
+      fail($sformatf("readies rose %0.1f ns after power-up: the first RUN waited for the RUN spacing", run_rise_ns - release_ns));
     niu_ref_pkg::replay();
     for (int p = 0; p < 4; p++)
       u_apb.expect_read(status_address(p, 2), 32'd0, 32'hFFFF, $sformatf("partition %0d PROMOTIONS after power-up", p));
@@ -441,13 +461,13 @@ module niu_tb;
     end
   endtask
 
-  // Every partition's configuration copy against the APB copy. EPOCH is taken
-  // from the model, because presetn returns the APB copy alone to 0.
-  task automatic check_partition_copies(string what);
+  // every partition's configuration copy against the APB copy
+  task automatic check_partition_copies(string what, int last = 31);
     logic [31:0] value;
-    for (int index = 0; index < 32; index++) begin
-      if (index == 3) value = {28'd0, niu_ref_pkg::epoch};
-      else u_apb.read(12'(4 * index), value);
+    for (int index = 0; index <= last; index++) begin
+      u_apb.read(12'(4 * index), value);
+      if (index == 3 && value !== {28'd0, niu_ref_pkg::epoch})
+        fail($sformatf("EPOCH reads %0d %s, expected %0d", value, what, niu_ref_pkg::epoch));
       for (int p = 0; p < 4; p++)
         u_apb.expect_read(register_address(p, index), value, 32'hFFFF_FFFF,
                           $sformatf("partition %0d register %02x %s", p, index, what));
@@ -464,6 +484,32 @@ module niu_tb;
         if (index < 37 || p == 0 || index == 63)
           u_apb.expect_read(register_address(p, index), value, 32'hFFFF_FFFF, $sformatf("partition %0d register %02x", p, index));
       end
+    end
+  endtask
+
+  // Every clock gate and SRAM port enable must stay low on a drained unit with
+  // no APB access. Only the bench's own clock-gate model carries the probe,
+  // so with any other model the check is reported as not done.
+  localparam int CLOCK_GATES = 147;
+
+  task automatic quiet_gates(int count);
+    longint samples_before;
+    cycles(30);
+    samples_before = gate_samples;
+    gates_quiet = 1;
+    repeat (count) begin
+      @(negedge clk);
+      probe_strobe++;
+    end
+    @(negedge clk);
+    gates_quiet = 0;
+    if (gate_probes == 0) begin
+      $display("clock-gate enables not probed: the clock-gate model in use has no probe");
+    end else begin
+      if (gate_probes != CLOCK_GATES) fail($sformatf("%0d clock gates carry the probe, expected %0d", gate_probes, CLOCK_GATES));
+      if (gate_samples - samples_before != longint'(gate_probes) * count)
+        fail($sformatf("%0d samples of %0d clock gates over %0d cycles", gate_samples - samples_before, gate_probes, count));
+      $display("clock-gate enables low on the quiet unit: %0d gates over %0d cycles", gate_probes, count);
     end
   endtask
 
@@ -487,6 +533,7 @@ module niu_tb;
     end
     if (u_router0.free_count != 32 || u_router1.free_count != 32)
       fail($sformatf("router buffers not empty at the end: %0d %0d", u_router0.free_count, u_router1.free_count));
+    quiet_gates(64);
   endtask
 
   // Throughput over a window of the running load. Returns flits per cycle.
@@ -499,6 +546,25 @@ module niu_tb;
     cycles(window);
     rate = real'(port_flits[0] + port_flits[1] - start_flits) / real'(cycle - start_cycle);
   endtask
+
+  // The readies rise one crossing after the replay's RUN write, so two rises
+  // are at least the RUN spacing apart, less a pclk cycle for the crossing. A
+  // replay sent with every link closed leaves its RUN unseen.
+  function automatic void note_run_rise();
+    real spacing;
+    if (!run_rise_counted) begin
+      run_rise_ns = -1.0;
+      return;
+    end
+    if (run_rise_ns >= 0.0) begin
+      spacing = $realtime - run_rise_ns;
+      if (run_spacings == 0 || spacing < run_spacing_min_ns) run_spacing_min_ns = spacing;
+      run_spacings++;
+      if (spacing < (niu_ref_pkg::EPOCH_HOLD - 1) * niu_ref_pkg::PCLK_NS)
+        fail($sformatf("readies rose %0.1f ns after the previous RUN, less than %0d pclk cycles", spacing, niu_ref_pkg::EPOCH_HOLD));
+    end
+    run_rise_ns = $realtime;
+  endfunction
 
   // reset and ready monitor
   always @(negedge clk) begin
@@ -519,6 +585,7 @@ module niu_tb;
             ready_seen = 1;
             if (cycle - release_cycle < niu_ref_pkg::SWEEP_CYCLES)
               fail($sformatf("core %0d ready rose %0d cycles after rst_n, before the ledger sweep could end", c, cycle - release_cycle));
+            note_run_rise();
           end
         end
       end
@@ -527,6 +594,11 @@ module niu_tb;
 
   // watchdog
   initial begin
+    string name;
+    if ($value$plusargs("test=%s", name)) begin
+      if (name == "reset") watchdog_cycles = 150000;
+      if (name == "saturation") watchdog_cycles = 400000;
+    end
     void'($value$plusargs("watchdog=%d", watchdog_cycles));
     wait (cycle >= longint'(watchdog_cycles));
     fail($sformatf("watchdog: run %s still going after %0d cycles", test, watchdog_cycles));
@@ -569,6 +641,17 @@ module niu_tb;
     set_credit_delay(1, 6);
     core_traffic(0, 6, 60, 60, 5, 0, 0);
     cycles(5000);
+
+    // Stores alone with gaps between their beats, while credits come back
+    // late, so that a store still open on the link often enters a channel
+    // right behind the tail of the one before. Its header must wait there
+    // for its last beat.
+    set_credit_delay(4, 14);
+    for (int gap = 30; gap <= 90; gap += 30) begin
+      core_traffic(0, 1, 0, 0, gap, 0, 0);
+      cycles(1500);
+    end
+    set_credit_delay(1, 6);
     report_vc_use();
     final_checks();
   endtask
@@ -715,7 +798,10 @@ module niu_tb;
   // gets through between cuts, so the reads see the partition after 0, 1, 2
   // and more clock edges of its configuration since rst_n, and every read
   // must be 0. Replies are promoted in partition 0 beforehand, so a count
-  // kept across the reset would show.
+  // kept across the reset would show. The first cut starts within a pclk
+  // cycle of the end of rst_n, so it counts as a power-up (EPOCH returns to
+  // 0, and the mesh must be empty), and the later ones, 10 pclk cycles on
+  // and more, as lone presetn.
   task automatic replay_cut_by_presetn(int cuts);
     logic [31:0] value;
     logic [15:0] promotions_before;
@@ -747,6 +833,10 @@ module niu_tb;
     for (int cut = 0; cut < cuts; cut++) begin
       @(negedge pclk);
       presetn = 0;
+      if (cut == 0) begin
+        if (!u_mesh.idle()) fail("acknowledgments in the mesh at a presetn that counts as a power-up");
+        power_up_epoch_state();
+      end
       fork
         begin
           repeat (4) @(negedge pclk);
@@ -761,22 +851,209 @@ module niu_tb;
       repeat (5) @(negedge pclk);
     end
 
-    // presetn returned the APB copies and EPOCH to their reset values, which the replay sends
+    // the APB copies are back at their reset values, EPOCH at 0, and the replay sends them
     niu_ref_pkg::reset_apb_copy();
-    niu_ref_pkg::epoch = 4'd0;
     wait_run();
     niu_ref_pkg::replay();
     check_partition_copies("after a replay cut by presetn");
   endtask
 
+  // stores from one core to one tile until they have left, with their acknowledgments held in the mesh
+  task automatic held_stores(int c, logic [7:0] tile, int count, ref ack_t held [$]);
+    u_mesh.pause = 1;
+    core_traffic(c, 0, 0, 0, 0, 1, tile);
+    repeat (count) core_push(c, 0);
+    while (core_busy(c) || expected.num() != 0) cycles(1);
+    cycles(20);
+    held = mesh_acks;
+    mesh_acks.delete();
+    u_mesh.pause = 0;
+    if (held.size() != count) fail($sformatf("%0d acknowledgments held in the mesh, expected %0d", held.size(), count));
+    foreach (held[i])
+      if (held[i].tile != tile) fail($sformatf("held acknowledgment of tile %0d, expected %0d", held[i].tile, tile));
+  endtask
+
+  // One new store of core c to the tile, its acknowledgment held, then the
+  // old acknowledgments: they must be discarded, so the count stays at 1 and
+  // a fence on the tile waits for the new store's own acknowledgment.
+  task automatic late_acks_discarded(int c, logic [7:0] tile, ack_t held [$], string what);
+    u_mesh.hold_core[c] = 1;
+    core_traffic(c, 0, 0, 0, 0, 1, tile);
+    core_push(c, 0);
+    while (core_busy(c) || expected.num() != 0) cycles(1);
+    cycles(20);
+    if (niu_ref_pkg::ledger_count[c][tile] != 1)
+      fail($sformatf("reference ledger holds %0d stores of core %0d to tile %0d, expected 1", niu_ref_pkg::ledger_count[c][tile], c, tile));
+    foreach (held[i]) u_mesh.inject(held[i].tile, held[i].core, held[i].epoch);
+    cycles(20);
+    u_apb.write(LEDGER_INDEX, {22'd0, 2'(c), tile});
+    u_apb.expect_read(LEDGER_COUNT, 32'd1, 32'hFFFF, $sformatf("LEDGER_COUNT %s", what));
+    u_apb.expect_read(CORE_TOTAL + 12'(4 * c), 32'd1, 32'hFFFF, $sformatf("CORE_TOTAL[%0d] %s", c, what));
+    core_fence(c, 0, tile);
+    cycles(200);
+    if (!core_fencing(c)) fail($sformatf("tile fence answered while its store waits for its acknowledgment, %s", what));
+    u_mesh.hold_core[c] = 0;
+    wait_fences(3000);
+  endtask
+
+  // reset_epoch_lone_presetn: the stores of the first epoch after power-up
+  // wait for their acknowledgments in the mesh. A lone presetn keeps EPOCH, so
+  // the rst_n that follows gives a new value, and the old acknowledgments no
+  // longer match a new store of the same core to the same tile.
+  task automatic epoch_kept_through_presetn(logic [7:0] tile);
+    logic [31:0] saved [32];
+    logic [3:0] store_epoch;
+    ack_t held [$];
+    all_traffic(0, 0, 0, 0, 0, 0);
+    drain(20000);
+    assert_rst_n(20);
+    wait_run();
+    store_epoch = niu_ref_pkg::epoch;
+    if (store_epoch != 4'd1) fail($sformatf("EPOCH is %0d after the first rst_n since power-up, expected 1", store_epoch));
+    held_stores(0, tile, 2, held);
+
+    // presetn alone
+    saved = niu_ref_pkg::apb_reg;
+    @(negedge pclk);
+    presetn = 0;
+    repeat (4) @(negedge pclk);
+    presetn = 1;
+    niu_ref_pkg::reset_apb_copy();
+    u_apb.expect_read(12'h00C, {28'd0, store_epoch}, 32'hFFFF_FFFF, "EPOCH after a lone presetn");
+    u_apb.expect_read(12'h000, 32'd0, 32'hFFFF_FFFF, "TILE_ID after a lone presetn");
+    config_write(0, saved[0]);
+    config_write(2, saved[2]);
+    for (int index = 16; index < 32; index++) config_write(index, saved[index]);
+
+    // then rst_n
+    assert_rst_n(20);
+    wait_run();
+    if (niu_ref_pkg::epoch == store_epoch) fail("EPOCH after a lone presetn and rst_n equals the epoch of the held stores");
+    late_acks_discarded(0, tile, held, "after a lone presetn, rst_n and a held acknowledgment of the epoch before");
+    drain(5000);
+    u_apb.expect_read(TOP_STATUS, 32'h3, 32'h7, "TOP_STATUS after held acknowledgments across a lone presetn");
+  endtask
+
+  // reset_epoch_wrap: sixteen rst_n in a row, each followed by a store of
+  // every core, so that every epoch value is used. The acknowledgment of a
+  // store from before the first is held, and released in the last epoch
+  // before its value returns, while a fence waits on a store of that tile.
+  // An rst_n that cuts a replay must not advance the epoch. The epoch monitor
+  // checks that no value returns sooner than 15 RUN spacings after the rst_n
+  // that ended its use.
+  task automatic epoch_wrap(logic [7:0] tile);
+    logic [3:0] first_epoch;
+    real first_reset_ns;
+    int reuses_before;
+    ack_t held [$];
+    all_traffic(0, 0, 0, 0, 0, 0);
+    drain(20000);
+    setup_config(16);
+    set_ack_delay(4, 40);
+    held_stores(1, tile, 1, held);
+    first_epoch = niu_ref_pkg::epoch;
+    reuses_before = epoch_reuses;
+    for (int round = 1; round <= 16; round++) begin
+      assert_rst_n(20);
+      if (round == 1) first_reset_ns = $realtime;
+      if (round == 8) begin
+        cycles(40);
+        assert_rst_n(20);
+      end
+      wait_run();
+      // registers 0 to 3 only, so that round 15 stays inside the window
+      if (round == 8) check_partition_copies("after an rst_n that cut the replay", 3);
+      if (niu_ref_pkg::epoch != first_epoch + 4'(round))
+        fail($sformatf("EPOCH %0d after %0d used epochs and a cut replay, expected %0d", niu_ref_pkg::epoch, round, first_epoch + 4'(round)));
+      if (round == 15) begin
+        $display("held acknowledgment of epoch %0d released %0.1f ns after the rst_n that ended its use", first_epoch,
+                 $realtime - first_reset_ns);
+        if ($realtime - first_reset_ns >= niu_ref_pkg::EPOCH_REUSE_NS)
+          fail("the held acknowledgment is released after its epoch value may return");
+        late_acks_discarded(1, tile, held, "with a held acknowledgment from 15 epochs back");
+      end
+      for (int c = 0; c < 4; c++) if (c != 1 || round != 15) core_push(c, 0);
+      while (core_busy(0) || core_busy(1) || core_busy(2) || core_busy(3) || expected.num() != 0) cycles(1);
+    end
+    cycles(60);
+    $display("epoch %0d used again after 16 rst_n: closest reuse %0.1f ns after the rst_n that ended a value's use, RUN spacing at least %0.1f ns",
+             first_epoch, epoch_reuse_min_ns, run_spacing_min_ns);
+    if (epoch_reuses == reuses_before) fail("no epoch value was used again after 16 rst_n");
+    drain(20000);
+    u_apb.expect_read(TOP_STATUS, 32'h3, 32'h7, "TOP_STATUS after the epoch wrapped");
+  endtask
+
+  // Reset in operation, as the integration notes give it: links closed with
+  // LINK_ENABLE, QUEUE_LEVEL and STAGE_LEVEL of every partition polled to
+  // zero, then rst_n with the router side. Every packet accepted from the
+  // cores must have left at a router port by then. The cores keep traffic
+  // queued, so beats are offered from the first cycle after the reset, and
+  // an APB read starts in that cycle too. The replay restores the closed
+  // links, so every ready stays low until LINK_ENABLE is written back.
+  task automatic reset_in_operation();
+    logic [31:0] links;
+    logic [31:0] value;
+    int polls;
+    bit empty;
+    bit watching;
+    set_credit_delay(1, 6);
+    set_ack_delay(20, 300);
+    all_traffic(6, 60, 60, 5, 0, 0);
+    cycles(600);
+    links = niu_ref_pkg::apb_reg[1];
+    config_write(1, 32'h0);
+    polls = 0;
+    do begin
+      empty = 1;
+      for (int p = 0; p < 4; p++) begin
+        u_apb.read(status_address(p, 0), value);
+        if (value[22:0] != 0) empty = 0;
+        u_apb.read(status_address(p, 1), value);
+        if (value[26:0] != 0) empty = 0;
+      end
+      polls++;
+    end while (!empty && polls < 100);
+    if (!empty) fail("QUEUE_LEVEL and STAGE_LEVEL never all read zero with the links closed");
+    foreach (expected[tag])
+      fail($sformatf("packet %08x of class %0d accepted from core %0d at %0d had not left when the levels read zero",
+                     tag, expected[tag].class_id, expected[tag].core, expected[tag].accept_cycle));
+    $display("reset in operation at cycle %0d after %0d polls, %0d acknowledgments in the mesh", cycle, polls, mesh_acks.size());
+
+    assert_rst_n(20);
+    watching = 1;
+    fork
+      while (watching) begin
+        @(negedge clk);
+        if (cycle == release_cycle + 2 && !(u_core0.valid === 1'b1 || u_core1.valid === 1'b1 || u_core2.valid === 1'b1 || u_core3.valid === 1'b1))
+          fail("no core offers a beat in the first cycles after a reset in operation");
+        for (int c = 0; c < 4; c++)
+          if (watching && (cl_ready[c] !== 3'b000 || cl_fence_ready[c] !== 1'b0))
+            fail($sformatf("core %0d ready %b fence %b after a reset in operation, before LINK_ENABLE is written back", c, cl_ready[c], cl_fence_ready[c]));
+      end
+      begin
+        u_apb.read(TOP_STATUS, value);
+        wait_run();
+        check_partition_copies("after a reset in operation");
+        watching = 0;
+      end
+    join
+    config_write(1, links);
+    cycles(600);
+    all_traffic(0, 0, 0, 0, 0, 0);
+    drain(20000);
+    u_apb.expect_read(TOP_STATUS, 32'h3, 32'h7, "TOP_STATUS after a reset in operation");
+  endtask
+
   // each reset alone in mid-traffic
   task automatic run_reset();
     logic [7:0]  hot_tile;
+    logic [31:0] promotion_limit;
     logic [3:0]  old_epoch;
     logic [31:0] value;
     logic [63:0] captured;
     hot_tile = 8'($urandom);
     setup_config(16);
+    epoch_kept_through_presetn(hot_tile);
     set_credit_delay(1, 6);
     set_ack_delay(20, 300);
     all_traffic(6, 40, 40, 5, 2, hot_tile);
@@ -798,6 +1075,12 @@ module niu_tb;
     // first cycle after: a stale acknowledgment, an APB read, and the cores' beats already offered
     u_mesh.inject(hot_tile, 2'd0, old_epoch);
     u_apb.read(TOP_STATUS, value);
+
+    // an APB write during the replay lands in the APB copy at once and reaches the partitions
+    config_write(2, 32'd12);
+    u_apb.expect_read(12'h008, 32'd12, 32'hFFFF_FFFF, "PROMO_LIMIT written during the replay");
+    u_apb.expect_read(CORE_TOTAL, 32'd0, 32'hFFFF, "CORE_TOTAL[0] during the replay");
+    u_apb.expect_read(12'h008, 32'd12, 32'hFFFF_FFFF, "PROMO_LIMIT after a status read during the replay");
     wait_run();
     for (int index = 0; index < 3; index++)
       if (index != 1) u_apb.expect_read(12'(4 * index), niu_ref_pkg::apb_reg[index], 32'hFFFF_FFFF, "register after rst_n");
@@ -828,14 +1111,16 @@ module niu_tb;
     if (captured[31:0] !== IDCODE_VALUE) fail($sformatf("IDCODE after trst_n reads %08x", captured[31:0]));
     cycles(300);
 
-    // presetn alone: the APB block returns to its reset values, the partitions keep their copies
+    // presetn alone: the APB block returns to its reset values but for EPOCH, the partitions keep their copies
+    promotion_limit = niu_ref_pkg::apb_reg[2];
     @(negedge pclk);
     presetn = 0;
     repeat (4) @(negedge pclk);
     presetn = 1;
     status_mask = 32'h4;
+    niu_ref_pkg::reset_apb_copy();
     for (int index = 0; index < 4; index++)
-      u_apb.expect_read(12'(4 * index), niu_ref_pkg::apb_reset_value(index), 32'hFFFF_FFFF, "register after presetn");
+      u_apb.expect_read(12'(4 * index), niu_ref_pkg::apb_reg[index], 32'hFFFF_FFFF, "register after presetn");
     u_apb.expect_read(12'h040, 32'd0, 32'hFFFF_FFFF, "HASH_MASK_LO[0] after presetn");
     for (int p = 0; p < 4; p++) begin
       u_apb.expect_read(register_address(p, 0), 32'(niu_ref_pkg::tile_id), 32'hFFFF_FFFF,
@@ -843,9 +1128,9 @@ module niu_tb;
       u_apb.expect_read(register_address(p, 16), niu_ref_pkg::hash_mask[0][31:0], 32'hFFFF_FFFF,
                         $sformatf("partition %0d HASH_MASK_LO[0] copy after presetn", p));
     end
-    for (int index = 0; index < 32; index++) niu_ref_pkg::apb_reg[index] = niu_ref_pkg::apb_reset_value(index);
     cycles(300);
     config_write(0, 32'(niu_ref_pkg::tile_id));
+    config_write(2, promotion_limit);
     for (int k = 0; k < 8; k++) begin
       config_write(16 + 2 * k, niu_ref_pkg::hash_mask[k][31:0]);
       config_write(17 + 2 * k, 32'(niu_ref_pkg::hash_mask[k][39:32]));
@@ -858,6 +1143,8 @@ module niu_tb;
     $display("fences answered: %0d %0d %0d %0d", fence_count[0], fence_count[1], fence_count[2], fence_count[3]);
     if (fence_count[0] < 1 || fence_count[1] < 1) fail("fences after rst_n were not answered");
     replay_cut_by_presetn(8);
+    epoch_wrap(hot_tile);
+    reset_in_operation();
     final_checks();
   endtask
 
@@ -985,6 +1272,54 @@ module niu_tb;
     u_router1.hold_adaptive = 0;
     drain(20000);
     config_write(2, 1);
+  endtask
+
+  // Promotion count saturation. Acknowledgments alone flow, with adaptive
+  // credits held and escape credits returned, so one that enters an adaptive
+  // channel can leave only by promotion, and the acknowledgment class of
+  // every partition counts past 65,535. PROMOTIONS must rise to ffff and
+  // stay there, also over single packets sent afterwards, each of which is
+  // promoted. A partition promotes about one packet in four cycles, so four
+  // partitions take only a fifth longer than two.
+  task automatic run_saturation();
+    logic [31:0] value;
+    logic [15:0] count [4];
+    int polls;
+    bit full;
+    setup_config(1);
+    set_credit_delay(0, 2);
+    u_router0.hold_adaptive = 1;
+    u_router1.hold_adaptive = 1;
+    all_traffic(0, 0, 1000, 0, 0, 0);
+    count = '{default: 0};
+    polls = 0;
+    do begin
+      cycles(5000);
+      full = 1;
+      for (int p = 0; p < 4; p++) begin
+        u_apb.read(status_address(p, 2), value);
+        if (value[15:0] < count[p]) fail($sformatf("partition %0d PROMOTIONS fell from %04x to %04x", p, count[p], value[15:0]));
+        count[p] = value[15:0];
+        if (count[p] != 16'hFFFF) full = 0;
+      end
+      polls++;
+    end while (!full && polls < 80);
+    $display("PROMOTIONS %04x %04x %04x %04x at cycle %0d, %0d acknowledgments on escape VCs", count[0], count[1], count[2], count[3],
+             cycle, vc_flits[6]);
+    if (!full) fail("PROMOTIONS never reached ffff in every partition");
+    all_traffic(0, 0, 0, 0, 0, 0);
+    while (core_busy(0) || core_busy(1) || core_busy(2) || core_busy(3) || expected.num() != 0) cycles(1);
+    for (int round = 0; round < 8; round++) begin
+      for (int c = 0; c < 4; c++) core_push(c, 2);
+      while (core_busy(0) || core_busy(1) || core_busy(2) || core_busy(3) || expected.num() != 0) cycles(1);
+      cycles(4);
+    end
+    cycles(20);
+    for (int p = 0; p < 4; p++)
+      u_apb.expect_read(status_address(p, 2), 32'hFFFF, 32'hFFFF, $sformatf("partition %0d PROMOTIONS after saturation", p));
+    u_router0.hold_adaptive = 0;
+    u_router1.hold_adaptive = 0;
+    final_checks();
   endtask
 
   // promotion at the lowest limit under contention
@@ -1396,6 +1731,7 @@ module niu_tb;
       "latency": run_latency();
       "reset": run_reset();
       "promotion": run_promotion();
+      "saturation": run_saturation();
       "fence": run_fence();
       "credit": run_credit();
       "mbist": run_mbist();

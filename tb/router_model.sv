@@ -93,6 +93,7 @@ module router_model #(
     end
     packet = expected[tag];
     expected.delete(tag);
+    if (class_id < 2) epoch_header(flit_data[27:24]);
     if (flit_vc % 3 == 0) core_escape_packets[packet.core]++;
     last_latency = int'(cycle - packet.accept_cycle);
     compare($sformatf("header of tag %08x on VC %0d", tag, flit_vc), flit_data,

@@ -48,6 +48,22 @@ package scoreboard_pkg;
   int   ack_delay_max = 40;
   int   last_latency = 0;
 
+  // Epoch of the store and reply headers since the last rst_n, and when the
+  // last use of each value ended (negative: not used since power-up)
+  bit         epoch_live = 0;
+  logic [3:0] epoch_live_value = 0;
+  real        epoch_ended_ns [16];
+  int         epoch_reuses = 0;
+  real        epoch_reuse_min_ns = 0.0;
+
+  // Clock-gate probe of the bench's own cell model: the gates count
+  // themselves at time 0, and while gates_quiet is set every probe_strobe
+  // change samples each enable.
+  bit     gates_quiet = 0;
+  int     probe_strobe = 0;
+  int     gate_probes = 0;
+  longint gate_samples = 0;
+
   function automatic void fail(string message);
     errors++;
     $display("BENCH FAIL @%0d %s", cycle, message);
@@ -100,6 +116,34 @@ package scoreboard_pkg;
       unacked[c].delete();
       fence_scope[c].delete();
     end
+  endfunction
+
+  function automatic void epoch_power_up();
+    foreach (epoch_ended_ns[v]) epoch_ended_ns[v] = -1.0;
+    epoch_live = 0;
+  endfunction
+
+  function automatic void epoch_rst_n();
+    if (epoch_live) epoch_ended_ns[epoch_live_value] = $realtime;
+    epoch_live = 0;
+  endfunction
+
+  // A value may come back only 15 RUN spacings after the rst_n that ended its last use.
+  function automatic void epoch_header(logic [3:0] value);
+    real gap;
+    if (epoch_live) begin
+      if (value != epoch_live_value) fail($sformatf("headers of epochs %0d and %0d between two resets", epoch_live_value, value));
+      return;
+    end
+    epoch_live = 1;
+    epoch_live_value = value;
+    if (epoch_ended_ns[value] < 0.0) return;
+    gap = $realtime - epoch_ended_ns[value];
+    if (epoch_reuses == 0 || gap < epoch_reuse_min_ns) epoch_reuse_min_ns = gap;
+    epoch_reuses++;
+    if (gap < niu_ref_pkg::EPOCH_REUSE_NS)
+      fail($sformatf("epoch %0d carried again %0.1f ns after the rst_n that ended its last use, at least %0.1f ns required",
+                     value, gap, niu_ref_pkg::EPOCH_REUSE_NS));
   endfunction
 
   function automatic int outstanding_stores(int core);

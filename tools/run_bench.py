@@ -36,6 +36,7 @@ RUNS = [
     "+test=latency",
     "+test=reset",
     "+test=promotion",
+    "+test=saturation",
     "+test=fence",
     "+test=credit",
     "+test=mbist",
