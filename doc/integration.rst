@@ -232,9 +232,10 @@ the bumps.
 Hand-off views
 --------------
 
-``make handoff`` copies the views of the routed databases into
+``make handoff`` builds the views from the routed databases into
 ``build/handoff/<level>/``, one folder for the partition (``niu_part``) and
-one for the block (``niu``).
+one for the block (``niu``). A clean checkout builds them with
+``make handoff`` alone, which runs synthesis and layout first.
 
 .. list-table::
    :header-rows: 1
@@ -245,30 +246,55 @@ one for the block (``niu``).
      - ``niu``
    * - GDS
      - the routed, filled partition
-     - the block with the partitions merged in
+     - the block with the four partitions merged in
    * - LEF
      - the abstract, with pins, obstructions and the open M6 stripes
-     - the abstract of the block
+     - the abstract, signal pins on their edges, every M9 strap of ``VDD``
+       and ``VSS`` as a pin, and obstructions on M1 to M9
    * - Liberty
-     - one timing model per corner (SS, TT and FF), with the view
-       constraints it was written from
-     - none
+     - one timing model per corner (SS, TT and FF)
+     - one timing model per corner (SS, TT and FF), the partitions inside
+       taken from their own models of the same corner
    * - Netlist
      - the final Verilog netlist, SRAM macros as instances
-     - the final Verilog netlist, partitions and SRAM macros as instances
+     - the partition's module followed by the top's, SRAM macros as
+       instances
    * - SPEF
      - parasitics of the partition
      - parasitics of the top level alone
    * - SDC
-     - the functional constraints
-     - the functional constraints
+     - the functional constraints and the view constraints
+     - one file for each mode (``func``, ``shift``, ``mbist``) and the view
+       constraints
 
-The ``shift`` and ``mbist`` constraints are not part of the hand-off. The
-SRAM macros have only a typical timing view, so the arcs of the SS and FF
-models that pass through a macro are estimates. The present views come
-from runs whose RTL carried uncommitted edits, and the block's GDS holds
-121 router markers (Delgany-NIU specification, Open points), so they are not
-yet for tape-out.
+Each timing model is written in a session that loads only its own corner,
+from view constraints that leave out the input drivers, because a model
+would otherwise count the driver into every arc. Models hold ports to
+registers and registers to ports, with the clock insertion delay inside.
+``make liberty-check`` compares the block's models with the routed block's
+own timing at SS and FF, one session a corner on each side: setup and hold
+of every input, and the latest and earliest clock to output of every output,
+grouped by interface. The tolerance is 4 ps. A correct model differs from
+the block only by the interpolation in its load tables and by the load on
+the port's net, which came to 1.3 ps at SS and 0.6 ps at FF. Half of the
+top's 8 ps hold uncertainty is the most a model error may take from the
+chip's hold margin, and the known faults of such models are far larger (a
+driver counted into every arc, about 25 ps, or another corner's delays,
+hundreds of ps). The check's self-test must see it reject a model with one
+arc scaled by 5%, a broken line, a missing group and a missing table.
+
+The following were not checked. The models' arcs between clocks
+(``scan_en`` and ``test_mode`` against ``pclk`` and ``tck``), the clock
+latency arcs and the combinational ``test_mode`` to ``tdo`` arc are not
+compared. The reset inputs' bound of one period ignores the clock tree,
+which Liberty cannot hold, so the models show ``rst_n`` 418 ps easier than
+``niu_func.sdc`` at SS. The SRAM macros have only a typical timing view, so
+the arcs that pass through a macro in the SS and FF models are estimates.
+The SDC files take the mean register clock arrival from the sign-off
+command's own helper (``at_mean_arrival`` in its ``sdc.tcl``), so an
+integrator reading them needs that file or the latencies of the clock
+report below. The sign-off's DRC reads a sample of each level's windows (a
+fifth of them at the top), and the rest were not checked.
 
 Scan and memory test
 --------------------

@@ -719,9 +719,11 @@ def table(args, work):
     ]
     if commit_text(now) != commit_text(database["commit"]):
         lines[-1] += f" The table was written at {commit_text(now)}."
+    extracted = all((work / f"{level}.spef").exists() for level in ("niu_part", "niu"))
+    wires = "the extracted wires of the routed levels" if extracted else "wires estimated from placement"
     lines += [
         "Every figure is at TT (0.70 V, 25 C), the specification's corner for power and IR drop, from the"
-        " typical Liberty views of all three threshold flavours and wires estimated from placement.",
+        f" typical Liberty views of all three threshold flavours and {wires}.",
         "Activity comes from the gate-level runs of the testbench on both levels' netlists over the windows"
         " below, with every pin annotated from the run's own SAIF file.",
         "",
