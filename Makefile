@@ -437,14 +437,6 @@ reset-sim-selftest: $(FINAL_NETLIST_$(PART)) $(FINAL_NETLIST_$(TOP))
 	@$(call gate_check,$(PYTHON) tests/reset/run_reset.py --level $(TOP) --netlist $(FINAL_NETLIST_$(TOP)) \
 	  --block $(FINAL_NETLIST_$(PART)) --work $(SIM_DIR)/$(TOP)/reset --simulator "$(GATE_SIM)" --self-test,$(SIM_DIR)/$(TOP)/reset_selftest.txt)
 
-# The crossings check lists no crossing into the APB block's power-up
-# synchronizer, so its structure is checked here on the final top netlist.
-# The self-test adds a gate on the first stage's output, which must be found.
-.PHONY: sync-check
-sync-check: $(FINAL_NETLIST_$(TOP))
-	$(PYTHON) tests/gates/sync_check.py $(FINAL_NETLIST_$(TOP))
-	$(PYTHON) tests/gates/sync_check.py $(FINAL_NETLIST_$(TOP)) --self-test
-
 # ---------------------------------------------------------------------------
 # Continuous integration and the whole sign-off. CI runs the testbench and
 # mutants at both levels, the flow at full size through detailed routing with
@@ -518,7 +510,7 @@ signoff-top: route-top handoff
 	$(SIGNOFF) run signoff/$(TOP).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 own-checks: flow-gate flow-gate-selftest check-floorplan equiv equiv-selftest scan-sim scan-sim-selftest \
-  reset-sim reset-sim-selftest sync-check clock-report power ir slvt flat-timing flat-timing-selftest \
+  reset-sim reset-sim-selftest clock-report power ir slvt flat-timing flat-timing-selftest \
   liberty-check liberty-check-selftest
 
 model:

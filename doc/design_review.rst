@@ -309,3 +309,21 @@ as such.
        marked stale, and its acknowledge no longer counts as a step.
      - ``reset`` run, wrap case, which checks every partition's copies
        after the cut replay
+   * - 32
+     - Fed from ``part_rst_n``, a net that also resets the top's ``clk``
+       logic, the power-up synchronizer of row 25 was a crossing that
+       sign-off's crossings check drafted as a reset crossing, not as the
+       level synchronizer that it is.
+     - minor (verification)
+     - A register of its own (``clk_running``, ``part_rst_n`` one cycle
+       later) feeds the synchronizer, so it crosses as a plain level.
+     - sign-off's crossings check, which lists and checks it as a
+       synchronizer
+   * - 33
+     - At the top, setup repair in the tree stage took the port buffers off
+       ``apb_paddr[0]`` and ``apb_paddr[1]`` once shift was timed on wires,
+       and sign-off's electrical check requires a buffer at every input.
+     - minor (flow)
+     - The top holds its input port buffers from the tree stage on
+       (``[clock] keep_port_buffers``).
+     - sign-off's electrical check of the top in the release run

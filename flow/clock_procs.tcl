@@ -206,3 +206,20 @@ proc balance_blocks {clock buffer_master} {
       $name $before $latency $pads $target]
   }
 }
+
+# Buffers that an input port drives, bar the clocks
+proc input_port_buffers {} {
+  set buffers {}
+  foreach bterm [[block] getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} { continue }
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} { continue }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+        lappend buffers [string map {\\ {}} [$inst getName]]
+      }
+    }
+  }
+  return $buffers
+}

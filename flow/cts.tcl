@@ -86,6 +86,14 @@ source $flow_dir/timing.tcl
 # wires are estimated again once the shift scenes exist.
 add_shift_mode
 estimate_parasitics -placement
+
+# At the top, setup repair took the port buffers off two APB address inputs,
+# which sign-off requires, so the level can hold them for every later repair.
+if {[info exists clock_keep_port_buffers] && $clock_keep_port_buffers} {
+  set port_buffers [input_port_buffers]
+  set_dont_touch [get_cells $port_buffers]
+  puts "clock: [llength $port_buffers] input port buffers held"
+}
 repair_timing -setup -setup_margin $clock_setup_margin_ps
 repair_timing -hold -hold_margin $clock_hold_margin_ps
 repair_test_inputs

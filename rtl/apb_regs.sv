@@ -30,8 +30,9 @@ module apb_regs
   input  logic                  ack,
   input  logic [31:0]           rdata,
 
-  // clk-domain levels: out of reset, RUN, ledger sweep done
+  // clk-domain levels: out of reset (twice), RUN, ledger sweep done
   input  logic                  clk_rst_n,
+  input  logic                  clk_running,
   input  logic                  clk_run,
   input  logic                  clk_sweep_done
 );
@@ -62,7 +63,7 @@ module apb_regs
   sync_2ff #(.WIDTH(1)) u_power_sync (
     .clk   (pclk),
     .rst_n (1'b1),
-    .d     (clk_rst_n),
+    .d     (clk_running),
     .q     (clk_up_kept)
   );
 

@@ -119,6 +119,14 @@ module niu
     part_rst_n <= clk_rst_sync_n;
   end
 
+  // The reset level once more for the APB block's power-up test, from a
+  // register that resets nothing, so that it crosses to pclk as plain data
+  logic clk_running;
+
+  always_ff @(posedge clk) begin
+    clk_running <= part_rst_n;
+  end
+
   // partition buses
   logic [NUM_PARTS*NUM_VCS-1:0]   inj_req;
   logic [NUM_PARTS-1:0]           grant_valid;
@@ -487,6 +495,7 @@ module niu
     .ack            (bridge_ack),
     .rdata          (bridge_rdata),
     .clk_rst_n      (part_rst_n),
+    .clk_running    (clk_running),
     .clk_run        (run),
     .clk_sweep_done (sweep_done)
   );

@@ -82,14 +82,21 @@ modes = ["func", "mbist"]
 reason = "asynchronous assert, synchronous release after two tck edges; the test select takes trst_n only with test_mode high"
 
 # Levels into pclk: the bridge's acknowledge, the clk domain's registered
-# reset, RUN and the ledger's sweep done, each bit on its own. The reset
-# level has a second synchronizer with no reset (u_apb.u_power_sync), which
-# reads through presetn and tells a power-up from a lone presetn.
+# reset, RUN and the ledger's sweep done, each bit on its own
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_bridge.ack", "part_rst_n", "u_bridge.run", "u_ledger.sweep_done"]
 to = ["u_apb.u_level_sync.stage1"]
 reason = "two-flop synchronizer of four independent levels into pclk"
+
+# The clk domain's reset level, registered once more, into pclk through a
+# synchronizer with no reset of its own, which reads through presetn and
+# tells a power-up from a lone presetn
+[[crossing]]
+scheme = "synchroniser"
+from = ["clk_running"]
+to = ["u_apb.u_power_sync.stage1"]
+reason = "two-flop synchronizer of the clk domain's reset level into pclk; the level only selects whether the APB block's epoch registers take their power-up values"
 
 # The APB request into clk, and the TAP's memory test request into clk; the
 # TAP's request is masked by the tck reset synchronizer's output

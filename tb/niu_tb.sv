@@ -596,7 +596,7 @@ module niu_tb;
   initial begin
     string name;
     if ($value$plusargs("test=%s", name)) begin
-      if (name == "reset") watchdog_cycles = 150000;
+      if (name == "reset") watchdog_cycles = 200000;
       if (name == "saturation") watchdog_cycles = 400000;
     end
     void'($value$plusargs("watchdog=%d", watchdog_cycles));
@@ -983,6 +983,25 @@ module niu_tb;
     u_apb.expect_read(TOP_STATUS, 32'h3, 32'h7, "TOP_STATUS after the epoch wrapped");
   endtask
 
+  // An rst_n that cuts the replay restarts it. The cut comes 30 to 65 cycles
+  // after the first rst_n ends, so that a replay crossing is in flight and
+  // its acknowledgment comes at every phase of the restart. The replay must
+  // send every register again, and the epoch must not advance.
+  task automatic replay_cut_by_rst_n();
+    logic [3:0] epoch_before;
+    all_traffic(0, 0, 0, 0, 0, 0);
+    drain(20000);
+    for (int delay = 30; delay <= 65; delay += 5) begin
+      assert_rst_n(20);
+      epoch_before = niu_ref_pkg::apb_epoch;
+      cycles(delay);
+      assert_rst_n(20);
+      wait_run();
+      if (niu_ref_pkg::apb_epoch != epoch_before) fail("the model advanced the epoch at an rst_n that cut the replay");
+      check_partition_copies($sformatf("after an rst_n %0d cycles into the replay", delay), 3);
+    end
+  endtask
+
   // Reset in operation, as the integration notes give it: links closed with
   // LINK_ENABLE, QUEUE_LEVEL and STAGE_LEVEL of every partition polled to
   // zero, then rst_n with the router side. Every packet accepted from the
@@ -1144,6 +1163,7 @@ module niu_tb;
     if (fence_count[0] < 1 || fence_count[1] < 1) fail("fences after rst_n were not answered");
     replay_cut_by_presetn(8);
     epoch_wrap(hot_tile);
+    replay_cut_by_rst_n();
     reset_in_operation();
     final_checks();
   endtask
