@@ -207,13 +207,15 @@ proc balance_blocks {clock buffer_master} {
   }
 }
 
-# Buffers that an input port drives, bar the clocks
+# Nets of the input ports and the buffers that they drive, bar the clocks
 proc input_port_buffers {} {
+  set nets {}
   set buffers {}
   foreach bterm [[block] getBTerms] {
     if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} { continue }
     set net [$bterm getNet]
     if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} { continue }
+    lappend nets [string map {\\ {}} [$net getName]]
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       if {[regexp {^BUF} [[$inst getMaster] getName]]} {
@@ -221,5 +223,5 @@ proc input_port_buffers {} {
       }
     }
   }
-  return $buffers
+  return [list $nets $buffers]
 }

@@ -88,11 +88,14 @@ add_shift_mode
 estimate_parasitics -placement
 
 # At the top, setup repair took the port buffers off two APB address inputs,
-# which sign-off requires, so the level can hold them for every later repair.
+# which sign-off requires, and with the buffers held it put inverters ahead
+# of them on two scan inputs. So the level can hold the input ports' nets
+# and their buffers for every later repair.
 if {[info exists clock_keep_port_buffers] && $clock_keep_port_buffers} {
-  set port_buffers [input_port_buffers]
+  lassign [input_port_buffers] port_nets port_buffers
+  set_dont_touch [get_nets $port_nets]
   set_dont_touch [get_cells $port_buffers]
-  puts "clock: [llength $port_buffers] input port buffers held"
+  puts "clock: [llength $port_nets] input port nets and [llength $port_buffers] buffers held"
 }
 repair_timing -setup -setup_margin $clock_setup_margin_ps
 repair_timing -hold -hold_margin $clock_hold_margin_ps
