@@ -313,16 +313,208 @@ survivors:
   reset overwrites (top 107, 109), and the APB state bit while a crossing
   waits (top 90), not followed to the end.
 
+Round on the reset epoch change
+-------------------------------
+
+The reset epoch now survives a lone ``presetn``, advances at ``rst_n`` only
+once a ``RUN`` write has gone out, and ``RUN`` writes are at least 512
+``pclk`` cycles apart (commit 83b95c0). The reference model keeps ``EPOCH``
+in the APB block with its used flag, and the testbench follows it.
+
+Testbench changes
+~~~~~~~~~~~~~~~~~
+
+* ``EPOCH`` is checked against the model after every replay, and reads the
+  kept value after a lone ``presetn``. Power-up holds ``presetn`` low with
+  ``rst_n`` for more than 6 ``pclk`` cycles. A ``presetn`` that starts
+  within a ``pclk`` cycle of the end of ``rst_n`` (the first cut of
+  ``replay_cut_by_presetn``) counts as a power-up, as the integration rules
+  now say, so ``EPOCH`` returns to 0 and the mesh must be empty.
+* Two monitors. The readies must rise at least 511 ``pclk`` cycles after
+  the previous ``RUN`` (one cycle is left for the crossing), and within 512
+  cycles of the end of the reset at power-up. A store or reply header may
+  carry an epoch value again only 7,680 ``pclk`` cycles (38.4 us) after the
+  ``rst_n`` that ended its last use.
+* Reset run, lone ``presetn`` (``reset_epoch_lone_presetn``): two stores of
+  epoch 1 with their acknowledgments held, a lone ``presetn``, ``rst_n``,
+  a new store of the same core to the same tile, then the held
+  acknowledgments. ``LEDGER_COUNT`` and ``CORE_TOTAL`` must stay at 1 and a
+  fence on the tile must wait for the new store's own acknowledgment.
+* Reset run, wrap (``reset_epoch_wrap``): sixteen ``rst_n`` in a row, each
+  followed by a store of every core, with one more ``rst_n`` 40 cycles into
+  the replay of the eighth, which must not advance the epoch. The held
+  acknowledgment of a store from before the first is released in the
+  fifteenth epoch, 36.7 us after the ``rst_n`` that ended its use, and must
+  be discarded in the same way. The closest reuse of a value came 39.3 us
+  after the ``rst_n`` that ended its use, and the closest ``RUN`` spacing
+  was 2,564.7 ns.
+* Reset run, eight more ``rst_n`` that cut the replay, 30 to 65 cycles
+  after the one before ends. After each, registers 0 to 3 of every
+  partition must equal the APB copy and ``EPOCH`` must not have advanced.
+* Reset run, reset in operation: ``LINK_ENABLE`` to 0, ``QUEUE_LEVEL`` and
+  ``STAGE_LEVEL`` of every partition polled to zero, then ``rst_n``. No
+  accepted packet may still be expected at a router port, the cores offer
+  beats from the first cycles after the reset, an APB read starts in its
+  first ``pclk`` cycle, and every ready stays low until ``LINK_ENABLE`` is
+  written back.
+* Reset run, an APB write of ``PROMO_LIMIT`` and a status read while the
+  replay runs, each read back at once.
+* New run ``saturation``: acknowledgments alone with adaptive credits held,
+  until ``PROMOTIONS`` of every partition reads ffff, then single packets
+  that are each promoted, after which every count must still read ffff. It
+  takes 324,000 cycles (6 to 9 s of the simulator on the RTL, against at
+  most 2 s for any other run). The escape credits allow about one
+  promotion in four cycles per partition, so the run cannot be much
+  shorter.
+* The one-core run ends with gapped stores while credits return late, so
+  that a store still open on the link enters a channel behind the tail of
+  the one before.
+* Clock-gate probe. The bench's own model of the kit's clock gate
+  (``tb/asap7_cells_sim.v``) checks its enable and test enable while the
+  bench declares the unit quiet, which it does for 64 cycles at the end of
+  every drain, with no APB access. All 147 gates must carry the probe,
+  among them every root, class and channel gate and both port gates of
+  every SRAM, whose enables are the SRAM's read and write enables.
+  Sign-off's bench may not reach inside the design and brings its own
+  clock-gate model, so the probe runs only in ``tools/run_bench.py`` and
+  the sign-off logs say ``clock-gate enables not probed``.
+
+On the RTL before the change (the parent of commit 83b95c0) the new checks
+fail as they should::
+
+   BENCH FAIL @2673 readies rose 1809.8 ns after the previous RUN, less than 512 pclk cycles
+   BENCH FAIL @2837 APB EPOCH after a lone presetn at 00c reads 00000000, expected 00000001 under mask ffffffff
+   BENCH FAIL @4515 epoch 1 carried again 763.5 ns after the rst_n that ended its last use, at least 38400.0 ns required
+   BENCH FAIL @4628 APB LEDGER_COUNT after a lone presetn, rst_n and a held acknowledgment of the epoch before at 208 reads 00000000, expected 00000001 under mask 0000ffff
+   BENCH FAIL @4683 core 0 fence answered before store 00000003 was acknowledged
+
+Replay step lost after an ``rst_n`` that cuts the replay
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the RTL of commit 83b95c0 the wrap's cut left every partition's
+``TILE_ID`` at 0::
+
+   BENCH FAIL @63368 APB partition 0 register 00 after an rst_n that cut the replay at 400 reads 00000000, expected 0000002b under mask ffffffff
+   BENCH FAIL @64084 port 0 header of tag 00000903 on VC 1 differs: ... (xor ...0000002b00)
+   BENCH FAIL @90348 APB partition 0 register 00 after an rst_n 35 cycles into the replay at 400 reads 00000000, expected 0000002b under mask ffffffff
+
+A replay command that was still crossing when the reset came was carried
+out by the bridge after the reset, and its acknowledgment counted as step 0
+of the restarted replay, so ``TILE_ID`` was never sent. Commit 452aaa7 marks
+such a command stale. The last line is from the later cuts at 30 to 65
+cycles, run on the RTL of commit 83b95c0 (``build/tb_work/oldrtl2``). There
+the cut at 30 cycles passed and those at 35, 40 and 45 failed in the same
+way before the error limit stopped the run.
+
+Figures
+~~~~~~~
+
+``signoff run ... --only lock,design,bench,coverage,mutants``, default draw,
+at both levels on commit 728888e (``build/tb_work/niu_function`` and
+``build/tb_work/niu_part_function``)::
+
+   niu       PASS  mutants      2 of 2 items passed, 770 s
+   niu_part  PASS  mutants      2 of 2 items passed, 346 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Lines / branches
+     - All (bar 26 of 30)
+     - Control (bar 14 of 20)
+     - Survivors
+   * - ``niu``
+     - 99.7 % / 97.4 %
+     - 27 of 30
+     - 16 of 20
+     - all 3, 4, 16; control 91, 95, 107, 109
+   * - ``niu_part``
+     - 100.0 % / 99.3 %
+     - 26 of 30
+     - 17 of 20
+     - all 0, 12, 16, 19; control 96, 97, 105
+
+Before this round the top counted 26 and 15 and the partition 26 and 16
+(round on commit 4675725).
+
+The bench's runs took 8.7 s together in the top's check (2.3 s before),
+against the 40 s that the sign-off allows. An earlier partition run, on a
+copy of the project without the wrap's cut while the reset run still failed,
+reached only 25 of 30: mutant 18 (``'3'(i) < count'`` in ``later_header``),
+which the one-core run had caught by chance before, survived once the
+power-up timing moved. The gapped stores of the one-core run now catch it.
+
+Survivors
+~~~~~~~~~
+
+Caught now by the sign-off bench: top 13 and partition 91 (the promotion
+count's saturation, by the ``saturation`` run, which reads the count fall
+back to 03b9), and top 90 (the APB state bit while a crossing waits, by the
+APB write during the replay).
+
+Top 90 turns the waiting state into an undefined code and then into the
+response state. An access that waits while the replay holds the crossing is
+then decoded a second time, and the second copy is sent after the first has
+answered, with the address of the next access. A write made during the
+replay was thereby lost::
+
+   BENCH FAIL @8074 APB PROMO_LIMIT written during the replay at 008 reads 00000000, expected 0000000c under mask ffffffff
+
+Caught only by the clock-gate probe of ``tools/run_bench.py``, and still
+survivors for the sign-off: top 3 (a channel gate's slot enable held at 1)
+and 4 (a class gate held open), and partition 12 (a channel gate held open
+by ``in_reset``). We built the sign-off's mutant benches with the project's
+bench files and clock-gate model (``build/tb_work/probe_top``,
+``build/tb_work/probe_part``, from the draw of commit 83b95c0's RTL, whose
+numbers and places are the same) and ran them with ``+signoff_mutant=N``::
+
+   3  idle: BENCH FAIL @33241 clock gate niu_tb.dut.u_part3.u_clocking.g_class[0].g_channel[1].u_channel_gate.u_icg open on a quiet unit (enable 1, test enable 0)
+   4  idle: BENCH FAIL @33241 clock gate niu_tb.dut.u_part2.u_clocking.g_class[0].u_class_gate.u_icg open on a quiet unit (enable 1, test enable 0)
+   12 idle: BENCH FAIL @33241 clock gate niu_tb.dut.u_part0.u_clocking.g_class[0].g_channel[1].u_channel_gate.u_icg open on a quiet unit (enable 1, test enable 0)
+
+An open gate only loads the slot past the last flit, which nothing reads,
+so no port of the design differs and the sign-off's bench, which may only
+watch the ports, cannot catch them.
+
+Still alive with no test that we know of:
+
+* Partition 97 drops ``~read_idle`` from the queue's ``busy``. Its only
+  load is the class gate's enable, and every cycle in which a read is in
+  flight also has the channel that the read reserved at its start holding
+  the class gate open. No gate enable and no port differs, so the probe
+  does not catch it either (it passed the idle and one-core runs with the
+  probe).
+* Top 16 sets the ``pclk`` reset select's functional input to 1. The output
+  differs only when ``test_mode`` is high, ``presetn`` is low and the second
+  stage is 1, but that stage is cleared asynchronously by the same pin, so
+  in zero-delay simulation from any reset the two agree in every cycle, in
+  functional and in test mode. Only a glitch at the assertion of
+  ``presetn`` in test mode could show it.
+* The rest are as argued in the earlier rounds: the fifth slot of a
+  three-flit channel (partition 0, 16, 96, 105; top 91, 95), the uncovered
+  branch of the class queue (partition 19), and reset values that the next
+  edge inside the reset overwrites (top 107, 109).
+
+Not run
+~~~~~~~
+
+The gate-level simulations of the bench were not rerun after these changes.
+The new run adds 324,000 cycles to each of them, more than the other eleven
+runs together (about 250,000 cycles, of which the reset run now takes
+118,000, against 20,000 before).
+
 Open points
 -----------
 
-* Both levels now meet both mutant bars (round on commit 4675725). The
-  earlier partition miss (23 of 30) was closed by the later testbench
-  commits; the partition's whole sign-off runs since then count 26 of 30.
+* Both levels meet both mutant bars on commit 728888e (27 of 30 and 16 of
+  20 at the top, 26 of 30 and 17 of 20 at the partition), and the project
+  testbench (``tools/run_bench.py``, latch-and-gate model) passes all
+  twelve runs on it (11.8 s together).
+* Top 3 and 4 and partition 12 are caught by the clock-gate probe of the
+  project testbench but stay survivors for the sign-off, which gives the
+  bench no view inside the design.
 * The single-packet count at the start of the promotion run promotes every
   packet in partitions 2 and 3 and none in partitions 0 and 1. The exact
   count with adaptive credits held covers all four.
-* The project testbench (``tools/run_bench.py``, latch-and-gate model)
-  passed all eleven runs on commit 4675725 (2.8 s together), and so did
-  the signoff bench checks of both levels on that commit.
 * No ``[[coverage.exclude]]`` or ``[[mutants.keep]]`` entry was added.
