@@ -1122,7 +1122,12 @@ that the free count is back to 32 on both ports when traffic drains.
    * - ``one_core``
      - partial load, one core active
    * - ``idle``
-     - no traffic, with APB polling
+     - no traffic, with APB polling. Once the unit has drained, the
+       project's own run checks for 64 cycles that every clock gate enable
+       (partition root, class and channel) and every SRAM port enable stays
+       low, through a probe in the bench's clock-gate model. Sign-off's
+       bench supplies its own model, so there the probe reports itself as
+       not done.
    * - ``latency``
      - an idle store, with back-to-back beats and with gaps. Prints
        ``FIGURE idle_store_latency_cycles``, at most 8.
@@ -1130,12 +1135,20 @@ that the free count is back to 32 on both ports when traffic drains.
      - each reset alone in mid-traffic, an access in the first cycle after
        each, late acknowledgments of the old epoch during and after the
        replay, packets waiting in gated channels, and a fence and a hashed
-       store after the reset
+       store after the reset. Then the epoch cases: acknowledgments held
+       across a lone ``presetn`` and an ``rst_n``, sixteen used epochs with
+       an ``rst_n`` that cuts a replay, eight more cuts 30 to 65 cycles into
+       the replay, APB accesses during the replay, and the reset procedure
+       in operation (links closed, queues drained, then ``rst_n``). A bench
+       monitor holds every header's epoch and the ``RUN`` spacing to the
+       rules of Resets.
    * - ``promotion``
      - single packets per core at limit 1 with an exact ``PROMOTIONS``
        count, forced promotion with adaptive credits held and escape
        credits returned, then promotion under contention with the credit
        balance
+   * - ``saturation``
+     - one class promoted until ``PROMOTIONS`` reaches 65,535 and holds
    * - ``fence``
      - fences under load with delayed acknowledgments, ledger counts read
        with acknowledgments held back, a fence whose partition goes idle
@@ -1150,8 +1163,10 @@ that the free count is back to 32 on both ports when traffic drains.
    * - ``mbist``
      - a power-up with ``tck`` stopped and the TAP in reset under traffic,
        which must not start a test, then ``IDCODE``, ``BYPASS`` and March
-       C- through the TAP, and the ``rst_n`` that follows. No fault is
-       forced into an SRAM yet, so a failing test is not shown.
+       C- through the TAP, and the ``rst_n`` that follows
+   * - ``mbist_fault``
+     - the memory test with a stuck bit forced into every SRAM model: every
+       fail flag must rise, and clear again
 
 Open points
 -----------
@@ -1162,17 +1177,8 @@ Open points
   ``pclk`` cycles clear of both edges of ``rst_n``, and treat both resets
   closer than that as a power-up of the block. A hardware fix would need a
   power-on reset port of its own.
-* Power and drop are estimates from the placed databases. SRAM power uses
-  the specification's estimates (4 mW for a 128x64 and 2 mW for a 64x64
-  accessed every cycle, 0.2 mW deselected) scaled by the access rates of
-  the workload, because the SRAMs have a typical view only. All four rails
-  miss their drop limits, and the partitions' supply pins are not yet
-  joined to the top grid in the database.
-* In ``shift`` the removal checks of the reset synchronizers miss in flat
-  timing (``rst_n`` to the ``clk`` synchronizer's first stage by 140.1 ps
-  at SS and 74.2 ps at FF), because the constraints time the resets as
-  inputs in test mode and ``rst_n`` reaches the flop through 7 ps of wire.
-* The routed top keeps 121 router markers, most of them top wires shorted
-  to partition pins under the abstract's obstructions.
+* SRAM power uses the specification's estimates (4 mW for a 128x64 and
+  2 mW for a 64x64 accessed every cycle, 0.2 mW deselected) scaled by the
+  access rates of the workload, because the SRAMs have a typical view only.
 * The falling-edge flop on chain 35 is not stated to the pattern generator
   by any file of the project yet.

@@ -83,3 +83,10 @@ route_top_16_cts,niu,synthesis of 0cc9d8d,cts,0.2,0.0,24.6,,0,22728,75.2,373.572
 route_top_16_global_route,niu,synthesis of 0cc9d8d,global_route,1.8,0.0,16.7,0,0,24421,75.4,373.572 x 241.650,signoff_third.rst,229.5,0.0,0.0,6.5,0.0,,3149.2,
 route_top_16_detailed_route,niu,synthesis of 0cc9d8d,detailed_route,-0.4,-0.8,17.4,,0,24421,75.4,373.572 x 241.650,signoff_third.rst,242.0,0.0,0.0,6.6,0.0,0,3149.2,
 route_top_16_final,niu,synthesis of 0cc9d8d,final,4.6,0.0,16.2,,0,24421,75.4,373.572 x 241.650,signoff_third.rst,246.8,0.0,0.0,6.6,0.0,0,3149.2,500.6
+route_part_7_global_route,niu_part,synthesis of 728888e,global_route,7.0,0.0,29.0,0,0,56148,67.9,82.890 x 193.320,signoff_release.rst,57.1,0.0,0.0,13.6,0.0,,8341.5,
+route_part_7_detailed_route,niu_part,synthesis of 728888e,detailed_route,5.8,0.0,27.1,,0,56148,67.9,82.890 x 193.320,signoff_release.rst,81.7,0.0,0.0,5.7,0.0,0,8341.5,
+route_part_7_final,niu_part,synthesis of 728888e,final,16.9,0.0,32.9,,0,56941,68.3,82.890 x 193.320,signoff_release.rst,80.5,0.0,0.0,12.8,0.0,0,8406.2,296.2
+route_top_17_final,niu,synthesis of 452aaa7,final,64.8,0.0,15.0,,0,20832,75.1,373.572 x 241.650,signoff_release.rst,266.1,0.0,0.0,4.6,0.0,0,2851.0,501.7
+route_top_18_global_route,niu,synthesis of 728888e,global_route,-54.6,-161.8,23.4,0,0,20887,75.0,373.572 x 241.650,signoff_release.rst,199.4,0.0,0.0,0.9,0.0,,2802.0,
+route_top_18_detailed_route,niu,synthesis of 728888e,detailed_route,6.1,0.0,23.2,,0,20887,75.0,373.572 x 241.650,signoff_release.rst,223.5,0.0,0.0,7.5,0.0,0,2802.0,
+route_top_18_final,niu,synthesis of 728888e,final,15.4,0.0,22.9,,0,20887,75.0,373.572 x 241.650,signoff_release.rst,228.6,0.0,0.0,8.0,0.0,0,2802.0,483.7
