@@ -39,6 +39,32 @@ after every ``rst_n``, and the core links stay closed until it has done so.
 ``tck`` may be stopped while ``trst_n`` is held low. In scan shift all three
 clocks run at up to 100 MHz.
 
+Each clock enters at one pin and has its own tree inside the block, so the
+chip's tree ends at the pin. The block's registers are clocked this long
+after the pin edge (``make clock-report``, extracted, run 2 of the release record), which the
+chip's tree must allow for where its own logic talks to the block. The port
+budgets below already count from these means.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Registers
+     - SS (ps)
+     - FF (ps)
+   * - top ``clk`` registers, mean (spread)
+     - 483.7 (16.4)
+     - 296.9 (11.4)
+   * - partition registers, seen from the ``clk`` pin, means
+     - 493.8 to 498.1
+     - 304.3 to 308.7
+   * - ``pclk`` registers, mean (spread)
+     - 160.1 (4.6)
+     - 97.2 (7.1)
+   * - ``tck`` registers, mean (spread)
+     - 101.9 (1.9)
+     - 53.8 (2.0)
+
 Resets
 ------
 
@@ -223,11 +249,20 @@ partitions leave a third of their M6 tracks free, a 3.6 um stripe in every
 own top level routes in these stripes, so how much of them is left for the
 chip's mesh links over the block is shown by the block's LEF.
 
-The power pins ``VDD`` and ``VSS`` are the block's M9 straps. The IR budget
-assumes flip-chip bumps on a 50 um pitch over the whole outline, alternating
-VDD and VSS in a checkerboard. The block takes 2.4% of the supply as static
-drop at full load, from the bumps to its cells, so the chip's share ends at
-the bumps.
+The power pins ``VDD`` and ``VSS`` are the block's M9 straps, 62 of each
+net running north to south over the whole die, and every strap is a pin of
+the LEF. The IR budget assumes flip-chip bumps on a 50 um pitch over the
+whole outline, alternating ``VDD`` and ``VSS`` in a checkerboard, with pads
+of 10 um on M9 (168 bump points a net, generated from the routed DEF by
+``flow/bump_points.py``). The specification's 3% of static drop at 1.25
+times full load is shared between the levels, 0.75% to each partition and
+2.25% to the top, because their drops add. Run 2 of the release record measured
+0.45% (VDD) and 0.40% (VSS) for the partition and 1.38% and 0.83% for the top at 1.25 times full load
+(``make ir``), and sign-off's own drop at full load, fed at the bumps, was
+0.26% at the partition and 0.66% at the top. Maps of both rails of both levels, at full load and at 1.25 times,
+are ``runs/ir_<level>_<net>_full.png`` and ``runs/ir_<level>_<net>.png``,
+each with its worst point marked. The drop ends at the bumps, so the
+package and the chip's grid above M9 must be budgeted on top of it.
 
 Hand-off views
 --------------
