@@ -614,7 +614,8 @@ leaf net nearest each of them. Each SRAM is thus clocked from the register
 tree with its own registers, and there is no separate macro tree.
 
 The clock report of the routed levels (``make clock-report`` on
-``route_part_6`` and ``route_top_15``, extracted) reads as follows.
+``route_part_7`` and ``route_top_18``, run 2 of the release record,
+extracted) reads as follows.
 
 .. list-table::
    :header-rows: 1
@@ -624,36 +625,32 @@ The clock report of the routed levels (``make clock-report`` on
      - SS (ps)
      - FF (ps)
    * - partition registers, mean latency
-     - 299.7
-     - 185.7
+     - 296.2
+     - 182.5
    * - partition registers, spread
-     - 21.1
-     - 18.9
+     - 21.2
+     - 17.0
    * - partition SRAM clock pins, after the registers' mean
-     - +59.8 to +75.0
-     - +32.0 to +40.2
+     - +60.0 to +74.5
+     - +32.6 to +41.1
    * - top ``clk`` registers, mean latency and spread
-     - 500.4, 16.9
-     - 305.8, 11.8
+     - 483.7, 16.4
+     - 296.9, 11.4
    * - partition registers seen from the top, means after the top's mean
-     - +17.2 to +22.9
-     - +11.9 to +16.3
+     - +10.2 to +14.4
+     - +7.4 to +11.8
    * - top SRAM clock pins, after the registers' mean
-     - +68.1 to +70.3
-     - +39.8 to +41.7
+     - +68.3 to +68.7
+     - +33.6 to +34.6
    * - ``pclk`` / ``tck`` registers, mean latency and spread
-     - 145.4, 11.8 / 121.3, 1.6
-     - 87.8, 9.8 / 71.9, 1.1
+     - 160.1, 4.6 / 101.9, 1.9
+     - 97.2, 7.1 / 53.8, 2.0
 
-The tree met its target on estimated wires (311.5 ps after the tree in
-``route_part_6``), but the extracted mean of the routed partition is 299.7
-ps, 5.3 ps under the band. The top balances to the views of the routed
-partition, so the gap does not reach the top's skew. The top padded each
-partition's clock pin with two buffers after its tree, to within 5 to 9 ps
-of the top's mean on estimated wires (535.3 ps); extracted, the top's own
-tree came out 35 ps shorter, so the partitions' registers now sit 17 to 23
-ps after the top's at SS. Flat timing and both sign-off runs are met with
-this skew (record "Whole sign-off of both levels").
+The tree meets its target on estimated wires, but the extracted mean of the
+routed partition is 296.2 ps, 8.8 ps under the band of 315 +/- 10 ps. The
+top balances to the views of the routed partition, so the gap does not
+reach the top's skew. The partitions' registers sit 10 to 14 ps after the
+top's at SS, and flat timing and both sign-off runs are met with this skew.
 
 Test
 ----
@@ -865,12 +862,14 @@ Power and drop estimates
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The figures below come from ``make power`` and ``make ir`` on the routed
-databases of ``route_part_6`` and ``route_top_15``, at TT. Activity comes
-from the testbench's ``workload``, ``one_core`` and ``idle`` runs on the
-final netlists. The SRAM figures rest on the typical-only estimates of the
-Open points and scale with the counted access rates, so every figure that
-includes them is an estimate too. The drop is the project's own run at 1.25
-times full load, with the bumps as sources.
+databases of ``route_part_7`` and ``route_top_18`` (run 2 of the release
+record), at TT with extracted wires. Activity comes from the testbench's
+``workload``, ``one_core`` and ``idle`` runs on the final netlists. The
+whole split by level, load and group is the generated table
+``runs/power_table.rst``. The SRAM figures rest on the typical-only
+estimates of the Open points and scale with the counted access rates, so
+every figure that includes them is an estimate too. The drop is the
+project's own run with the bumps as sources.
 
 .. list-table::
    :header-rows: 1
@@ -881,27 +880,27 @@ times full load, with the bumps as sources.
      - Limit
      - Result
    * - unit standard-cell power, full load
-     - 66.74 mW
+     - 70.33 mW
      -
      -
    * - idle over full load, unit, standard cells
-     - 10.7%
+     - 10.3%
      - 15%
      - meets
    * - one core over full load, unit, standard cells
-     - 38.7%
+     - 38.5%
      - 40%
      - meets, with little room
    * - SRAM power, full load (38 macros)
-     - 26.67 mW
+     - 26.79 mW
      -
      - estimate
    * - partition drop, VDD / VSS, 1.25 times full load
-     - 2.93 mV (0.42%) / 2.73 mV (0.39%)
+     - 0.45% / 0.40%
      - 0.75%
      - meets
    * - top drop, VDD / VSS, 1.25 times full load
-     - 9.42 mV (1.35%) / 5.84 mV (0.83%)
+     - 1.38% / 0.83%
      - 2.25%
      - meets
 
@@ -1015,6 +1014,38 @@ clock-to-output from a scan flop at FF, so each SRAM input needs a few hold
 buffers. The wrappers tie the write masks for whole-word writes, which
 removes 64 inputs per macro from that count, and the cell estimate includes
 the buffers.
+
+The as-built sizes of run 2 of the release record set against the plan's
+estimates:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Unit
+     - Estimate (cells)
+     - Synthesized
+     - Placed and routed
+     - Cell area (um2)
+   * - partition (``niu_part``), each of four
+     - 64,000
+     - 45,706
+     - 56,941
+     - 8,406
+   * - top (``niu``), own cells
+     - 31,000
+     - 13,935
+     - 20,887
+     - 2,802
+   * - whole unit
+     - about 290,000
+     - 196,759
+     - 248,651
+     - 36,427
+
+Clock trees, hold and port buffers and scan take a partition from 45,706
+to 56,941 cells (68.3% of its core), and the top from 13,935 to 20,887
+(75.0%). The unit has 38 SRAMs, as planned.
 
 With about 45,000 synthesized cells a partition is well within what the
 sign-off machine handles in one level on ASAP7 (about 110,000), and so is
