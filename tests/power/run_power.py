@@ -698,7 +698,10 @@ def table(args, work):
     now = git_state()
 
     def run_name(level):
+        # a run added to runs/runs.csv after the snapshot is named too
         run = database[level]["run"]
+        if not run["name"]:
+            run = run_of(level, args.stage, work / f"{level}.metrics")
         name = f"``{run['name']}``" if run["name"] else "a run that ``runs/runs.csv`` does not list"
         return (f"{name} (``{database[level]['odb']}``, SHA-256 {database[level]['sha256'][:12]}, "
                 f"{run['netlist'] or 'netlist unknown'})")
