@@ -41,7 +41,7 @@ clocks run at up to 100 MHz.
 
 Each clock enters at one pin and has its own tree inside the block, so the
 chip's tree ends at the pin. The block's registers are clocked this long
-after the pin edge (``make clock-report``, extracted, run 2 of the release record), which the
+after the pin edge (``make clock-report``, extracted, run 3 of the release record), which the
 chip's tree must allow for where its own logic talks to the block. The port
 budgets below already count from these means.
 
@@ -53,17 +53,17 @@ budgets below already count from these means.
      - SS (ps)
      - FF (ps)
    * - top ``clk`` registers, mean (spread)
-     - 483.7 (16.4)
-     - 296.9 (11.4)
+     - 485.0 (18.1)
+     - 297.5 (11.9)
    * - partition registers, seen from the ``clk`` pin, means
-     - 493.8 to 498.1
-     - 304.3 to 308.7
+     - 493.6 to 501.2
+     - 305.5 to 310.4
    * - ``pclk`` registers, mean (spread)
-     - 160.1 (4.6)
-     - 97.2 (7.1)
+     - 160.1 (5.4)
+     - 96.2 (6.3)
    * - ``tck`` registers, mean (spread)
-     - 101.9 (1.9)
-     - 53.8 (2.0)
+     - 102.8 (1.7)
+     - 54.1 (1.9)
 
 Resets
 ------
@@ -256,7 +256,7 @@ whole outline, alternating ``VDD`` and ``VSS`` in a checkerboard, with pads
 of 10 um on M9 (168 bump points a net, generated from the routed DEF by
 ``flow/bump_points.py``). The specification's 3% of static drop at 1.25
 times full load is shared between the levels, 0.75% to each partition and
-2.25% to the top, because their drops add. Run 2 of the release record measured
+2.25% to the top, because their drops add. Run 3 of the release record measured
 0.45% (VDD) and 0.40% (VSS) for the partition and 1.38% and 0.83% for the top at 1.25 times full load
 (``make ir``), and sign-off's own drop at full load, fed at the bumps, was
 0.26% at the partition and 0.66% at the top. Maps of both rails of both levels, at full load and at 1.25 times,

@@ -614,7 +614,7 @@ leaf net nearest each of them. Each SRAM is thus clocked from the register
 tree with its own registers, and there is no separate macro tree.
 
 The clock report of the routed levels (``make clock-report`` on
-``route_part_7`` and ``route_top_18``, run 2 of the release record,
+``route_part_7`` and ``route_top_19``, run 3 of the release record,
 extracted) reads as follows.
 
 .. list-table::
@@ -634,22 +634,22 @@ extracted) reads as follows.
      - +60.0 to +74.5
      - +32.6 to +41.1
    * - top ``clk`` registers, mean latency and spread
-     - 483.7, 16.4
-     - 296.9, 11.4
+     - 485.0, 18.1
+     - 297.5, 11.9
    * - partition registers seen from the top, means after the top's mean
-     - +10.2 to +14.4
-     - +7.4 to +11.8
+     - +8.6 to +16.2
+     - +8.0 to +12.9
    * - top SRAM clock pins, after the registers' mean
-     - +68.3 to +68.7
-     - +33.6 to +34.6
+     - +65.9 to +67.3
+     - +31.6 to +33.4
    * - ``pclk`` / ``tck`` registers, mean latency and spread
-     - 160.1, 4.6 / 101.9, 1.9
-     - 97.2, 7.1 / 53.8, 2.0
+     - 160.1, 5.4 / 102.8, 1.7
+     - 96.2, 6.3 / 54.1, 1.9
 
 The tree meets its target on estimated wires, but the extracted mean of the
 routed partition is 296.2 ps, 8.8 ps under the band of 315 +/- 10 ps. The
 top balances to the views of the routed partition, so the gap does not
-reach the top's skew. The partitions' registers sit 10 to 14 ps after the
+reach the top's skew. The partitions' registers sit 9 to 16 ps after the
 top's at SS, and flat timing and both sign-off runs are met with this skew.
 
 Test
@@ -862,7 +862,7 @@ Power and drop estimates
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The figures below come from ``make power`` and ``make ir`` on the routed
-databases of ``route_part_7`` and ``route_top_18`` (run 2 of the release
+databases of ``route_part_7`` and ``route_top_19`` (run 3 of the release
 record), at TT with extracted wires. Activity comes from the testbench's
 ``workload``, ``one_core`` and ``idle`` runs on the final netlists. The
 whole split by level, load and group is the generated table
@@ -880,15 +880,15 @@ project's own run with the bumps as sources.
      - Limit
      - Result
    * - unit standard-cell power, full load
-     - 70.33 mW
+     - 70.50 mW
      -
      -
    * - idle over full load, unit, standard cells
-     - 10.3%
+     - 10.4%
      - 15%
      - meets
    * - one core over full load, unit, standard cells
-     - 38.5%
+     - 38.6%
      - 40%
      - meets, with little room
    * - SRAM power, full load (38 macros)
@@ -1015,7 +1015,7 @@ buffers. The wrappers tie the write masks for whole-word writes, which
 removes 64 inputs per macro from that count, and the cell estimate includes
 the buffers.
 
-The as-built sizes of run 2 of the release record set against the plan's
+The as-built sizes of run 3 of the release record set against the plan's
 estimates:
 
 .. list-table::
@@ -1035,16 +1035,16 @@ estimates:
    * - top (``niu``), own cells
      - 31,000
      - 13,935
-     - 20,887
-     - 2,802
+     - 20,473
+     - 2,807
    * - whole unit
      - about 290,000
      - 196,759
-     - 248,651
-     - 36,427
+     - 248,237
+     - 36,432
 
 Clock trees, hold and port buffers and scan take a partition from 45,706
-to 56,941 cells (68.3% of its core), and the top from 13,935 to 20,887
+to 56,941 cells (68.3% of its core), and the top from 13,935 to 20,473
 (75.0%). The unit has 38 SRAMs, as planned.
 
 With about 45,000 synthesized cells a partition is well within what the

@@ -90,3 +90,6 @@ route_top_17_final,niu,synthesis of 452aaa7,final,64.8,0.0,15.0,,0,20832,75.1,37
 route_top_18_global_route,niu,synthesis of 728888e,global_route,-54.6,-161.8,23.4,0,0,20887,75.0,373.572 x 241.650,signoff_release.rst,199.4,0.0,0.0,0.9,0.0,,2802.0,
 route_top_18_detailed_route,niu,synthesis of 728888e,detailed_route,6.1,0.0,23.2,,0,20887,75.0,373.572 x 241.650,signoff_release.rst,223.5,0.0,0.0,7.5,0.0,0,2802.0,
 route_top_18_final,niu,synthesis of 728888e,final,15.4,0.0,22.9,,0,20887,75.0,373.572 x 241.650,signoff_release.rst,228.6,0.0,0.0,8.0,0.0,0,2802.0,483.7
+route_top_19_global_route,niu,synthesis of d529ae6,global_route,-33.6,-74.7,13.8,0,0,20473,75.0,373.572 x 241.650,signoff_release.rst,224.3,0.0,0.0,0.9,0.0,,2807.2,
+route_top_19_detailed_route,niu,synthesis of d529ae6,detailed_route,12.3,0.0,12.0,,0,20473,75.0,373.572 x 241.650,signoff_release.rst,231.2,0.0,0.0,5.4,0.0,0,2807.2,
+route_top_19_final,niu,synthesis of d529ae6,final,29.1,0.0,11.5,,0,20473,75.0,373.572 x 241.650,signoff_release.rst,215.2,0.0,0.0,5.0,0.0,0,2807.2,485.1
