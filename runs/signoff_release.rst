@@ -105,5 +105,111 @@ the tree stage's fix of ``runs/hold_buffers.rst``.
 Run 3: commit d529ae6
 ---------------------
 
-Started from a clean clone once run 2 had stopped. Its figures follow
-when it ends.
+Run 3 is the release run. It passed from the clean clone in 3,803 s: the
+flow, the views, both whole sign-offs and every project script with its
+self-test::
+
+   SIGNOFF PASS niu_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS niu: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   ok   niu: port_faults 0
+   PASS: 36 chains of niu shift with their traced length and polarity
+   PASS: every control output of niu is known after each reset run, apart from the listed misses
+   PASS: niu_ss within 4.0 ps of the block at every port and clock
+   PASS: niu_ff within 4.0 ps of the block at every port and clock
+   make signoff rc 0 after 3803 s
+
+The partition is the same layout as in runs 1 and 2 (``route_part_7``, the
+same final figures). The top is ``route_top_19``.
+
+.. list-table:: Run 3, sign-off figures
+   :header-rows: 1
+
+   * - Figure
+     - ``niu_part`` (``route_part_7``)
+     - ``niu`` (``route_top_19``)
+   * - Setup slack, SS (func)
+     - +38.5 ps
+     - +29.1 ps
+   * - Hold slack, FF (every mode)
+     - +13.1 ps
+     - +4.9 ps
+   * - Placed cells, utilization
+     - 56,941, 68.3%
+     - 20,473, 75.0%
+   * - Die area (goal)
+     - 16,024 um2 (16,030)
+     - 90,274 um2 (90,300)
+   * - Clock latency, skew (sign-off)
+     - 297.8 ps, 21.8 ps
+     - 485.8 ps, 17.0 ps
+   * - Power (sign-off, TT)
+     - 14.64 mW
+     - 68.86 mW
+   * - IR drop at full load (sign-off)
+     - 0.26%
+     - 0.66% (fed at the bumps)
+   * - Mutants caught, all / control
+     - 86.7% / 85%
+     - 90% / 80%
+   * - Coverage, lines / branches
+     - 100% / 99.3%
+     - 99.7% / 97.4%
+   * - Gate simulation (twelve runs, four starts, two netlists)
+     - 24 of 24
+     - 24 of 24
+   * - DRC
+     - 0 (36 of 180 windows)
+     - 0 (190 of 950 windows)
+
+The project's scripts on the same databases:
+
+.. list-table:: Run 3, project scripts
+   :header-rows: 1
+
+   * - Script
+     - Result
+   * - flow gate, both levels
+     - no router marker, unrouted net, port or supply fault; flow slack
+       +16.9 / +29.1 ps setup at SS, +12.8 / +5.0 ps hold at FF
+   * - equivalence, synthesized and final netlists
+     - EQUIVALENT at both levels; the self-test's mutant is not
+   * - scan shift
+     - 8 chains of the partition and 36 of the top
+   * - reset simulation
+     - every reset alone from a running state and power-up pass at both
+       levels; the three listed misses from an unknown start fail as listed
+       (16,736, 393 and 11,841 unknown samples)
+   * - clock report (SS)
+     - partition registers 296.2 ps, spread 21.2 ps; top registers
+       485.0 ps, spread 18.1 ps; partitions' registers +8.6 to +16.2 ps
+       after the top's mean
+   * - power (TT, unit, standard cells)
+     - full load 70.50 mW; idle 10.4% and one core 38.6% of it
+   * - IR at full load / 1.25 times full load, worst rail
+     - partition 0.36% / 0.45%, top 1.10% / 1.38%
+   * - SLVT share, final netlists
+     - 0.1% partition, 8.2% top
+   * - flat timing
+     - setup +38.9 ps at SS, hold +5.0 ps at FF, reservation loop +158.3 ps
+   * - Liberty check of the top's models
+     - within 1.1 ps at SS and 0.9 ps at FF of the block (tolerance 4 ps)
+
+The top's hold at FF is the thinnest margin, +4.9 ps in sign-off and +5.0
+ps in flat timing. The partition's extracted clock latency (296.2 ps) stays
+under its own target of 315 +/- 10 ps, which it meets on estimated wires
+only. Sign-off's DRC read its default draw of windows, and the rest were not
+checked.
+
+Release bars
+~~~~~~~~~~~~
+
+On the same databases, in the same clone, ``signoff run
+signoff/LEVEL.toml -j 12 --release`` was run for each level, the partition
+first, each into a folder of its own. Both passed, and the ``record`` check
+now compared every figure with the ``runs/signoff.csv`` that run 3 had
+written::
+
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS niu_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS niu: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
