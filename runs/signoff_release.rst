@@ -209,7 +209,8 @@ first, each into a folder of its own. Both passed, and the ``record`` check
 now compared every figure with the ``runs/signoff.csv`` that run 3 had
 written::
 
-   PASS  record       16 of 16 items passed, 0 s
+   PASS  record       16 of 16 items passed, 0 s     (niu_part)
+   PASS  record       17 of 17 items passed, 0 s     (niu)
    SIGNOFF PASS niu_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    SIGNOFF PASS niu: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
