@@ -1,11 +1,14 @@
 # Synthesis of one level at the slow corner (gatesyn)
 #
 #   gatesyn tools/synth.tcl LEVEL OUT_DIR -threads N -vt {RVT LVT SLVT}
-#           -sources {FILES} [-parameters {NAME=VALUE ..}] [-blackboxes {MODULES}]
+#           -sources {FILES} [-parameters {NAME=VALUE ..}] [-blackboxes {MODULES}] [-units 1]
+#
+# With -units 1 the run keeps every module, optimised across their borders,
+# only to count cells by unit; its netlist is not the flow's.
 
 set level [lindex $argv 0]
 set out_dir [lindex $argv 1]
-set options [dict create -threads 1 -vt {RVT LVT} -sources {} -parameters {} -blackboxes {}]
+set options [dict create -threads 1 -vt {RVT LVT} -sources {} -parameters {} -blackboxes {} -units 0]
 foreach {key value} [lrange $argv 2 end] {
     if {![dict exists $options $key]} {
         error "unknown option $key"
@@ -63,6 +66,9 @@ foreach module [dict get $options -blackboxes] {
     lappend read_words -blackbox $module
 }
 read_rtl {*}$read_words {*}[dict get $options -sources]
+if {[dict get $options -units]} {
+    set_keep_hierarchy -all -across
+}
 link_design
 
 # Clock gates stay as instantiated, also one whose enable is constant.

@@ -47,3 +47,20 @@ $(SYNTH_DIR)/%/netlist.v: $(SYNTH_RTL) $(SYNTH_CONSTRAINTS) $(SYNTH_SCRIPT) tool
 	    -sources "$(SYNTH_RTL)" -parameters "$(SYNTH_PARAMETERS)" \
 	    -blackboxes "$(SYNTH_BLACKBOXES_$*)" > $(@D)/synth.log 2>&1 \
 	    || { tail -20 $(@D)/synth.log; exit 1; }
+
+# Cells and flops by RTL unit, from a run that keeps the hierarchy; UNITS_BEFORE
+# names the same report of an earlier design for a before and after table
+UNITS_DIR := $(SYNTH_DIR)/units
+UNITS_BEFORE ?=
+
+.PHONY: unit-counts
+
+unit-counts: $(UNITS_DIR)/niu_part/cell_usage.txt
+	$(PYTHON) tools/unit_counts.py $< --top niu_part $(if $(UNITS_BEFORE),--before $(UNITS_BEFORE))
+
+$(UNITS_DIR)/%/cell_usage.txt: $(SYNTH_RTL) $(SYNTH_CONSTRAINTS) $(SYNTH_SCRIPT) tools/tools.mk
+	mkdir -p $(@D)
+	$(SYNTH) $(SYNTH_SCRIPT) $* $(@D) -threads $(TOOL_THREADS) -vt "$(SYNTH_VT)" -units 1 \
+	    -sources "$(SYNTH_RTL)" -parameters "$(SYNTH_PARAMETERS)" \
+	    -blackboxes "$(SYNTH_BLACKBOXES_$*)" > $(@D)/synth.log 2>&1 \
+	    || { tail -20 $(@D)/synth.log; exit 1; }
