@@ -101,11 +101,28 @@ def partition_outline(settings, netlist):
     core_area = (cell_area + macro_area + taps * tap_width * ROW_HEIGHT) / target
     width = snap(math.sqrt(core_area / plan["aspect"]), SITE_WIDTH)
     height = snap(core_area / width, ROW_HEIGHT)
+    width = fit_east_pins(width, settings, sizes)
     return {
         "width": width, "height": height, "cell_area": cell_area,
         "macro_area": macro_area, "flops": flops,
         "utilization": (cell_area + macro_area + taps * tap_width * ROW_HEIGHT) / (width * height),
     }
+
+
+def fit_east_pins(width, settings, sizes):
+    """Widen the core by whole sites until the east column's pin edge falls between two M5 tracks."""
+    tracks = settings["macros"].get("pin_edge_tracks")
+    if not tracks:
+        return width
+    offset, pitch, low, high = (tracks[key] for key in ("offset", "pitch", "phase_min", "phase_max"))
+    macro_width = max(sizes[master][0] for column in settings["macro_column"] if column["edge"] == "east"
+                      for master in column["masters"])
+    for extra in range(round(pitch / 0.006) + 1):
+        trial = width + extra * SITE_WIDTH
+        phase = (trial - macro_width - offset) % pitch
+        if low <= phase <= high:
+            return round(trial, 3)
+    sys.exit(f"floorplan: no core width within {pitch} um of {width:.3f} puts the east pins between M5 tracks")
 
 
 def partition_script(settings, outline):
