@@ -4,9 +4,15 @@ Delgany-NIU design review
 Each fault is listed with its failing case, its severity, its fix or the
 reason for none, and the test or run that covers it. Rows 1 to 10 come from
 the first review of the plan, 11 to 16 from the second, 17 to 24 from the
-runs of the built design, and 25 on from the review of the reset epoch
-change after RTL freeze, which was read against the requirements and the
-changed sections only. A cover is named only where it exists now in the
+runs of the built design, 25 to 33 from the review of the reset epoch
+change after RTL freeze, and 34 on from the review of the staging change
+of release 1.1 (room returned for a whole packet, three slots for stores
+and replies). Both later reviews were read against the requirements and
+the changed sections only. For the staging change the review built the
+old and the new channel side by side in a formal harness of its own and
+proved every output equal, with a count of at most three, under the
+environment rules of row 35 (its harness was not kept in the project or
+rerun). A cover is named only where it exists now in the
 testbench (``tb/niu_tb.sv``), the Murphi models, the floorplan check, the
 flow gate or the scan and reset simulation, and a missing cover is stated
 as such.
@@ -327,3 +333,77 @@ as such.
      - The top holds its input port buffers from the tree stage on
        (``[clock] keep_port_buffers``).
      - sign-off's electrical check of the top in the release run
+   * - 34
+     - Room now comes back when a registered pop finds the first flag in
+       slot 0. A data flit written with that flag would return its packet's
+       room a second time and wrap the count to 5, so an empty escape
+       channel would never show room again and its class would deadlock.
+       No write path sets the flag on a data flit (the queue and bypass
+       take it from the packetizer's header, a move from its first cycle),
+       so the case is latent.
+     - serious if reached
+     - The channel asserts that a returned header never finds less than a
+       packet of room allocated, which fires at the second return.
+     - the channel's assertions, compiled into the twelve runs of the port
+       signature comparison (tests/ports)
+   * - 35
+     - The three-slot limit rests on every granted or moved packet popping
+       its later flits in the next two cycles. A stall after the header pop
+       would leave two flits in a channel whose room is already free, and
+       the next packet's third flit would find it full. The five-slot
+       channel absorbed this.
+     - minor
+     - The injector holds the channel for the two cycles after a grant with
+       no stall input, and a move does the same, so the rule holds. It is
+       written into the specification (Staging and promotion), and the
+       channel asserts that a commit never finds it full and that no pop
+       is registered on an empty channel.
+     - the channel's assertions, as in row 34
+   * - 36
+     - The first version of the change asserted only ``allocated <= DEPTH``,
+       which a double return from 0 at depth 5 passes, and did not catch a
+       pop from an empty channel.
+     - minor (verification)
+     - Assertions on a return with less than a packet allocated, on a
+       give-back with less than a packet, on a registered pop with no flit,
+       and on the count past the depth.
+     - the channel's assertions, as in row 34
+   * - 37
+     - The first flag of slot 0 has no reset and now feeds the room count.
+       If synthesis made it a select, a four-state gate simulation could
+       show ``room`` unknown after reset.
+     - minor (verification)
+     - No change to the RTL. The registered pop is 0 from reset, which
+       masks the flag in the RTL.
+     - four-state reset simulation of the routed partition (project check
+       ``reset-sim``)
+   * - 38
+     - The changed text gave the room's return as two edges after "the
+       start of a move", which a reader takes as ``d+1``, and claimed the
+       early room against any deeper channel, which holds for five slots
+       but not for four.
+     - minor (documentation)
+     - The text names the drop edge ``d`` and the five-slot channel, states
+       the rules that the limit rests on, and gives the bypass example at
+       ``g+3``. The pipeline text now gives the pop register at ``g+1`` and
+       the shift at ``g+2``, as the RTL has always done.
+     - reading of the specification against the RTL
+   * - 39
+     - With whole-packet room, ``STAGE_DEPTH`` 4 or 5 behaves as 3 with dead
+       slots, and a depth under the packet length wraps the room limit, so
+       ``room`` would always be up. Nothing stopped that at elaboration.
+     - minor
+     - The channel checks at elaboration that its depth holds a packet and
+       fits its 3-bit counts. The specification says that a larger
+       ``STAGE_DEPTH`` only adds slots that are never written.
+     - elaboration of every level (synthesis and each simulator)
+   * - 40
+     - The later-header term of the request never acts in a three-flit
+       channel. A second header can stand behind a packet only after that
+       packet's header has shifted out, which needs its grant, which needs
+       the packet closed on the link. This holds at depth 5 too.
+     - minor (area)
+     - Kept. It is a few gates a channel and still reads the general case
+       of the acknowledgment channels, where a malformed single beat with
+       ``cl_last`` low would leave the packet open.
+     - none: listed here as logic that does no work in the wide channels

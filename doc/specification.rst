@@ -48,8 +48,9 @@ the north edge of the top.
    ``fakeregfile_64x64`` (64 payloads of 64 bits). A queue that is empty,
    while its staging has room, is bypassed.
 4. The channel staging holds, per class, one escape channel and two
-   adaptive channels of ``STAGE_DEPTH`` (5) flits each, in flops. The promotion
-   timers live here.
+   adaptive channels in flops: ``STAGE_DEPTH`` (3) flits each for stores
+   and replies, and five for acknowledgments. The promotion timers live
+   here.
 5. The injection interface requests grants from the top and streams a
    granted packet on the partition's flit bus, one flit a cycle.
 6. In the top, the injection arbiter with the credit reservation grants
@@ -114,11 +115,11 @@ queued flit is staged three edges after its read is requested.
 Three choices keep the grant and the staging writes off the slow paths.
 
 * Staging pops are registered. A grant at edge ``g`` (or a promotion move)
-  does not shift the staging slots at ``g``. Each channel registers its pop,
-  in one copy per 64-bit slice, and shifts at ``g+1``. The injector takes a
-  packet's first flit from slot 0 and every later flit from slot 1, so the
-  header still reaches the flit bus at ``g+1`` and the data at ``g+2`` and
-  ``g+3``.
+  does not shift the staging slots at ``g+1``. Each channel registers its
+  pop at ``g+1``, in one copy per 32-bit slice and one for the counts and
+  flags, and shifts at ``g+2``. The injector takes a packet's first flit
+  from slot 0 and every later flit from slot 1, so the header still reaches
+  the flit bus at ``g+1`` and the data at ``g+2`` and ``g+3``.
 * Staging writes are speculative. Incoming data is written past the last
   flit of all three channels of the class, and the channel choice reaches
   only the counts and the channel clock gates.
@@ -182,6 +183,23 @@ that has room for all of it, alternating between the two, and else into
 the escape channel. With no room anywhere it waits in the queue, and the
 link's class ready falls when the queue can no longer take a whole packet,
 counting the packets still in the packetizer.
+
+A channel reserves room for the whole packet when the packet is admitted,
+and gives all of it back at the edge at which the header shifts out, two
+edges after the grant is loaded or after the drop edge ``d`` of a move. This
+rests on two rules that the injector and the promotion move keep. Only a
+header carries the first flag in the slots, and the other flits of a granted
+or moved packet are popped in the next two cycles, one a cycle, so they
+shift out at the next two edges. The next packet is written behind them at
+no more than one flit a cycle. A three-flit channel therefore has room for
+its next packet at the same edge as a five-slot channel that returned room
+flit by flit, and it never holds more than three flits, so a larger
+``STAGE_DEPTH`` would only add slots that are never written. For example,
+the header of a store granted at edge ``g`` shifts out at ``g+2`` and its
+last flit at ``g+4``. A store admitted through the bypass at the first edge
+it can, ``g+3``, is written into slot 1 at that edge, behind that last
+flit. An acknowledgment is a single flit, so its channels fill one slot per
+packet while the router withholds grants, and they keep five slots.
 
 A promotion timer runs on each adaptive channel while its head packet has
 its request up and no grant. The timer fires when it has reached

@@ -7,7 +7,7 @@
 module niu_part
   import niu_pkg::*;
 #(
-  parameter int STAGE_DEPTH = 5
+  parameter int STAGE_DEPTH = 3
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -310,7 +310,7 @@ module niu_part
 
   // acknowledgments, 64-bit entries
   part_class_stage #(
-    .STAGE_DEPTH(STAGE_DEPTH),
+    .STAGE_DEPTH(ACK_STAGE_DEPTH),
     .PACKET_FLITS(ACK_PACKET_FLITS),
     .DATA_BITS(ACK_ENTRY_BITS),
     .ADDR_BITS(6)

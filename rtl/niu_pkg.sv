@@ -56,6 +56,8 @@ package niu_pkg;
   // partition sizes
   localparam int STAGE_DEPTH_MIN = 3;
   localparam int STAGE_DEPTH_MAX = 5;
+  // Acknowledgments are single flits, so their channels fill slot by slot while the router withholds grants.
+  localparam int ACK_STAGE_DEPTH = 5;
   localparam int WIDE_PACKET_FLITS = 3;
   localparam int ACK_PACKET_FLITS = 1;
   localparam int WIDE_QUEUE_FLITS = 128;

@@ -2,9 +2,9 @@
 //
 // The head flit sits in slot 0 and the flit behind it in slot 1. A pop is registered before it shifts the slots, so the shift happens
 // one cycle after the grant or move that asked for it, and a reader takes the first flit of a packet from slot 0 and every later flit
-// from slot 1. Room is allocated for a whole packet when it is admitted and returned flit by flit as the shifts happen. The request is
-// raised for a header in slot 0 (or one written into an empty channel) whose packet is already inside the partition, that is, not
-// still open on the core link.
+// from slot 1. Room is allocated for a whole packet when it is admitted and returned for the whole packet when its header shifts out,
+// because the rest of a granted or moved packet leaves in the next cycles, one flit a cycle. The request is raised for a header in
+// slot 0 (or one written into an empty channel) whose packet is already inside the partition, that is, not still open on the core link.
 module part_stage_channel #(
   parameter int DEPTH = 4,
   parameter int DATA_BITS = 256,
@@ -36,6 +36,11 @@ module part_stage_channel #(
   output logic                 slot_enable
 );
 
+  // A packet must fit the channel, and the counts are three bits wide.
+  initial begin : depth_check
+    assert (DEPTH >= PACKET_FLITS && DEPTH <= 7);
+  end
+
   localparam logic [2:0] PACKET = 3'(PACKET_FLITS);
   localparam logic [2:0] ROOM_LIMIT = 3'(DEPTH - PACKET_FLITS);
   localparam int SLICE_BITS = 32;
@@ -54,6 +59,7 @@ module part_stage_channel #(
   // One copy per 32-bit slice of the slots and one for the counts and flags, so that no copy drives more than a slice.
   logic [SLICES:0] pop_copy;
   logic            popped;
+  logic            header_popped;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -65,6 +71,9 @@ module part_stage_channel #(
 
   assign popped = pop_copy[SLICES];
 
+  // Slot 0 still holds the flit of a registered pop, so its flag tells a header from a later flit.
+  assign header_popped = popped & slot_first[0];
+
   // counts
   // The write port loads the slot past the last flit in every clocked cycle, where nothing reads it until a commit counts it, so
   // only the count and the clock gate wait for the commit. The commit and the reservations come late from the channel choice and the
@@ -75,7 +84,7 @@ module part_stage_channel #(
 
   assign count_kept = popped ? count - 3'd1 : count;
   assign count_added = popped ? count : count + 3'd1;
-  assign allocated_kept = popped ? allocated - 3'd1 : allocated;
+  assign allocated_kept = header_popped ? allocated - PACKET : allocated;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -103,17 +112,23 @@ module part_stage_channel #(
     end
   end
 
-  // A reservation would hide a return of room in the same cycle. The admission and the promotion claim both wait while a move is
-  // pending, which is the only time room is returned.
+  // A claim and its give-back never meet in one cycle. Room comes back for a whole packet when its header shifts out, so the
+  // accounting rests on three things that these checks watch: only a header carries the first flag, the later flits of a granted or
+  // moved packet leave in the next cycles, and a commit never finds the channel full.
   always_ff @(posedge clk) begin
     if (rst_n && checks_armed) begin
       assert (!(reserve && unreserve));
+      assert (!(header_popped && allocated < PACKET));
+      assert (!(unreserve && allocated_kept < PACKET));
+      assert (!(popped && count == '0));
+      assert (!(write_commit && !popped && count == 3'(DEPTH)));
+      assert (allocated <= 3'(DEPTH) && count <= 3'(DEPTH));
     end
   end
 
   assign room = allocated <= ROOM_LIMIT;
   assign level = count;
-  assign busy = allocated != '0;
+  assign busy = (allocated != '0) | (count != '0);
   assign slot_enable = write_commit | popped;
 
   // slots
