@@ -513,6 +513,24 @@ own-checks: flow-gate flow-gate-selftest check-floorplan equiv equiv-selftest sc
   reset-sim reset-sim-selftest clock-report power ir slvt flat-timing flat-timing-selftest \
   liberty-check liberty-check-selftest
 
+# Partition port signatures over the twelve bench runs, of this RTL against
+# release 1.0's (taken from its commit), which must agree in every cycle.
+# PORTS_BEFORE names another commit to compare with.
+PORTS_DIR := $(BUILD)/ports
+PORTS_BEFORE ?= d529ae6
+
+.PHONY: port-signature
+
+port-signature:
+	rm -rf $(PORTS_DIR)/before_tree && mkdir -p $(PORTS_DIR)/before_tree
+	git archive $(PORTS_BEFORE) rtl designs | tar -x -C $(PORTS_DIR)/before_tree
+	$(PYTHON) tests/ports/run_signature.py --tree $(PORTS_DIR)/before_tree --out $(PORTS_DIR)/before > $(PORTS_DIR)/before.log 2>&1 & \
+	  $(PYTHON) tests/ports/run_signature.py --tree . --out $(PORTS_DIR)/after > $(PORTS_DIR)/after.log 2>&1; after=$$?; \
+	  wait $$!; before=$$?; tail -3 $(PORTS_DIR)/before.log $(PORTS_DIR)/after.log; \
+	  [ $$before -eq 0 ] && [ $$after -eq 0 ] || { echo "port-signature: a run did not finish"; exit 1; }
+	$(PYTHON) tests/ports/run_signature.py --compare $(PORTS_DIR)/before/signatures.json $(PORTS_DIR)/after/signatures.json \
+	  > $(PORTS_DIR)/compare.txt; status=$$?; tail -1 $(PORTS_DIR)/compare.txt; exit $$status
+
 model:
 	$(MAKE) -C model
 
