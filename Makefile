@@ -103,13 +103,14 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
 # ---------------------------------------------------------------------------
-# Clock tree, global and detailed routing, fill and the final database; then
-# the GDS, the partition's views, pictures of the routed levels and the
-# hand-off. Each stage is stamped by its inputs as above.
+# Clock tree, global and detailed routing, the ECO stage with fill and the
+# final database; then the GDS, the partition's views, pictures of the routed
+# levels and the hand-off. Each stage is stamped by its inputs as above.
 
 CTS_SCRIPTS := flow/cts.tcl flow/clock_procs.tcl flow/stage_report.tcl
 GROUTE_SCRIPTS := flow/groute.tcl flow/clock_procs.tcl flow/stage_report.tcl flow/route_procs.tcl
 ROUTE_SCRIPTS := flow/route.tcl flow/clock_procs.tcl flow/stage_report.tcl flow/route_procs.tcl
+ECO_SCRIPTS := flow/eco.tcl flow/eco_changes.py flow/clock_procs.tcl flow/stage_report.tcl flow/route_procs.tcl
 ROUTED_PICTURE_SCRIPTS := flow/picture_routed.tcl flow/picture_scale.py
 GDS_ALLOW_EMPTY := fakeregfile_.*
 BLOCK_GDS_$(PART) :=
@@ -139,11 +140,27 @@ $(BUILD)/$(1)/groute.done: $(BUILD)/$(1)/groute.inputs
 	$$(call run_stage,$(1),groute,$(STAGE_CORNERS))
 	cp $$< $$@
 
-$(BUILD)/$(1)/route.inputs: $(BUILD)/$(1)/groute.done $(BUILD)/$(1)/stage_settings.tcl FORCE
+$(BUILD)/$(1)/droute.inputs: $(BUILD)/$(1)/groute.done $(BUILD)/$(1)/stage_settings.tcl FORCE
 	@$(PYTHON) flow/stamp.py $$@ $(BUILD)/$(1)/groute.done $(BUILD)/$(1)/stage_settings.tcl $(COMMON_SCRIPTS) $(ROUTE_SCRIPTS)
 
-$(BUILD)/$(1)/route.done: $(BUILD)/$(1)/route.inputs
+$(BUILD)/$(1)/droute.done: $(BUILD)/$(1)/droute.inputs
 	$$(call run_stage,$(1),route,$(STAGE_CORNERS))
+	cp $$< $$@
+
+$(BUILD)/$(1)/eco_changes.tcl: flow/eco/$(1).toml flow/eco_changes.py
+	@mkdir -p $$(@D)
+	$(PYTHON) flow/eco_changes.py flow/eco/$(1).toml $$@
+
+$(BUILD)/$(1)/eco.inputs: $(BUILD)/$(1)/droute.done $(BUILD)/$(1)/eco_changes.tcl $(BUILD)/$(1)/stage_settings.tcl FORCE
+	@$(PYTHON) flow/stamp.py $$@ $(BUILD)/$(1)/droute.done flow/eco/$(1).toml $(BUILD)/$(1)/eco_changes.tcl \
+	  $(BUILD)/$(1)/stage_settings.tcl $(COMMON_SCRIPTS) $(ECO_SCRIPTS)
+
+$(BUILD)/$(1)/eco.done: $(BUILD)/$(1)/eco.inputs
+	$$(call run_stage,$(1),eco,$(STAGE_CORNERS))
+	cp $$< $$@
+
+# The final database is the ECO stage's, so what reads final.* waits for it
+$(BUILD)/$(1)/route.done: $(BUILD)/$(1)/eco.done
 	cp $$< $$@
 
 $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.spef: $(BUILD)/$(1)/route.done
@@ -168,6 +185,41 @@ runs/$(1)_routed.png: $(BUILD)/$(1)/routed_picture.inputs
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call route_rules,$(level))))
+
+.PHONY: droute-part droute-top eco-part eco-top eco-selftest
+
+droute-part: $(BUILD)/$(PART)/droute.done
+droute-top: $(BUILD)/$(TOP)/droute.done
+eco-part: $(BUILD)/$(PART)/route.done
+eco-top: $(BUILD)/$(TOP)/route.done
+
+# The ECO stage must stop on a change list that names an instance or a net
+# that the routed partition lacks, and name it. Each case runs in a folder of
+# its own on the partition's routed database, so the level's files stay.
+ECO_SELFTEST := $(BUILD)/eco_selftest
+ECO_BAD_instance := eco: change 1 (resize): no instance u_absent.eco_probe
+ECO_BAD_net := eco: change 1 (buffer): no net eco_absent_net
+
+define eco_selftest_case
+mkdir -p $(ECO_SELFTEST)/$(1); \
+ln -sfn $(CURDIR)/$(BUILD)/$(PART)/5_route.odb $(ECO_SELFTEST)/$(1)/5_route.odb; \
+$(PYTHON) flow/eco_changes.py flow/eco/bad_$(1).toml $(ECO_SELFTEST)/$(1)/eco_changes.tcl || exit 1; \
+if (cd $(ECO_SELFTEST)/$(1) && FLOW_DIR=$(CURDIR)/flow LEVEL=$(PART) OUT=$(CURDIR)/$(ECO_SELFTEST)/$(1) \
+    SDC=$(abspath $(SDC_$(PART))) SHIFT_SDC=$(abspath $(SHIFT_SDC_$(PART))) SETTINGS_TCL=$(CURDIR)/$(BUILD)/$(PART)/settings.tcl \
+    STAGE_SETTINGS_TCL=$(CURDIR)/$(BUILD)/$(PART)/stage_settings.tcl BLOCK_VIEWS="" CORNERS="$(STAGE_CORNERS)" \
+    $(PNR) $(CURDIR)/flow/eco.tcl > eco.log 2>&1); then \
+  echo "eco stage passed a change list with a missing $(1)"; exit 1; \
+fi; \
+grep -m1 -F '$(ECO_BAD_$(1))' $(ECO_SELFTEST)/$(1)/eco.log \
+  || { echo "eco stage stopped on a missing $(1) for another reason:"; tail -5 $(ECO_SELFTEST)/$(1)/eco.log; exit 1; }; \
+if ls $(ECO_SELFTEST)/$(1)/final.* > /dev/null 2>&1; then echo "eco stage wrote final files on a bad change list"; exit 1; fi; \
+echo "eco stage rejects a change list with a missing $(1) as it must"
+endef
+
+eco-selftest: $(BUILD)/$(PART)/droute.done $(BUILD)/$(PART)/stage_settings.tcl
+	@rm -rf $(ECO_SELFTEST)
+	@$(call eco_selftest_case,instance)
+	@$(call eco_selftest_case,net)
 
 # Views of both levels from their routed databases, one session a corner, so
 # that no corner's view takes another's clock-to-output. The LEF comes with
@@ -490,7 +542,7 @@ ci-flow-stream:
 	$(MAKE) -j1 ci-flow
 	$(MAKE) -j2 ci-early-part ci-early-top
 
-ci-flow: route-part route-top flow-gate flow-gate-selftest check-floorplan equiv equiv-selftest
+ci-flow: route-part route-top flow-gate flow-gate-selftest check-floorplan equiv equiv-selftest eco-selftest
 
 ci-early: ci-early-part ci-early-top
 
@@ -509,7 +561,7 @@ signoff-part: route-part handoff
 signoff-top: route-top handoff
 	$(SIGNOFF) run signoff/$(TOP).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
-own-checks: flow-gate flow-gate-selftest check-floorplan equiv equiv-selftest scan-sim scan-sim-selftest \
+own-checks: flow-gate flow-gate-selftest eco-selftest check-floorplan equiv equiv-selftest scan-sim scan-sim-selftest \
   reset-sim reset-sim-selftest clock-report power ir slvt flat-timing flat-timing-selftest \
   liberty-check liberty-check-selftest
 
