@@ -43,10 +43,12 @@ RUNS = [
     "+test=mbist_fault +sram_stuck_bit=5",
 ]
 
-# The kit's clock-gate cell, which the RTL instantiates. Its model in the kit
-# loses a gated edge in Verilator, so Verilator gets a plain latch-and-gate
-# model; the other simulator reads the kit's own.
-KIT_CELLS = "platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
+# The kit's cells that the RTL instantiates: the clock gate and the reset
+# synchronizers' AND-OR select. The clock gate's model in the kit loses a gated
+# edge in Verilator, so Verilator gets the bench's own models; the other
+# simulator reads the kit's.
+KIT_CELLS = ["platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v",
+             "platforms/asap7/verilog/stdcell/asap7sc7p5t_AO_RVT_TT_201020.v"]
 CELL_MODEL = "tb/asap7_cells_sim.v"
 
 
@@ -58,39 +60,60 @@ def rtl_files():
     return ["rtl/niu_pkg.sv"] + [str(p.relative_to(ROOT)) for p in rest]
 
 
-def file_list(simulator):
+# Lines that probes compiled into the bench print at its end, after the
+# bench's own verdict line.
+PROBE_PREFIX = "PROBE "
+
+
+def cell_files(simulator):
     if simulator == "verilator":
-        return rtl_files() + BENCH_FILES + [CELL_MODEL]
-    kit = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / KIT_CELLS
-    return rtl_files() + BENCH_FILES + [str(kit)]
+        return [CELL_MODEL]
+    return [str(Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / cells) for cells in KIT_CELLS]
 
 
-def build_verilator():
-    out = BUILD / "verilator"
+def file_list(simulator, extra=()):
+    return rtl_files() + BENCH_FILES + list(extra) + cell_files(simulator)
+
+
+def build_verilator(top=BENCH_TOP, files=None, build=None, parameters=()):
+    """Build a bench with Verilator into build/verilator; returns the command that runs it."""
+    build = Path(build) if build else BUILD
+    out = build / "verilator"
     out.mkdir(parents=True, exist_ok=True)
     command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
-               "-Wno-MODDUP", "--top-module", BENCH_TOP, "--Mdir", str(out), "-j", str(THREADS),
-               "--build-jobs", str(THREADS), "-o", "sim"] + file_list("verilator")
-    with open(BUILD / "verilator_build.log", "w") as log:
+               "-Wno-MODDUP", "--top-module", top, "--Mdir", str(out), "-j", str(THREADS),
+               "--build-jobs", str(THREADS), "-o", "sim"] + [f"-G{parameter}" for parameter in parameters]
+    command += files if files is not None else file_list("verilator")
+    with open(build / "verilator_build.log", "w") as log:
         result = subprocess.run(command, cwd=ROOT, stdout=log, stderr=subprocess.STDOUT)
     if result.returncode != 0:
-        sys.exit(f"build failed, see {BUILD / 'verilator_build.log'}")
+        sys.exit(f"build failed, see {build / 'verilator_build.log'}")
     return [str(out / "sim")]
 
 
-def run_poppy(plusargs, log_path):
-    files = BUILD / "poppy_files.f"
-    files.write_text("\n".join(file_list("poppy")) + "\n")
-    command = ["poppy", "sim", "-f", str(files), "--top", BENCH_TOP, "--threads", "1",
-               "--timescale", "1ns/1ps"] + plusargs.split() + [f"+period_ns={PERIOD_NS}"]
+def poppy_command(top, files, build):
+    """The four-state command for a bench; plusargs are added to it."""
+    listing = Path(build) / "poppy_files.f"
+    listing.parent.mkdir(parents=True, exist_ok=True)
+    listing.write_text("\n".join(files) + "\n")
+    return ["poppy", "sim", "-f", str(listing), "--top", top, "--threads", "1", "--timescale", "1ns/1ps"]
+
+
+def run_logged(command, log_path):
+    """Run a bench command into a log; returns its exit code."""
     with open(log_path, "w") as log:
-        subprocess.run(command, cwd=ROOT, stdout=log, stderr=subprocess.STDOUT)
+        return subprocess.run(command, cwd=ROOT, stdout=log, stderr=subprocess.STDOUT).returncode
+
+
+def run_poppy(plusargs, log_path, extra=()):
+    command = poppy_command(BENCH_TOP, file_list("poppy", extra), BUILD)
+    run_logged(command + plusargs.split() + [f"+period_ns={PERIOD_NS}"], log_path)
 
 
 def verdict(log_path):
     lines = [line.strip() for line in log_path.read_text(errors="replace").splitlines()]
     own = [line for line in lines if line and not line.startswith("- ") and not line.startswith("poppy:")
-           and not re.match(r"^\S+:\d+: warning:", line)]
+           and not line.startswith(PROBE_PREFIX) and not re.match(r"^\S+:\d+: warning:", line)]
     failed = any(("BENCH FAIL" in line) or line.startswith("%Error") or "Assertion failed" in line for line in lines)
     passed = bool(own) and own[-1] == "BENCH PASS" and not failed
     figures = [line for line in lines if line.startswith("FIGURE")]
@@ -103,6 +126,7 @@ def main():
     parser.add_argument("--only", nargs="*", help="plusargs entries or test names to run")
     parser.add_argument("--no-build", action="store_true")
     parser.add_argument("--build", help="output folder under the project, default build/tb")
+    parser.add_argument("--extra", nargs="*", default=[], help="probe files compiled after the bench's own")
     args = parser.parse_args()
 
     global BUILD
@@ -116,7 +140,8 @@ def main():
 
     if args.simulator == "verilator":
         start = time.time()
-        simulator = [str(BUILD / "verilator" / "sim")] if args.no_build else build_verilator()
+        simulator = ([str(BUILD / "verilator" / "sim")] if args.no_build
+                     else build_verilator(files=file_list("verilator", args.extra)))
         print(f"build {time.time() - start:.1f} s")
 
     total = 0.0
@@ -130,7 +155,7 @@ def main():
                 subprocess.run(simulator + plusargs.split() + [f"+period_ns={PERIOD_NS}"],
                                cwd=ROOT, stdout=log, stderr=subprocess.STDOUT)
         else:
-            run_poppy(plusargs, log_path)
+            run_poppy(plusargs, log_path, args.extra)
         seconds = time.time() - start
         total += seconds
         passed, figures = verdict(log_path)
