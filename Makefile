@@ -249,20 +249,35 @@ $(PART_VIEWS): $(BUILD)/$(PART)/views.done
 $(BUILD)/$(TOP)/$(TOP).lef $(TOP_LIBS): $(BUILD)/$(TOP)/views.done
 
 # Hand-off views of both levels. The top's netlist holds the partition's
-# module ahead of its own, and its constraints come one file a mode, with the
-# view constraints that its models were written from.
+# module ahead of its own. The constraints come one file a mode and corner at
+# both levels, the view constraints that the models were written from among
+# them, each plain SDC with its reference registers resolved on the routed
+# database (flow/handoff_sdc.tcl). The modes are resolved in OpenROAD on the
+# parasitics that sign-off extracts (flow/handoff_rc.tcl), because both the
+# router's extraction and the sign-off helper's variant for the router pick
+# other reference registers than sign-off does. The views are resolved in the
+# router on the flow's SPEF, as flow/views.tcl wrote the models.
 HANDOFF := $(BUILD)/handoff
 HANDOFF_MODES := func shift mbist views
-HANDOFF_SDC_func := $(SDC_$(TOP))
-HANDOFF_SDC_shift := $(SHIFT_SDC_$(TOP))
-HANDOFF_SDC_mbist := $(call SYNTH_SDC,$(TOP),mbist)
-HANDOFF_SDC_views := $(VIEW_SDC_$(TOP))
+HANDOFF_CORNERS := ss tt ff
+HANDOFF_SDC_FILES = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(1)_$(mode)_$(corner).sdc))
 HANDOFF_FILES_$(PART) := $(PART).gds $(PART).lef $(foreach corner,$(VIEW_CORNERS),$(PART)_$(corner).lib) \
-  $(PART).v $(PART).spef $(PART).sdc $(PART)_views.sdc
+  $(PART).v $(PART).spef $(call HANDOFF_SDC_FILES,$(PART))
 HANDOFF_FILES_$(TOP) := $(TOP).gds $(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(TOP)_$(corner).lib) \
-  $(TOP).v $(TOP).spef $(foreach mode,$(HANDOFF_MODES),$(TOP)_$(mode).sdc)
+  $(TOP).v $(TOP).spef $(call HANDOFF_SDC_FILES,$(TOP))
+HANDOFF_OPENROAD := $(OPENROAD) -no_init -no_splash -exit
+HANDOFF_PNR = $(subst -threads $(PNR_THREADS),-threads 1,$(PNR))
+HANDOFF_SDC_SCRIPTS := flow/handoff_sdc.tcl flow/common.tcl flow/platform.tcl
 
-handoff: $(foreach level,$(LEVELS),$(addprefix $(HANDOFF)/$(level)/,$(HANDOFF_FILES_$(level))))
+# Its many single-thread sessions run four at a time, also under a serial make signoff.
+HANDOFF_JOBS := 4
+
+.PHONY: handoff-files
+
+handoff:
+	$(MAKE) -j$(HANDOFF_JOBS) handoff-files
+
+handoff-files: $(foreach level,$(LEVELS),$(addprefix $(HANDOFF)/$(level)/,$(HANDOFF_FILES_$(level))))
 
 define handoff_rules
 $(HANDOFF)/$(1)/$(1).gds: $(BUILD)/$(1)/final.gds
@@ -289,27 +304,152 @@ $(HANDOFF)/$(TOP)/$(TOP).v: $(BUILD)/$(PART)/final.v $(BUILD)/$(TOP)/final.v
 	@mkdir -p $(@D)
 	cat $^ > $@
 
-$(HANDOFF)/$(PART)/$(PART).sdc: $(SDC_$(PART))
-	@mkdir -p $(@D)
-	cp $< $@
-
-$(HANDOFF)/$(PART)/$(PART)_views.sdc: $(VIEW_SDC_$(PART))
-	@mkdir -p $(@D)
-	cp $< $@
-
-define handoff_sdc_rule
-$(HANDOFF)/$(TOP)/$(TOP)_$(1).sdc: $(HANDOFF_SDC_$(1))
-	@mkdir -p $$(@D)
-	cp $$< $$@
+# Session of script $(2) at level $(1) and corner $(3) in tool $(4), logged to
+# $(5) in the level's folder, with the variables $(6)
+define handoff_session
+cd $(BUILD)/$(1) && FLOW_DIR=$(CURDIR)/flow LEVEL=$(1) OUT=$(CURDIR)/$(BUILD)/$(1) CORNERS=$(3) \
+  BLOCK_VIEWS="$(BLOCK_VIEWS_$(1))" $(6) $(4) $(CURDIR)/$(2) > $(5) 2>&1 || { tail -20 $(5); exit 1; }
 endef
 
-$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc_rule,$(mode))))
+# Constraints of mode $(2) at corner $(3) of level $(1)
+define handoff_mode_sdc
+$(HANDOFF)/$(1)/$(1)_$(2)_$(3).sdc: $(BUILD)/$(1)/handoff_rc.spef $(call SYNTH_SDC,$(1),$(2)) $(HANDOFF_SDC_SCRIPTS)
+	@mkdir -p $$(@D) $(BUILD)/$(1)/handoff_sdc
+	$$(call handoff_session,$(1),flow/handoff_sdc.tcl,$(3),$(HANDOFF_OPENROAD) -threads 1,handoff_sdc/$(2)_$(3).log,\
+	  MODE=$(2) MODE_SDC=$(abspath $(call SYNTH_SDC,$(1),$(2))) HANDOFF_SDC=$$(abspath $$@) \
+	  DEF=$(abspath $(BUILD)/$(1)/final.def) SPEF=$(abspath $(BUILD)/$(1)/handoff_rc.spef))
+endef
+
+# The view constraints of a level come in one recipe, one router session at a time.
+define handoff_sdc_rules
+$(BUILD)/$(1)/handoff_rc.spef: $(BUILD)/$(1)/route.done flow/handoff_rc.tcl flow/common.tcl flow/platform.tcl \
+    $(if $(BLOCK_VIEWS_$(1)),$(PART_VIEWS))
+	$$(call handoff_session,$(1),flow/handoff_rc.tcl,ss,$(HANDOFF_OPENROAD) -threads 1,handoff_rc.log,\
+	  SPEF=$$(abspath $$@))
+
+$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_views_$(corner).sdc) &: $(BUILD)/$(1)/views.done \
+    $(VIEW_SDC_$(1)) $(HANDOFF_SDC_SCRIPTS)
+	@mkdir -p $(HANDOFF)/$(1) $(BUILD)/$(1)/handoff_sdc
+	$$(foreach corner,$(HANDOFF_CORNERS),($$(call handoff_session,$(1),flow/handoff_sdc.tcl,$$(corner),$$(HANDOFF_PNR),\
+	  handoff_sdc/views_$$(corner).log,MODE=views MODE_SDC=$(abspath $(VIEW_SDC_$(1))) \
+	  HANDOFF_SDC=$(abspath $(HANDOFF))/$(1)/$(1)_views_$$(corner).sdc ODB=$(abspath $(BUILD)/$(1)/final.odb) \
+	  SPEF=$(abspath $(BUILD)/$(1)/final.spef))) && ) true
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call handoff_sdc_rules,$(level))))
+$(foreach level,$(LEVELS),$(foreach mode,$(filter-out views,$(HANDOFF_MODES)),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval $(call handoff_mode_sdc,$(level),$(mode),$(corner))))))
+
+# The top's view constraints wait for the partition's, so that the router runs once at a time
+$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)/$(TOP)_views_$(corner).sdc): | \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(PART)/$(PART)_views_$(corner).sdc)
+
+# Each hand-off SDC read back alone against the flow's own constraints on the
+# same database (tests/handoff/): the modes in sta without the helper against
+# OpenROAD on the sign-off parasitics, the views in the router on both sides,
+# and then alone in sta. sta and the router's hand-off side run in a mount
+# namespace where the helper's folder is empty. The self-test must see that
+# reading fail on the flow's own file, which sources the helper, and the
+# comparison reject the slow corner's figures from the fast corner's file.
+.PHONY: handoff-sdc-check handoff-sdc-check-selftest
+HANDOFF_CHECK := $(BUILD)/handoff_check
+HANDOFF_HELPER_DIR := /opt/signoff
+HANDOFF_NO_HELPER := $(HANDOFF_CHECK)/no_helper
+CHECK_SDC_PY := $(PYTHON) tests/handoff/check_sdc.py
+HANDOFF_TIMING := tests/handoff/sdc_timing.tcl
+
+# Command $(1) with the helper's folder empty
+without_helper = unshare -m sh -c 'mount --bind $(abspath $(HANDOFF_NO_HELPER)) \
+  $(HANDOFF_HELPER_DIR) && exec "$$0" "$$@"' $(1)
+
+# Figures of level $(1), mode $(2), corner $(3), side $(4) from constraints $(5)
+# into $(6), read by tool $(7) with the variables $(8)
+define sdc_timing
+SIDE=$(4) LEVEL=$(1) MODE=$(2) CORNER=$(3) CHECK_SDC=$(abspath $(5)) FIGURES=$(abspath $(6)) \
+  FLOW_DIR=$(CURDIR)/flow OUT=$(CURDIR)/$(BUILD)/$(1) BLOCK_VIEWS="$(BLOCK_VIEWS_$(1))" $(8) \
+  $(7) $(HANDOFF_TIMING) > $(6:.txt=.log) 2>&1
+endef
+HANDOFF_STA = $(STA) -no_init -no_splash -exit -threads 1
+
+define handoff_check_mode
+$(HANDOFF_CHECK)/$(1)/flow_$(2)_$(3).txt: $(BUILD)/$(1)/handoff_rc.spef $(call SYNTH_SDC,$(1),$(2)) $(HANDOFF_TIMING)
+	@mkdir -p $$(@D)
+	@$$(call sdc_timing,$(1),$(2),$(3),flow,$(call SYNTH_SDC,$(1),$(2)),$$@,$(HANDOFF_OPENROAD) -threads 1,\
+	  DEF=$(abspath $(BUILD)/$(1)/final.def) SPEF=$(abspath $(BUILD)/$(1)/handoff_rc.spef)) || { tail -5 $$(@:.txt=.log); exit 1; }
+
+$(HANDOFF_CHECK)/$(1)/handoff_$(2)_$(3).txt: $(HANDOFF)/$(1)/$(1)_$(2)_$(3).sdc $(BUILD)/$(1)/handoff_rc.spef $(HANDOFF_TIMING)
+	@mkdir -p $$(@D) $(HANDOFF_NO_HELPER)
+	@$$(call sdc_timing,$(1),$(2),$(3),handoff,$$<,$$@,$$(call without_helper,$$(HANDOFF_STA)),\
+	  NETLIST=$(abspath $(BUILD)/$(1)/final.v) SPEF=$(abspath $(BUILD)/$(1)/handoff_rc.spef)) || { tail -5 $$(@:.txt=.log); exit 1; }
+endef
+
+define handoff_check_rules
+$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECK)/$(1)/flow_views_$(corner).txt \
+    $(HANDOFF_CHECK)/$(1)/handoff_views_$(corner).txt) &: $(VIEW_SDC_$(1)) $(HANDOFF_TIMING) \
+    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_views_$(corner).sdc)
+	@mkdir -p $(HANDOFF_CHECK)/$(1) $(HANDOFF_NO_HELPER)
+	@$$(foreach corner,$(HANDOFF_CORNERS),\
+	  ($$(call sdc_timing,$(1),views,$$(corner),flow,$(VIEW_SDC_$(1)),$(HANDOFF_CHECK)/$(1)/flow_views_$$(corner).txt,\
+	    $$(HANDOFF_PNR),ODB=$(abspath $(BUILD)/$(1)/final.odb) SPEF=$(abspath $(BUILD)/$(1)/final.spef)) \
+	  && $$(call sdc_timing,$(1),views,$$(corner),handoff,$(HANDOFF)/$(1)/$(1)_views_$$(corner).sdc,\
+	    $(HANDOFF_CHECK)/$(1)/handoff_views_$$(corner).txt,$$(call without_helper,$$(HANDOFF_PNR)),\
+	    ODB=$(abspath $(BUILD)/$(1)/final.odb) SPEF=$(abspath $(BUILD)/$(1)/final.spef)) \
+	  || { tail -5 $(HANDOFF_CHECK)/$(1)/*views_$$(corner).log; exit 1; }) && ) true
+
+$(HANDOFF_CHECK)/$(1)/sta_views_%.txt: $(HANDOFF)/$(1)/$(1)_views_%.sdc $(HANDOFF_TIMING)
+	@mkdir -p $$(@D) $(HANDOFF_NO_HELPER)
+	@$$(call sdc_timing,$(1),views,$$*,handoff,$$<,$$@,$$(call without_helper,$$(HANDOFF_STA)),\
+	  NETLIST=$(abspath $(BUILD)/$(1)/final.v) SPEF=$(abspath $(BUILD)/$(1)/final.spef)) || { tail -5 $$(@:.txt=.log); exit 1; }
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call handoff_check_rules,$(level))))
+$(foreach level,$(LEVELS),$(foreach mode,$(filter-out views,$(HANDOFF_MODES)),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval $(call handoff_check_mode,$(level),$(mode),$(corner))))))
+
+# The top's router sessions wait for the partition's
+$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECK)/$(TOP)/flow_views_$(corner).txt): | \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECK)/$(PART)/flow_views_$(corner).txt)
+
+HANDOFF_FIGURES := $(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(HANDOFF_CHECK)/$(level)/flow_$(mode)_$(corner).txt $(HANDOFF_CHECK)/$(level)/handoff_$(mode)_$(corner).txt))) \
+  $(foreach level,$(LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECK)/$(level)/sta_views_$(corner).txt))
+
+handoff-sdc-check:
+	$(MAKE) -j$(HANDOFF_JOBS) handoff-sdc-table
+
+.PHONY: handoff-sdc-table
+
+handoff-sdc-table: $(HANDOFF_FIGURES)
+	@$(CHECK_SDC_PY) table --check-dir $(HANDOFF_CHECK) --levels "$(LEVELS)" --modes "$(HANDOFF_MODES)" \
+	  --corners "$(HANDOFF_CORNERS)" > $(HANDOFF_CHECK)/table.txt; status=$$?; cat $(HANDOFF_CHECK)/table.txt; exit $$status
+
+HANDOFF_BAD := $(HANDOFF_CHECK)/selftest
+handoff-sdc-check-selftest: $(HANDOFF_CHECK)/$(PART)/flow_func_ss.txt $(HANDOFF)/$(PART)/$(PART)_func_ff.sdc
+	@mkdir -p $(HANDOFF_BAD) $(HANDOFF_NO_HELPER)
+	@rm -f $(HANDOFF_BAD)/*
+	@if $(call sdc_timing,$(PART),func,ss,handoff,$(SDC_$(PART)),$(HANDOFF_BAD)/helper.txt,\
+	  $(call without_helper,$(HANDOFF_STA)),NETLIST=$(abspath $(BUILD)/$(PART)/final.v) \
+	  SPEF=$(abspath $(BUILD)/$(PART)/handoff_rc.spef)); then echo "sta read a file that needs the helper"; exit 1; fi
+	@grep -m1 -F '$(HANDOFF_HELPER_DIR)/sdc.tcl' $(HANDOFF_BAD)/helper.log \
+	  || { echo "the file that needs the helper failed for another reason:"; tail -5 $(HANDOFF_BAD)/helper.log; exit 1; }
+	@echo "sta without the helper rejects $(notdir $(SDC_$(PART))) as it must"
+	@$(call sdc_timing,$(PART),func,ss,handoff,$(HANDOFF)/$(PART)/$(PART)_func_ff.sdc,$(HANDOFF_BAD)/corner.txt,\
+	  $(call without_helper,$(HANDOFF_STA)),NETLIST=$(abspath $(BUILD)/$(PART)/final.v) \
+	  SPEF=$(abspath $(BUILD)/$(PART)/handoff_rc.spef)) || { tail -5 $(HANDOFF_BAD)/corner.log; exit 1; }
+	@if $(CHECK_SDC_PY) compare --flow $(HANDOFF_CHECK)/$(PART)/flow_func_ss.txt --handoff $(HANDOFF_BAD)/corner.txt \
+	  > $(HANDOFF_BAD)/corner.report 2>&1; then echo "the check passed the fast corner's file at SS"; exit 1; fi
+	@grep -m1 '^MISS' $(HANDOFF_BAD)/corner.report \
+	  || { echo "the fast corner's file was rejected for another reason:"; tail -5 $(HANDOFF_BAD)/corner.report; exit 1; }
+	@echo "the check rejects the fast corner's file at SS as it must"
 
 # The top's Liberty views against the routed block's own timing (tests/views/):
 # the block with the partitions' views in the router, the view alone in sta,
-# one session a corner on each side. The selftest must see the check fail on
-# a view with one arc scaled by 5%, on a view with a broken line, on tables
-# without the acknowledgment group and on a missing table.
+# one session a corner on each side. Each port is timed against its own clock
+# and the other clocks, with the combinational arcs and each clock's latency.
+# The selftest must see the check fail on a view with one arc scaled by 5%,
+# on a view with a broken line, on tables without the acknowledgment group, on
+# a missing table, and on views with one arc against another clock, one
+# combinational arc or one clock's latency scaled by 5%.
 STA ?= sta
 LIBERTY_CHECK := $(BUILD)/liberty_check
 LIBERTY_CORNERS := ss ff
@@ -361,6 +501,13 @@ LIBERTY_NO_GROUP_CHECK = $(call liberty_compare,ss,$(LIBERTY_SS_VIEW),$(LIBERTY_
 LIBERTY_MISSING_CHECK = $(call liberty_compare,ss,$(LIBERTY_SS_VIEW),$(LIBERTY_BAD)/block_ss.txt,$(LIBERTY_BAD)/absent.txt)
 LIBERTY_SCALED_MISS := MISS rt0_flit_valid: max_arrival
 LIBERTY_NO_GROUP_MISS := group ack events: no setup figure
+LIBERTY_CROSS_CHECK = $(call liberty_compare,ss,$(LIBERTY_BAD)/cross.lib,$(LIBERTY_BAD)/block_ss.txt,$(LIBERTY_BAD)/model_cross.txt)
+LIBERTY_COMB_CHECK = $(call liberty_compare,ss,$(LIBERTY_BAD)/comb.lib,$(LIBERTY_BAD)/block_ss.txt,$(LIBERTY_BAD)/model_comb.txt)
+LIBERTY_LATENCY_CHECK = $(call liberty_compare,ss,$(LIBERTY_BAD)/latency.lib,$(LIBERTY_BAD)/block_ss.txt,\
+  $(LIBERTY_BAD)/model_latency.txt)
+LIBERTY_CROSS_MISS := MISS scan_en: setup against pclk differs
+LIBERTY_COMB_MISS := MISS test_mode>tdo: max_delay differs
+LIBERTY_LATENCY_MISS := MISS pclk: rise_rise max clock latency differs
 
 liberty-check-selftest: $(BUILD)/$(TOP)/views.done
 	@mkdir -p $(LIBERTY_BAD)
@@ -377,6 +524,21 @@ liberty-check-selftest: $(BUILD)/$(TOP)/views.done
 	@$(CHECK_LIBERTY) drop-ports $(LIBERTY_BAD)/model_ss.txt $(LIBERTY_BAD)/model_no_ack.txt --prefix ack_
 	@$(call expect_liberty_fail,tables without a group,$(LIBERTY_NO_GROUP_CHECK),$(LIBERTY_BAD)/no_group.report,$(LIBERTY_NO_GROUP_MISS))
 	@$(call expect_liberty_fail,a missing table,$(LIBERTY_MISSING_CHECK),$(LIBERTY_BAD)/missing.report,cannot read)
+	@$(CHECK_LIBERTY) scale-arc $(LIBERTY_SS_VIEW) $(LIBERTY_BAD)/cross.lib --pin scan_en \
+	  --timing-type setup_rising --related-pin pclk --factor 1.05
+	@$(call model_timing,ss,$(LIBERTY_BAD)/cross.lib,$(LIBERTY_BAD)/model_cross)
+	@$(call expect_liberty_fail,a view with one arc against another clock scaled,$(LIBERTY_CROSS_CHECK),\
+	  $(LIBERTY_BAD)/cross.report,$(LIBERTY_CROSS_MISS))
+	@$(CHECK_LIBERTY) scale-arc $(LIBERTY_SS_VIEW) $(LIBERTY_BAD)/comb.lib --pin tdo \
+	  --timing-type combinational --related-pin test_mode --every --factor 1.05
+	@$(call model_timing,ss,$(LIBERTY_BAD)/comb.lib,$(LIBERTY_BAD)/model_comb)
+	@$(call expect_liberty_fail,a view with one combinational arc scaled,$(LIBERTY_COMB_CHECK),\
+	  $(LIBERTY_BAD)/comb.report,$(LIBERTY_COMB_MISS))
+	@$(CHECK_LIBERTY) scale-arc $(LIBERTY_SS_VIEW) $(LIBERTY_BAD)/latency.lib --pin pclk \
+	  --timing-type max_clock_tree_path --factor 1.05
+	@$(call model_timing,ss,$(LIBERTY_BAD)/latency.lib,$(LIBERTY_BAD)/model_latency)
+	@$(call expect_liberty_fail,a view with one clock latency scaled,$(LIBERTY_LATENCY_CHECK),\
+	  $(LIBERTY_BAD)/latency.report,$(LIBERTY_LATENCY_MISS))
 
 # Clock skew and insertion delay of both levels, on the routed databases
 clock-report: $(BUILD)/$(PART)/route.done $(BUILD)/$(TOP)/route.done $(BUILD)/$(PART)/views.done
@@ -433,7 +595,7 @@ power:
 	$(PYTHON) tests/power/run_power.py $(POWER_ARGS) --steps build,simulate,power,check-power
 
 # The IR run reads the power run's figures, so under -j it waits for a power run in the same call
-ir: $(if $(filter power own-checks,$(MAKECMDGOALS)),power)
+ir: $(if $(filter power own-checks signoff,$(MAKECMDGOALS)),power)
 	$(PYTHON) tests/power/run_power.py $(POWER_ARGS) --supply $(POWER_SUPPLY) \
 	  --steps ir,table,self-test,check-ir
 
@@ -563,7 +725,7 @@ signoff-top: route-top handoff
 
 own-checks: flow-gate flow-gate-selftest eco-selftest check-floorplan equiv equiv-selftest scan-sim scan-sim-selftest \
   reset-sim reset-sim-selftest clock-report power ir slvt flat-timing flat-timing-selftest \
-  liberty-check liberty-check-selftest
+  liberty-check liberty-check-selftest handoff-sdc-check handoff-sdc-check-selftest
 
 # Partition port signatures over the twelve bench runs, of this RTL against
 # release 1.0's (taken from its commit), which must agree in every cycle.

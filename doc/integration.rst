@@ -41,9 +41,12 @@ clocks run at up to 100 MHz.
 
 Each clock enters at one pin and has its own tree inside the block, so the
 chip's tree ends at the pin. The block's registers are clocked this long
-after the pin edge (``make clock-report``, extracted, run 3 of the release record), which the
-chip's tree must allow for where its own logic talks to the block. The port
-budgets below already count from these means.
+after the pin edge, which the chip's tree must allow for where its own logic
+talks to the block. The port budgets below already count from these means.
+The figures come from ``make clock-report`` on the databases of run 3 of the
+release record, extracted, with the input drivers of the functional
+constraints on the clock pins. The partitions' registers are measured in the
+flat top, each partition's netlist and SPEF in its place.
 
 .. list-table::
    :header-rows: 1
@@ -55,15 +58,35 @@ budgets below already count from these means.
    * - top ``clk`` registers, mean (spread)
      - 485.0 (18.1)
      - 297.5 (11.9)
-   * - partition registers, seen from the ``clk`` pin, means
-     - 493.6 to 501.2
-     - 305.5 to 310.4
+   * - partition registers in the flat top, means
+     - 468.3 to 476.0
+     - 292.1 to 297.1
    * - ``pclk`` registers, mean (spread)
      - 160.1 (5.4)
      - 96.2 (6.3)
    * - ``tck`` registers, mean (spread)
      - 102.8 (1.7)
      - 54.1 (1.9)
+
+The partitions' registers sit 9 to 17 ps ahead of the top's at SS. The top
+pads each partition's clock pin until the partition's view says that its
+registers meet the top's, but the view's clock tree path runs from the
+earliest register to the latest SRAM clock pin, some 60 to 75 ps after the
+registers, so its midpoint reads about 25 ps late. The clock report prints
+both figures. The partition's tree itself has no latency target. It is left
+as the tree builder makes it, because the top taps each partition's clock pin
+by the view's longest tree path and then pads it, so a latency built into
+the partition would only move that tap. Its routed latency reaches the top
+through the views, and the clock report shows that the partition's views
+hold the tree's extracted latency exactly (earliest register and latest sink
+without derates or driver, 253.8 and 353.2 ps at SS in run 3).
+
+The block's own timing models carry each clock's latency as clock tree path
+arcs, without derates and at the sharpest clock slew. For ``clk`` in run 3
+they run from 433.0 ps (the earliest partition register) to 545.1 ps (the
+latest sink, an SRAM clock pin) at SS. A chip that balances its tree to the block
+should use the register means of the table above, not the midpoint of these
+arcs.
 
 Resets
 ------
@@ -298,37 +321,177 @@ one for the block (``niu``). A clean checkout builds them with
      - parasitics of the partition
      - parasitics of the top level alone
    * - SDC
-     - the functional constraints and the view constraints
      - one file for each mode (``func``, ``shift``, ``mbist``) and the view
-       constraints
+       constraints (``views``) at each corner (SS, TT and FF), named
+       ``niu_part_<mode>_<corner>.sdc``
+     - the same for the block, ``niu_<mode>_<corner>.sdc``
+
+Constraints
+~~~~~~~~~~~
+
+Each hand-off SDC file is plain SDC that stands alone. It sources no other
+file, and every value is written out: periods, derates, drivers, loads,
+case analysis, exceptions with the comments that give their reasons, and the
+port delays. Times are in ps and loads in fF, the units of the ASAP7
+libraries. The port budgets count from the mean register clock arrival, so
+each port delay names a reference register, the one whose clock arrival lies
+nearest the mean of its clock on the routed tree. That register differs from
+corner to corner, which is why there is one file a corner. The file's header
+lists the register and its arrival for each clock, for example at SS in run
+3::
+
+   #   clock  mean (ps)  reference (ps)  reference register
+   #   clk        485.8           485.8  u_port1.store_core[1]$_SDFFE_PP0P_/CLK
+   #   pclk       160.2           160.2  u_apb.mask_low[1][30]$_SDFFE_PP0P_/CLK
+   #   tck        105.1           105.1  u_tap.dr_shift[33]$_SDFFE_PP0P_/CLK
+
+The flow's own constraints find these registers with the sign-off command's
+helper, which an integrator does not have. ``make handoff`` therefore reads
+them on the final routed database and writes the result
+(``flow/handoff_sdc.tcl``). The modes are resolved as sign-off reads them, in
+OpenROAD on the final DEF with parasitics extracted with the kit's via
+resistances (``flow/handoff_rc.tcl``). The hand-off SPEF is the router's own
+extraction, without those via resistances, and on it the helper picks other
+registers (at SS in run 3, the partition's ``clk`` register that it picks
+arrives 1.4 ps after sign-off's on the sign-off parasitics). The view files
+are resolved in the router on the hand-off SPEF, as the timing models were
+written. On the databases of run 3, every reference register of the modes at
+both levels and three corners is the one that sign-off's own record names.
+
+``make handoff-sdc-check`` reads every hand-off file back alone and compares
+it with the flow's own constraints on the same database, by worst setup and
+hold slack, by the endpoints constrained and unconstrained for each check,
+and by the constraints that the timer holds afterwards (``write_sdc``, line
+for line). The modes are read in sta, in a mount namespace where the
+helper's folder is empty, against OpenROAD with the helper. The view files
+are compared in the router on both sides, because the router's copy of the
+helper picks other registers than OpenSTA's, and are then read alone in sta
+as well. Every figure must be equal to 0.001 ps. ``make
+handoff-sdc-check-selftest`` must see sta fail on the flow's own
+``niu_part_func.sdc`` without the helper, and the check reject the FF file
+read at SS. On the databases of run 3 all 24 files passed, with these
+figures, which equal sign-off's own for the modes (ps).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 13 13 13 13 13 13
+
+   * - Level, mode
+     - setup SS
+     - setup TT
+     - setup FF
+     - hold SS
+     - hold TT
+     - hold FF
+   * - ``niu_part``, func and mbist
+     - 38.5
+     - 78.6
+     - 94.6
+     - 31.9
+     - 20.1
+     - 13.1
+   * - ``niu_part``, shift
+     - 5,277.2
+     - 5,484.0
+     - 5,599.8
+     - 31.9
+     - 20.1
+     - 13.1
+   * - ``niu_part``, views
+     - -291.7
+     - -90.0
+     - 25.2
+     - 32.9
+     - 20.4
+     - 13.1
+   * - ``niu``, func and mbist
+     - 29.1
+     - 167.7
+     - 242.1
+     - 11.3
+     - 7.2
+     - 4.9
+   * - ``niu``, shift
+     - 714.3
+     - 789.5
+     - 833.6
+     - 11.3
+     - 7.2
+     - 4.9
+   * - ``niu``, views
+     - -8,447.0
+     - -8,173.9
+     - -8,018.7
+     - 11.5
+     - 7.5
+     - 5.0
+
+The view constraints leave ``scan_en`` and ``test_mode`` free, as the models
+need, so paths from them at the functional clock set the views' worst setup
+(the scan enables at the partition, and ``test_mode`` to ``tdo`` against the
+crossing bound at the top). The functional and memory-test constraints hold
+both at 0.
+
+Timing models
+~~~~~~~~~~~~~
 
 Each timing model is written in a session that loads only its own corner,
 from view constraints that leave out the input drivers, because a model
 would otherwise count the driver into every arc. Models hold ports to
 registers and registers to ports, with the clock insertion delay inside.
 ``make liberty-check`` compares the block's models with the routed block's
-own timing at SS and FF, one session a corner on each side: setup and hold
-of every input, and the latest and earliest clock to output of every output,
-grouped by interface. The tolerance is 4 ps. A correct model differs from
-the block only by the interpolation in its load tables and by the load on
-the port's net, which came to 1.3 ps at SS and 0.6 ps at FF. Half of the
-top's 8 ps hold uncertainty is the most a model error may take from the
-chip's hold margin, and the known faults of such models are far larger (a
-driver counted into every arc, about 25 ps, or another corner's delays,
-hundreds of ps). The check's self-test must see it reject a model with one
-arc scaled by 5%, a broken line, a missing group and a missing table.
+own timing at SS and FF, one session a corner on each side, grouped by
+interface:
 
-The following were not checked. The models' arcs between clocks
-(``scan_en`` and ``test_mode`` against ``pclk`` and ``tck``), the clock
-latency arcs and the combinational ``test_mode`` to ``tdo`` arc are not
-compared. The reset inputs' bound of one period ignores the clock tree,
-which Liberty cannot hold, so the models show ``rst_n`` 418 ps easier than
-``niu_func.sdc`` at SS. The SRAM macros have only a typical timing view, so
-the arcs that pass through a macro in the SS and FF models are estimates.
-The SDC files take the mean register clock arrival from the sign-off
-command's own helper (``at_mean_arrival`` in its ``sdc.tcl``), so an
-integrator reading them needs that file or the latencies of the clock
-report below. The sign-off's DRC reads a sample of each level's windows (a
+* setup and hold of every input, and the latest and earliest clock to
+  output of every output, against the port's own clock
+* the same against each of the other two clocks, with the port's delay on
+  that clock, which finds ``scan_en`` and ``test_mode`` into the ``pclk``
+  and ``tck`` registers and ``trst_n`` into the memory test engine on
+  ``clk``
+* the combinational arcs, from ``test_mode`` and ``trst_n`` to ``tdo``
+* each clock's latency to its earliest and latest sink, without derates,
+  for each pair of source and sink edges (the clock tree path arcs)
+* each clock's shortest period
+
+The tolerance is 4 ps. A correct model differs from the block only by the
+interpolation in its load tables and by the load on the port's net, which
+came to 1.1 ps at SS and 0.9 ps at FF in run 3. Half of the top's 8 ps hold
+uncertainty is the most a model error may take from the chip's hold margin,
+and the known faults of such models are far larger (a driver counted into
+every arc, about 25 ps, or another corner's delays, hundreds of ps). The
+check's self-test must see it reject a model with one arc scaled by 5%, a
+broken line, a missing group and a missing table, and models with the
+``scan_en`` setup against ``pclk``, the ``test_mode`` to ``tdo`` arcs or the
+``pclk`` latency scaled by 5%.
+
+These arcs of the models are not compared, and the check lists them in its
+output:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Arc
+     - Reason
+   * - minimum pulse width of ``clk``, ``pclk`` and ``tck``
+     - The timer gives only the worst pulse-width check of a session, which
+       lies at a partition's clock pin inside the block and at the clock port
+       in the model. The model also leaves out the reconvergence credit that
+       the block takes there (18.1 ps at SS in run 3), so the two figures do
+       not measure the same thing. The model is the more pessimistic, with
+       308.7 ps of slack on the low half of ``clk`` at SS against the
+       block's 327.9 ps.
+   * - shortest delay from ``trst_n`` to ``tdo``
+     - The reset's hold false path removes it on both sides.
+   * - hold of ``rst_n``, ``presetn`` and ``trst_n``
+     - Their hold false paths remove it on both sides.
+
+The reset inputs' bound of one period ignores the clock tree, which Liberty
+cannot hold, so the models show ``rst_n`` 418 ps easier than
+``niu_func.sdc`` at SS. The SRAM macros have only a typical timing view,
+so the arcs that pass through a macro in the SS and FF models are
+estimates. The sign-off's DRC reads a sample of each level's windows (a
 fifth of them at the top), and the rest were not checked.
 
 Scan and memory test

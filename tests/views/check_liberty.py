@@ -2,16 +2,19 @@
 """Check the top's Liberty view of one corner against the routed block's own timing.
 
 check_liberty.py check --corner C --view VIEW.lib --block BLOCK.txt --model MODEL.txt [--tolerance-ps PS]
-check_liberty.py scale-arc IN.lib OUT.lib --pin PIN --timing-type TYPE --factor F
+check_liberty.py scale-arc IN.lib OUT.lib --pin PIN --timing-type TYPE --factor F [--related-pin PIN] [--every]
 check_liberty.py drop-ports IN.txt OUT.txt --prefix PREFIX
 
 The two port tables come from tests/views/port_timing.tcl at the same corner:
 BLOCK from the routed top with the partitions' views in the router, MODEL
 from the view alone in a wrapper in sta. Both time every port against its own
 clock at the clock port, with no input or output delay, so for the same port
-and check the two numbers differ only by the view's error. The block table
-also gives each clock's shortest period from the register paths, which is
-held to the view's minimum_period.
+and check the two numbers differ only by the view's error. They also time
+each port against the other clocks, and the combinational paths from inputs
+to outputs. The block table gives each clock's shortest period from the
+register paths, which is held to the view's minimum_period, and each clock's
+latency to its earliest and latest sink without derates, which is held to
+the view's clock tree path arcs at the sharpest slew.
 
 Tolerance. The view is a table of the block's own timing, so a correct view
 differs from the block only by interpolation in its output-load tables and
@@ -52,6 +55,30 @@ GROUPS = [
     ("APB", r"apb_", ALL_CHECKS),
     ("TAP and test", r"(tms|tdi|tdo|test_mode|scan_en|scan_in\[\d+\]|scan_out\[\d+\])$", ALL_CHECKS),
     ("resets", r"(rst_n|presetn|trst_n)$", {"setup"}),
+]
+
+
+# Ports against the clocks of other domains, by port group, with the checks
+# that each must have: the test inputs into the pclk and tck registers, and
+# the TAP reset into the memory test engine's registers on clk
+CROSS_GROUPS = [
+    ("TAP and test", "pclk", {"setup", "hold"}),
+    ("TAP and test", "tck", {"setup", "hold"}),
+    ("resets", "clk", {"setup"}),
+]
+
+# Input and output pairs with a combinational path: test mode and the TAP reset to tdo
+COMBINATIONAL = [("test_mode", "tdo"), ("trst_n", "tdo")]
+
+
+# Arcs of the view that the check leaves out, each with its reason
+NOT_COMPARED = [
+    "min_pulse_width of clk, pclk and tck: the timer gives only the worst pulse-width check of a session,"
+    " at a sink inside the block (a partition's clock pin) on one side and at the clock port on the other,"
+    " and the view leaves out the reconvergence credit that the block takes there, so the two figures"
+    " do not measure the same thing",
+    "the shortest delay from trst_n to tdo: the reset's hold false path removes it on both sides",
+    "hold of the three reset inputs: their hold false paths remove it on both sides",
 ]
 
 
@@ -202,21 +229,25 @@ def check_table(table, templates, path):
 
 
 def read_view(path, corner):
-    """Pins of the view's cell niu as {name: (direction, {timing types})}."""
+    """Pins of the view's cell niu as {name: (direction, {timing types and (related pin, type)}, period)}."""
     library = parse_liberty(path)
     if library.args != [f"niu_{corner}"]:
         raise CheckError(f"{path}: library {library.args} is not niu_{corner}")
     if library.attributes.get("time_unit") != "1ps":
         raise CheckError(f"{path}: time unit {library.attributes.get('time_unit')} is not 1ps")
     templates = {}
+    first_index = {}
     for template in library.children("lu_table_template"):
         indexes = {name: len(numbers(words, path, line)) for name, words, line in template.complex
                    if name.startswith("index_")}
         templates[template.args[0]] = [indexes[key] for key in sorted(indexes)]
+        first_index[template.args[0]] = [numbers(words, path, line)[0] for name, words, line in template.complex
+                                         if name == "index_1"]
     cells = [cell for cell in library.children("cell") if cell.args == ["niu"]]
     if len(cells) != 1:
         raise CheckError(f"{path}: no cell niu")
     pins = {}
+    tree_paths = {}
     pin_groups = cells[0].children("pin") + [pin for bus in cells[0].children("bus") for pin in bus.children("pin")]
     for pin in pin_groups:
         direction = pin.attributes.get("direction")
@@ -227,8 +258,12 @@ def read_view(path, corner):
         for timing in pin.children("timing"):
             kind = timing.attributes.get("timing_type", "combinational")
             types.add(kind)
+            types.add((timing.attributes.get("related_pin", ""), kind))
             for table in timing.groups:
                 check_table(table, templates, path)
+                if kind in ("min_clock_tree_path", "max_clock_tree_path"):
+                    tree_paths[(pin.args[0], timing.attributes.get("timing_sense"), kind, table.kind)] = \
+                        tree_path_value(table, first_index, path)
                 if kind == "minimum_period":
                     values = [value for name, words, line in table.complex if name == "values"
                               for value in numbers(words, path, line)]
@@ -236,12 +271,24 @@ def read_view(path, corner):
         pins[pin.args[0]] = (direction, types, period)
     if not pins:
         raise CheckError(f"{path}: cell niu has no pins")
-    return pins
+    return pins, tree_paths
+
+
+def tree_path_value(table, first_index, path):
+    """A clock tree path at the sharpest slew, which both port tables time the clock ports at."""
+    indexes = [numbers(words, path, line)[0] for name, words, line in table.complex if name == "index_1"]
+    template = table.args[0] if table.args else ""
+    start = indexes[0] if indexes else (first_index.get(template) or [None])[0]
+    if start != 0.0:
+        raise CheckError(f"{path}:{table.line}: clock tree path table does not start at zero slew")
+    values = [numbers(words, path, line) for name, words, line in table.complex if name == "values"]
+    return values[0][0]
 
 
 # Port tables
 
 def read_table(path, side, corner):
+    """The port table as own-clock entries, shortest periods and the lines between clocks."""
     try:
         lines = Path(path).read_text().splitlines()
     except OSError as error:
@@ -251,12 +298,15 @@ def read_table(path, side, corner):
         raise CheckError(f"{path}:1: expected '{header}'")
     entries = {}
     periods = {}
+    extra = {"cross": {}, "combinational": {}, "latency": {}}
     counts = {"input": set(), "output": set(), "none": 0}
     end = None
+    value_pattern = r"(none|-?\d+\.\d+)"
     for number, line in enumerate(lines[1:], start=2):
         if end is not None:
             raise CheckError(f"{path}:{number}: unparsed line after the end line")
-        match = re.fullmatch(r"# end: (\d+) inputs, (\d+) outputs, (\d+) clocks, (\d+) without a path", line)
+        match = re.fullmatch(r"# end: (\d+) inputs, (\d+) outputs, (\d+) clocks, (\d+) without a path, "
+                             r"(\d+) between clocks, (\d+) combinational, (\d+) latencies", line)
         if match:
             end = tuple(int(value) for value in match.groups())
             continue
@@ -264,7 +314,29 @@ def read_table(path, side, corner):
         if match and match.group(1) not in periods:
             periods[match.group(1)] = float(match.group(2))
             continue
-        match = re.fullmatch(r"(\S+) (input|output) (clk|pclk|tck) (\w+) (none|-?\d+\.\d+)", line)
+        match = re.fullmatch(r"(\S+) (input|output) (clk|pclk|tck) cross_(\w+) (-?\d+\.\d+)", line)
+        if match:
+            port, direction, clock, check_name, value = match.groups()
+            if check_name not in CHECKS or (direction == "input") != (check_name in ("setup", "hold")) \
+                    or (port, clock, check_name) in extra["cross"]:
+                raise CheckError(f"{path}:{number}: unparsed line '{line}'")
+            extra["cross"][(port, clock, check_name)] = (direction, float(value))
+            continue
+        match = re.fullmatch(rf"(\S+) comb (\S+) (max_delay|min_delay) {value_pattern}", line)
+        if match:
+            start, finish, check_name, value = match.groups()
+            if (start, finish, check_name) in extra["combinational"]:
+                raise CheckError(f"{path}:{number}: {start} to {finish} {check_name} given twice")
+            extra["combinational"][(start, finish, check_name)] = None if value == "none" else float(value)
+            continue
+        match = re.fullmatch(r"(clk|pclk|tck) latency ((?:rise|fall)_(?:rise|fall)) (min|max) (-?\d+\.\d+)", line)
+        if match:
+            clock, edges, side_name, value = match.groups()
+            if (clock, edges, side_name) in extra["latency"]:
+                raise CheckError(f"{path}:{number}: latency {clock} {edges} {side_name} given twice")
+            extra["latency"][(clock, edges, side_name)] = float(value)
+            continue
+        match = re.fullmatch(rf"(\S+) (input|output) (clk|pclk|tck) (\w+) {value_pattern}", line)
         if not match or (match.group(2) == "input") != (match.group(4) in ("setup", "hold")) \
                 or match.group(4) not in CHECKS:
             raise CheckError(f"{path}:{number}: unparsed line '{line}'")
@@ -277,9 +349,11 @@ def read_table(path, side, corner):
         entries[(port, check)] = (direction, clock, None if value == "none" else float(value))
     if end is None:
         raise CheckError(f"{path}: no end line, the table is cut short")
-    if end != (len(counts["input"]), len(counts["output"]), len(periods), counts["none"]):
-        raise CheckError(f"{path}: end line counts {end} differ from the lines read")
-    return entries, periods
+    found = (len(counts["input"]), len(counts["output"]), len(periods), counts["none"],
+             len(extra["cross"]), len(extra["combinational"]), len(extra["latency"]))
+    if end != found:
+        raise CheckError(f"{path}: end line counts {end} differ from the lines read {found}")
+    return entries, periods, extra
 
 
 def group_of(port):
@@ -292,9 +366,9 @@ def group_of(port):
 def check(arguments):
     corner = arguments.corner
     tolerance = arguments.tolerance_ps
-    pins = read_view(arguments.view, corner)
-    block, block_periods = read_table(arguments.block, "block", corner)
-    model, model_periods = read_table(arguments.model, "model", corner)
+    pins, tree_paths = read_view(arguments.view, corner)
+    block, block_periods, block_extra = read_table(arguments.block, "block", corner)
+    model, model_periods, model_extra = read_table(arguments.model, "model", corner)
     if sorted(block_periods) != sorted(CLOCKS) or model_periods:
         raise CheckError(f"the block table must give the shortest period of {' '.join(CLOCKS)}, "
                          f"and the model table none")
@@ -312,8 +386,8 @@ def check(arguments):
             continue
         if pins[port][0] != direction:
             faults.append(f"{port}: {pins[port][0]} in the view, {direction} in the block")
-        if value is not None and not any(needed[check_name] in kind for kind in pins[port][1]):
-            faults.append(f"{port}: no {needed[check_name].strip('_')} arc in the view for {check_name}")
+        if value is not None and not has_arc(pins[port][1], clock, needed[check_name]):
+            faults.append(f"{port}: no {needed[check_name].strip('_')} arc on {clock} in the view for {check_name}")
 
     # Differences by group and check: slack for inputs, arrival for outputs.
     # A positive difference makes the view the more pessimistic for setup.
@@ -370,6 +444,8 @@ def check(arguments):
         if mark:
             faults.append(f"{clock}: min_period differs by {difference:.2f} ps "
                           f"(block {block_periods[clock]:.2f}, view {view_period:.2f})")
+    lines += compare_extra(pins, tree_paths, block_extra, model_extra, tolerance, faults)
+    lines += ["", "Not compared:"] + [f"- {item}" for item in NOT_COMPARED] + [""]
     for (group, check_name), ports in sorted(no_path.items()):
         lines.append(f"no path on either side: {group} {check_name}: {' '.join(ports)}")
     wanted_checks = {name: wanted for name, _, wanted in GROUPS}
@@ -387,8 +463,123 @@ def check(arguments):
     return 0
 
 
+def has_arc(types, related, part):
+    return any(isinstance(kind, tuple) and kind[0] == related and part in kind[1] for kind in types)
+
+
+def row_line(group, check_name, count, difference, name, block_value, model_value, tolerance):
+    mark = "" if abs(difference) <= tolerance else "  MISS"
+    return (f"{group:<14} {check_name:<12} {count:>5} {difference:>10.2f}  {name:<22} "
+            f"{block_value:>10.2f} {model_value:>10.2f}{mark}")
+
+
+def compare_extra(pins, tree_paths, block_extra, model_extra, tolerance, faults):
+    """Rows of the arcs between clocks, the combinational arcs and the clock latency arcs."""
+    lines = []
+    needed = {"setup": "setup_", "hold": "hold_", "max_arrival": "_edge", "min_arrival": "_edge"}
+
+    # Ports against the other clocks, as slack for inputs and arrival for outputs
+    block_cross, model_cross = block_extra["cross"], model_extra["cross"]
+    rows = {}
+    for key in sorted(set(block_cross) | set(model_cross)):
+        port, clock, check_name = key
+        if key not in block_cross or key not in model_cross:
+            side = "block" if key not in block_cross else "view"
+            faults.append(f"{port}: {check_name} against {clock} has no path in the {side} only")
+            continue
+        direction, block_value = block_cross[key]
+        model_value = model_cross[key][1]
+        if port not in pins or not has_arc(pins[port][1], clock, needed[check_name]):
+            faults.append(f"{port}: no {needed[check_name].strip('_')} arc on {clock} in the view for {check_name}")
+        difference = block_value - model_value if check_name in ("setup", "hold") else model_value - block_value
+        rows.setdefault((group_of(port), clock, check_name), []).append((difference, port, block_value, model_value))
+    for group, clock, wanted in CROSS_GROUPS:
+        for check_name in CHECKS:
+            if check_name not in wanted:
+                continue
+            label = f"{check_name} {clock}"
+            found = rows.pop((group, clock, check_name), None)
+            if not found:
+                faults.append(f"group {group}: no {check_name} figure against {clock} on either side")
+                lines.append(f"{group:<14} {label:<12} {'-':>5} {'missing':>10}")
+                continue
+            difference, port, block_value, model_value = max(found, key=lambda row: abs(row[0]))
+            lines.append(row_line(group, label, len(found), difference, port, block_value, model_value, tolerance))
+            for row in found:
+                if abs(row[0]) > tolerance:
+                    faults.append(f"{row[1]}: {check_name} against {clock} differs by {row[0]:.2f} ps "
+                                  f"(block {row[2]:.2f}, view {row[3]:.2f})")
+    for group, clock, check_name in sorted(rows):
+        faults.append(f"group {group}: {check_name} figures against {clock} where none are expected")
+
+    # Combinational arcs, as arrival at the output
+    block_comb, model_comb = block_extra["combinational"], model_extra["combinational"]
+    if set(block_comb) != set(model_comb):
+        for start, finish, check_name in sorted(set(block_comb) ^ set(model_comb)):
+            side = "view" if (start, finish, check_name) in block_comb else "block"
+            faults.append(f"{start} to {finish}: no combinational path in the {side}")
+    pairs = sorted({(start, finish) for start, finish, _ in set(block_comb) & set(model_comb)})
+    if [pair for pair in COMBINATIONAL if pair not in pairs]:
+        faults.append(f"combinational: expected {COMBINATIONAL}, found {pairs}")
+    for start, finish in pairs:
+        if finish not in pins or not has_arc(pins[finish][1], start, "combinational"):
+            faults.append(f"{start} to {finish}: no combinational arc in the view")
+        for check_name in ("max_delay", "min_delay"):
+            block_value = block_comb[(start, finish, check_name)]
+            model_value = model_comb[(start, finish, check_name)]
+            name = f"{start}>{finish}"
+            if block_value is None and model_value is None:
+                lines.append(f"{'combinational':<14} {check_name:<12} {1:>5} {'no path':>10}  {name}")
+                continue
+            if block_value is None or model_value is None:
+                side = "block" if block_value is None else "view"
+                faults.append(f"{name}: {check_name} has no path in the {side} only")
+                continue
+            difference = model_value - block_value
+            lines.append(row_line("combinational", check_name, 1, difference, name, block_value, model_value,
+                                  tolerance))
+            if abs(difference) > tolerance:
+                faults.append(f"{name}: {check_name} differs by {difference:.2f} ps "
+                              f"(block {block_value:.2f}, view {model_value:.2f})")
+
+    # Clock latency arcs at the sharpest slew: the block's latency to every
+    # sink against the view's tree path tables, which the model's timer must
+    # read back as they stand where it reports them
+    senses = {"rise_rise": ("positive_unate", "cell_rise"), "fall_fall": ("positive_unate", "cell_fall"),
+              "fall_rise": ("negative_unate", "cell_rise"), "rise_fall": ("negative_unate", "cell_fall")}
+    kinds = {"min": "min_clock_tree_path", "max": "max_clock_tree_path"}
+    block_latency, model_latency = block_extra["latency"], model_extra["latency"]
+    view_latency = {}
+    for (clock, sense, kind, table), value in tree_paths.items():
+        edges = next((name for name, pair in senses.items() if pair == (sense, table)), None)
+        side = next((name for name, wanted in kinds.items() if wanted == kind), None)
+        if edges is None or side is None:
+            raise CheckError(f"clock tree path of {clock} with sense {sense} and table {table} has no meaning here")
+        view_latency[(clock, edges, side)] = value
+    for key in sorted(set(block_latency) ^ set(view_latency)):
+        side = "view" if key in block_latency else "block"
+        faults.append(f"{key[0]}: {key[1]} {key[2]} clock latency missing in the {side}")
+    for key, value in sorted(model_latency.items()):
+        if key not in view_latency or abs(value - view_latency[key]) > 0.01:
+            faults.append(f"{key[0]}: the timer reads {key[1]} {key[2]} latency {value:.2f} from the view, "
+                          f"which holds {view_latency.get(key)}")
+    for clock in CLOCKS:
+        if (clock, "rise_rise", "min") not in block_latency or (clock, "rise_rise", "max") not in block_latency:
+            faults.append(f"{clock}: no rising clock latency in the block table")
+    for key in sorted(set(block_latency) & set(view_latency)):
+        clock, edges, side = key
+        difference = view_latency[key] - block_latency[key]
+        lines.append(row_line(f"latency {clock}", f"{edges} {side}", 1, difference, clock, block_latency[key],
+                              view_latency[key], tolerance))
+        if abs(difference) > tolerance:
+            faults.append(f"{clock}: {edges} {side} clock latency differs by {difference:.2f} ps "
+                          f"(block {block_latency[key]:.2f}, view {view_latency[key]:.2f})")
+    return lines
+
+
 def scale_arc(arguments):
-    """Copy a view with the delays or checks of one pin's arc scaled (the late arc where there are two)."""
+    """Copy a view with the delays or checks of one pin's arc scaled (the late arc where there are two), or of
+    every matching arc."""
     text = Path(arguments.source).read_text().split("\n")
     start = next((index for index, line in enumerate(text) if line.strip() == f'pin("{arguments.pin}") {{'), None)
     if start is None:
@@ -408,21 +599,26 @@ def scale_arc(arguments):
             break
     chosen = [(first, last) for first, last in arcs
               if any(line.strip() == f"timing_type : {arguments.timing_type};" for line in text[first:last])
-              and not any("sdf_cond" in line for line in text[first:last])]
+              and (arguments.every or not any("sdf_cond" in line for line in text[first:last]))
+              and (arguments.related_pin is None
+                   or any(line.strip() == f'related_pin : "{arguments.related_pin}";' for line in text[first:last]))]
     if not chosen:
-        raise CheckError(f"no {arguments.timing_type} arc on pin {arguments.pin}")
+        raise CheckError(f"no {arguments.timing_type} arc on pin {arguments.pin}"
+                         + (f" related to {arguments.related_pin}" if arguments.related_pin else ""))
 
-    first, last = chosen[0]
-    table = None
-    for index in range(first, last):
-        match = re.match(r"\s*(\w+)\(", text[index])
-        if match and match.group(1) != "values":
-            table = match.group(1)
-        if table in ("cell_rise", "cell_fall", "rise_constraint", "fall_constraint"):
-            text[index] = re.sub(r'"([-\d.,]+)"', lambda found: '"' + ",".join(
-                f"{float(value) * arguments.factor:.2f}" for value in found.group(1).split(",")) + '"', text[index])
+    for first, last in chosen if arguments.every else chosen[:1]:
+        table = None
+        for index in range(first, last):
+            match = re.match(r"\s*(\w+)\(", text[index])
+            if match and match.group(1) != "values":
+                table = match.group(1)
+            if table in ("cell_rise", "cell_fall", "rise_constraint", "fall_constraint"):
+                text[index] = re.sub(r'"([-\d.,]+)"', lambda found: '"' + ",".join(
+                    f"{float(value) * arguments.factor:.2f}" for value in found.group(1).split(",")) + '"', text[index])
     Path(arguments.target).write_text("\n".join(text))
-    print(f"scale-arc: {arguments.timing_type} of {arguments.pin} scaled by {arguments.factor} in {arguments.target}")
+    count = len(chosen) if arguments.every else 1
+    print(f"scale-arc: {count} {arguments.timing_type} arcs of {arguments.pin} scaled by {arguments.factor} "
+          f"in {arguments.target}")
     return 0
 
 
@@ -431,10 +627,14 @@ def drop_ports(arguments):
     lines = Path(arguments.source).read_text().splitlines()
     kept = [line for line in lines if not line.startswith(arguments.prefix)]
     body = [line.split() for line in kept if not line.startswith("#")]
-    end = (f"# end: {len({words[0] for words in body if words[1] == 'input'})} inputs, "
-           f"{len({words[0] for words in body if words[1] == 'output'})} outputs, "
+    own = [words for words in body if words[1] in ("input", "output") and not words[3].startswith("cross_")]
+    end = (f"# end: {len({words[0] for words in own if words[1] == 'input'})} inputs, "
+           f"{len({words[0] for words in own if words[1] == 'output'})} outputs, "
            f"{sum(words[1] == 'clock' for words in body)} clocks, "
-           f"{sum(words[4] == 'none' for words in body)} without a path")
+           f"{sum(words[4] == 'none' for words in own)} without a path, "
+           f"{len(body) - len(own) - sum(words[1] in ('clock', 'comb', 'latency') for words in body)} between clocks, "
+           f"{sum(words[1] == 'comb' for words in body)} combinational, "
+           f"{sum(words[1] == 'latency' for words in body)} latencies")
     kept = [end if line.startswith("# end:") else line for line in kept]
     Path(arguments.target).write_text("\n".join(kept) + "\n")
     print(f"drop-ports: {len(lines) - len(kept)} lines of {arguments.prefix}* left out in {arguments.target}")
@@ -456,6 +656,8 @@ def main():
     scale.add_argument("--pin", required=True)
     scale.add_argument("--timing-type", required=True)
     scale.add_argument("--factor", type=float, required=True)
+    scale.add_argument("--related-pin")
+    scale.add_argument("--every", action="store_true", help="every matching arc, conditional ones too")
     drop = commands.add_parser("drop-ports")
     drop.add_argument("source")
     drop.add_argument("target")

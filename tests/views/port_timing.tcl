@@ -197,8 +197,110 @@ if {$side eq "block"} {
     dict incr counts clock
   }
 }
+
+# Ports against the other clocks. The inputs take their delay on one other
+# clock at a time, so that a path from an input to that clock's registers is
+# timed as a path of that clock alone and the crossings' own bounds stay out
+# of it, while the outputs are on yet another clock, so that no input to
+# output path ends on it. The outputs are then timed the same way round. A
+# line is written only where this side has a path.
+set data_inputs [lmap name [dict keys $domain_of] { expr {[get_property [get_ports $name] direction] eq "input" ? $name : [continue]} }]
+set data_outputs [lmap name [dict keys $domain_of] { expr {[get_property [get_ports $name] direction] eq "output" ? $name : [continue]} }]
+dict set counts cross 0
+foreach other $clock_ports {
+  set apart [lindex [lsearch -all -inline -not -exact $clock_ports $other] 0]
+  set_input_delay 0 -clock $other [get_ports $data_inputs]
+  set_output_delay 0 -clock $apart [get_ports $data_outputs]
+  foreach name $data_inputs {
+    if {[dict get $domain_of $name] eq $other} { continue }
+    foreach {kind delay} {setup max hold min} {
+      set end [worst_end $delay -from [get_ports $name] -to [get_clocks $other]]
+      if {$end eq ""} { continue }
+      puts $writer [format "%s input %s cross_%s %.2f" $name $other $kind [get_property $end slack]]
+      dict incr counts cross
+    }
+  }
+  set_input_delay 0 -clock $apart [get_ports $data_inputs]
+  set_output_delay 0 -clock $other [get_ports $data_outputs]
+  foreach name $data_outputs {
+    if {[dict get $domain_of $name] eq $other} { continue }
+    foreach {kind delay} {max_arrival max min_arrival min} {
+      set end [worst_end $delay -from [get_clocks $other] -to [get_ports $name]]
+      if {$end eq ""} { continue }
+      puts $writer [format "%s output %s cross_%s %.2f" $name $other $kind \
+        [get_property [lindex [get_property $end points] end] arrival]]
+      dict incr counts cross
+    }
+  }
+}
+
+# Combinational paths from an input to an output, with every port on one
+# clock, so that no crossing bound applies to them. One search from all
+# inputs to all outputs, which only such paths can meet, finds the outputs.
+# Each of those is then searched again without the inputs already found,
+# until none is left.
+set_input_delay 0 -clock clk [get_ports $data_inputs]
+set_output_delay 0 -clock clk [get_ports $data_outputs]
+proc path_ends {path} {
+  set points [get_property $path points]
+  return [list [get_full_name [get_property [lindex $points 0] pin]] \
+    [get_full_name [get_property [lindex $points end] pin]]]
+}
+set reached {}
+foreach end [find_timing_paths -path_delay max -from [get_ports $data_inputs] -to [get_ports $data_outputs] \
+    -group_path_count 100000 -endpoint_path_count 1] {
+  lappend reached [lindex [path_ends $end] 1]
+}
+set pairs {}
+foreach name [lsort -unique -dictionary $reached] {
+  set left $data_inputs
+  while {[llength $left]} {
+    set found [find_timing_paths -path_delay max -from [get_ports $left] -to [get_ports $name] -group_path_count 1]
+    if {![llength $found]} { break }
+    set start [lindex [path_ends [lindex $found 0]] 0]
+    lappend pairs [list $start $name]
+    set left [lsearch -all -inline -not -exact $left $start]
+  }
+}
+dict set counts combinational 0
+foreach pair [lsort -dictionary $pairs] {
+  lassign $pair start name
+  foreach {kind delay} {max_delay max min_delay min} {
+    set end [worst_end $delay -from [get_ports $start] -to [get_ports $name]]
+    if {$end eq ""} {
+      puts $writer [format "%s comb %s %s none" $start $name $kind]
+    } else {
+      puts $writer [format "%s comb %s %s %.2f" $start $name $kind \
+        [get_property [lindex [get_property $end points] end] arrival]]
+    }
+    dict incr counts combinational
+  }
+}
+
+# Clock latency of each clock from its port to every sink, the partitions'
+# own trees inside theirs, without derates, as the view's clock tree path
+# arcs hold it. The ports take no driver, so this is the view's first slew.
+unset_timing_derate
+dict set counts latency 0
+foreach clock $clock_ports {
+  with_output_to_variable text [list report_clock_latency -include_internal_latency -digits 3 -clock $clock]
+  set edges ""
+  foreach line [split $text \n] {
+    if {[regexp {^\s*(rise|fall) -> (rise|fall)\s*$} $line -> from to]} {
+      set edges ${from}_$to
+    } elseif {$edges ne "" && [regexp {^\s*(-?[0-9.]+)\s+(-?[0-9.]+) latency\s*$} $line -> early late]} {
+      puts $writer [format "%s latency %s min %.2f" $clock $edges $early]
+      puts $writer [format "%s latency %s max %.2f" $clock $edges $late]
+      dict incr counts latency 2
+      set edges ""
+    }
+  }
+}
+
 puts $writer "# end: [dict get $counts input] inputs, [dict get $counts output] outputs,\
-  [dict get $counts clock] clocks, [dict get $counts none] without a path"
+  [dict get $counts clock] clocks, [dict get $counts none] without a path,\
+  [dict get $counts cross] between clocks, [dict get $counts combinational] combinational,\
+  [dict get $counts latency] latencies"
 close $writer
 file rename -force $table_path.part $table_path
 puts "port_timing: $side $corner written to $table_path ([dict get $counts input] inputs,\
