@@ -49,7 +49,17 @@ def channel_of(name):
     return (part.group(1) or "-", klass, CHANNELS[int(channel.group(1))])
 
 
-def parse_log(path, channels, depth):
+def rtl_depths(stage_depth=None):
+    """Slots of each class's channels: STAGE_DEPTH for stores and replies, the package's depth for acknowledgments."""
+    part = re.search(r"parameter\s+int\s+STAGE_DEPTH\s*=\s*(\d+)", (ROOT / "rtl" / "niu_part.sv").read_text())
+    ack = re.search(r"localparam\s+int\s+ACK_STAGE_DEPTH\s*=\s*(\d+)", (ROOT / "rtl" / "niu_pkg.sv").read_text())
+    if not part or not ack:
+        fail("no STAGE_DEPTH in rtl/niu_part.sv or no ACK_STAGE_DEPTH in rtl/niu_pkg.sv")
+    wide = stage_depth if stage_depth is not None else int(part.group(1))
+    return {"stores": wide, "replies": wide, "acks": int(ack.group(1))}
+
+
+def parse_log(path, channels, depths):
     """The probe records of one log, keyed by channel; a list of problems if any."""
     records = {}
     problems = []
@@ -68,8 +78,8 @@ def parse_log(path, channels, depth):
             problems.append(f"probe line of an unknown channel: {name}")
         elif key in records:
             problems.append(f"second probe line for {name}")
-        elif int(line_depth) != depth or len(writes) != depth:
-            problems.append(f"{name}: depth {line_depth} with {len(writes)} slots, expected {depth}")
+        elif int(line_depth) != depths[key[1]] or len(writes) != depths[key[1]]:
+            problems.append(f"{name}: depth {line_depth} with {len(writes)} slots, expected {depths[key[1]]}")
         elif int(flits) != PACKET_FLITS[key[1]]:
             problems.append(f"{name}: {flits} flits a packet, expected {PACKET_FLITS[key[1]]}")
         elif int(stray):
@@ -97,7 +107,8 @@ def add(total, records):
         entry["max"] = max(entry["max"], record["max"])
 
 
-def slot_table(records, depth, by_partition):
+def slot_table(records, by_partition):
+    depth = max((len(record["writes"]) for record in records.values()), default=0)
     header = (["Class", "Channel"] + (["Part"] if by_partition else [])
               + [f"Slot {i}" for i in range(depth)] + ["Max level"])
     parts = sorted({key[0] for key in records})
@@ -107,7 +118,8 @@ def slot_table(records, depth, by_partition):
             keys = [key for key in records if key[1:] == (klass, channel) and (part is None or key[0] == part)]
             if not keys:
                 continue
-            writes = [sum(records[key]["writes"][i] for key in keys) for i in range(depth)]
+            slots = len(records[keys[0]]["writes"])
+            writes = [sum(records[key]["writes"][i] for key in keys) for i in range(slots)] + ["-"] * (depth - slots)
             level = max(records[key]["max"] for key in keys)
             rows.append([klass, channel] + ([part] if by_partition else []) + writes + [level])
     return rst_table(header, rows)
@@ -155,7 +167,7 @@ def main():
     parser.add_argument("--no-build", action="store_true", help="run the benches already built")
     parser.add_argument("--seeds", type=int, nargs="*", default=SEEDS)
     parser.add_argument("--cycles", type=int, default=STRESS_CYCLES, help="traffic cycles of each stress run")
-    parser.add_argument("--stage-depth", type=int, default=5, help="STAGE_DEPTH of the stress bench's partition")
+    parser.add_argument("--stage-depth", type=int, help="STAGE_DEPTH of the stress bench's partition, default the RTL's")
     parser.add_argument("--jobs", type=int, default=run_bench.THREADS)
     parser.add_argument("--parse", nargs="*", metavar="LOG", help="only read these logs, of either bench")
     parser.add_argument("--expect-all", action="store_true", help="fail when any slot of any channel was never written")
@@ -200,13 +212,14 @@ def main():
             timings.append((f"bench runs ({len(runs)})", time.time() - began))
             groups["bench"] = [(name, log, codes[name]) for name, _, log in runs]
         if not args.skip_stress:
-            stress_dir = build / f"stress_d{args.stage_depth}"
+            stress_depth = rtl_depths(args.stage_depth)["stores"]
+            stress_dir = build / f"stress_d{stress_depth}"
             if args.no_build:
                 simulator = [str(stress_dir / "verilator" / "sim")]
             else:
                 began = time.time()
                 simulator = run_bench.build_verilator(top=STRESS_TOP, files=stress_files(), build=stress_dir,
-                                                      parameters=[f"STAGE_DEPTH={args.stage_depth}"])
+                                                      parameters=[f"STAGE_DEPTH={stress_depth}"])
                 timings.append(("stress build", time.time() - began))
             runs = [(f"seed {seed}", simulator + [f"+seed={seed}", f"+cycles={args.cycles}"],
                      stress_dir / f"seed_{seed}.log") for seed in args.seeds]
@@ -219,27 +232,27 @@ def main():
     summary = []
     for kind, entries in groups.items():
         channels = 36 if kind == "bench" else 9
-        depth = 5 if kind == "bench" else args.stage_depth
+        depths = rtl_depths(None if kind == "bench" else args.stage_depth)
         total = {}
         for name, log, code in entries:
             ran += 1
             passed = bench_verdict(log, code, kind)
             if not passed:
                 problems.append(f"{kind} {name} failed (exit {code}), see {log}")
-            records, found = parse_log(log, channels, depth)
+            records, found = parse_log(log, channels, depths)
             problems += [f"{log}: {p}" for p in found]
             add(total, records)
             stats = [line for line in log.read_text(errors="replace").splitlines() if line.startswith("STRESS ")]
             where = log.relative_to(ROOT) if log.is_relative_to(ROOT) else log
             sections.append(f"{kind} {name} ({where})\n\n" + "".join(f"    {line}\n" for line in stats[:-1])
-                            + ("\n" if stats else "") + slot_table(records, depth, kind == "bench"))
+                            + ("\n" if stats else "") + slot_table(records, kind == "bench"))
             cycles = next((line.split()[4] for line in stats if line.startswith("STRESS seed")), "")
             summary.append(f"{kind} {name}: {'PASS' if passed else 'FAIL'}, {len(records)} probe lines"
                            + (f", {cycles} cycles" if cycles else ""))
         totals[kind] = total
-        tables = [f"{kind}, all {len(entries)} runs\n\n" + slot_table(total, depth, kind == "bench")]
+        tables = [f"{kind}, all {len(entries)} runs\n\n" + slot_table(total, kind == "bench")]
         if kind == "bench":
-            tables.append(f"{kind}, all {len(entries)} runs and partitions\n\n" + slot_table(total, depth, False))
+            tables.append(f"{kind}, all {len(entries)} runs and partitions\n\n" + slot_table(total, False))
         sections += tables
         summary += [""] + [table + "\n" for table in tables]
 
