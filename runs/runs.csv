@@ -93,11 +93,17 @@ route_top_18_final,niu,synthesis of 728888e,final,15.4,0.0,22.9,,0,20887,75.0,37
 route_top_19_global_route,niu,synthesis of d529ae6,global_route,-33.6,-74.7,13.8,0,0,20473,75.0,373.572 x 241.650,signoff_release.rst,224.3,0.0,0.0,0.9,0.0,,2807.2,
 route_top_19_detailed_route,niu,synthesis of d529ae6,detailed_route,12.3,0.0,12.0,,0,20473,75.0,373.572 x 241.650,signoff_release.rst,231.2,0.0,0.0,5.4,0.0,0,2807.2,
 route_top_19_final,niu,synthesis of d529ae6,final,29.1,0.0,11.5,,0,20473,75.0,373.572 x 241.650,signoff_release.rst,215.2,0.0,0.0,5.0,0.0,0,2807.2,485.1
-route_part_8_global_route,niu_part,synthesis of 72c3ebd,global_route,17.3,0.0,36.3,0,0,42645,68.1,74.466 x 173.880,staging_recovery.rst,76.7,0.0,0.0,12.0,0.0,,6285.3,
-route_part_8_detailed_route,niu_part,synthesis of 72c3ebd,detailed_route,19.2,0.0,28.7,,0,42645,68.1,74.466 x 173.880,staging_recovery.rst,80.8,0.0,0.0,9.0,0.0,1177,6285.3,
-route_part_9_global_route,niu_part,synthesis of 72c3ebd,global_route,15.7,0.0,42.4,0,0,42454,67.7,74.682 x 173.880,staging_recovery.rst,77.6,0.0,0.0,9.6,0.0,,6251.3,
-route_part_9_detailed_route,niu_part,synthesis of 72c3ebd,detailed_route,16.9,0.0,43.6,,0,42454,67.7,74.682 x 173.880,staging_recovery.rst,78.0,0.0,0.0,12.7,0.0,0,6251.3,
-route_part_9_final,niu_part,synthesis of 72c3ebd,final,18.2,0.0,46.4,,0,43113,68.1,74.682 x 173.880,staging_recovery.rst,78.0,0.0,0.0,13.7,0.0,0,6303.8,313.4
-route_top_20_global_route,niu,synthesis of 72c3ebd,global_route,19.5,0.0,20.0,0,0,20292,73.3,340.740 x 222.210,staging_recovery.rst,241.2,0.0,0.0,-1.7,-3.8,,2757.3,
-route_top_20_detailed_route,niu,synthesis of 72c3ebd,detailed_route,35.4,0.0,19.7,,0,20292,73.3,340.740 x 222.210,staging_recovery.rst,270.9,0.0,0.0,3.1,0.0,0,2757.3,
-route_top_20_final,niu,synthesis of 72c3ebd,final,43.8,0.0,21.9,,0,20417,73.3,340.740 x 222.210,staging_recovery.rst,267.8,0.0,0.0,8.7,0.0,0,2767.1,498.1
+route_part_8_global_route,niu_part,synthesis of the staging change before its assertions (72c3ebd),global_route,17.3,0.0,36.3,0,0,42645,68.1,74.466 x 173.880,staging_recovery.rst,76.7,0.0,0.0,12.0,0.0,,6285.3,
+route_part_8_detailed_route,niu_part,synthesis of the staging change before its assertions (72c3ebd),detailed_route,19.2,0.0,28.7,,0,42645,68.1,74.466 x 173.880,staging_recovery.rst,80.8,0.0,0.0,9.0,0.0,1177,6285.3,
+route_part_9_global_route,niu_part,synthesis of the staging change before its assertions (72c3ebd),global_route,15.7,0.0,42.4,0,0,42454,67.7,74.682 x 173.880,staging_recovery.rst,77.6,0.0,0.0,9.6,0.0,,6251.3,
+route_part_9_detailed_route,niu_part,synthesis of the staging change before its assertions (72c3ebd),detailed_route,16.9,0.0,43.6,,0,42454,67.7,74.682 x 173.880,staging_recovery.rst,78.0,0.0,0.0,12.7,0.0,0,6251.3,
+route_part_9_final,niu_part,synthesis of the staging change before its assertions (72c3ebd),final,18.2,0.0,46.4,,0,43113,68.1,74.682 x 173.880,staging_recovery.rst,78.0,0.0,0.0,13.7,0.0,0,6303.8,313.4
+route_top_20_global_route,niu,synthesis of the staging change before its assertions (72c3ebd),global_route,19.5,0.0,20.0,0,0,20292,73.3,340.740 x 222.210,staging_recovery.rst,241.2,0.0,0.0,-1.7,-3.8,,2757.3,
+route_top_20_detailed_route,niu,synthesis of the staging change before its assertions (72c3ebd),detailed_route,35.4,0.0,19.7,,0,20292,73.3,340.740 x 222.210,staging_recovery.rst,270.9,0.0,0.0,3.1,0.0,0,2757.3,
+route_top_20_final,niu,synthesis of the staging change before its assertions (72c3ebd),final,43.8,0.0,21.9,,0,20417,73.3,340.740 x 222.210,staging_recovery.rst,267.8,0.0,0.0,8.7,0.0,0,2767.1,498.1
+route_part_10_global_route,niu_part,synthesis of 72c3ebd,global_route,9.7,0.0,46.9,0,0,42344,67.8,74.682 x 173.880,staging_recovery.rst,77.4,0.0,0.0,10.8,0.0,,6262.3,
+route_top_21_global_route,niu,synthesis of 72c3ebd,global_route,26.6,0.0,15.7,0,0,20363,73.3,340.740 x 222.210,staging_recovery.rst,256.2,0.0,0.0,4.7,0.0,,2793.3,
+route_part_10_detailed_route,niu_part,synthesis of 72c3ebd,detailed_route,8.6,0.0,39.4,,0,42344,67.8,74.682 x 173.880,staging_recovery.rst,77.7,0.0,0.0,13.2,0.0,0,6262.3,
+route_top_21_detailed_route,niu,synthesis of 72c3ebd,detailed_route,68.2,0.0,15.3,,0,20363,73.3,340.740 x 222.210,staging_recovery.rst,280.5,0.0,0.0,5.7,0.0,0,2793.3,
+route_part_10_final,niu_part,synthesis of 72c3ebd,final,11.5,0.0,48.1,,0,42992,68.2,74.682 x 173.880,staging_recovery.rst,79.3,0.0,0.0,15.7,0.0,0,6314.4,271.0
+route_top_21_final,niu,synthesis of 72c3ebd,final,66.7,0.0,14.6,,0,20363,73.3,340.740 x 222.210,staging_recovery.rst,281.7,0.0,0.0,5.0,0.0,0,2793.3,456.2
