@@ -740,7 +740,7 @@ port-signature:
 	git archive $(PORTS_BEFORE) rtl designs | tar -x -C $(PORTS_DIR)/before_tree
 	$(PYTHON) tests/ports/run_signature.py --tree $(PORTS_DIR)/before_tree --out $(PORTS_DIR)/before > $(PORTS_DIR)/before.log 2>&1 & \
 	  $(PYTHON) tests/ports/run_signature.py --tree . --out $(PORTS_DIR)/after > $(PORTS_DIR)/after.log 2>&1; after=$$?; \
-	  wait $$!; before=$$?; tail -3 $(PORTS_DIR)/before.log $(PORTS_DIR)/after.log; \
+	  wait $$!; before=$$?; tail -n 3 $(PORTS_DIR)/before.log $(PORTS_DIR)/after.log; \
 	  [ $$before -eq 0 ] && [ $$after -eq 0 ] || { echo "port-signature: a run did not finish"; exit 1; }
 	$(PYTHON) tests/ports/run_signature.py --compare $(PORTS_DIR)/before/signatures.json $(PORTS_DIR)/after/signatures.json \
 	  > $(PORTS_DIR)/compare.txt; status=$$?; tail -1 $(PORTS_DIR)/compare.txt; exit $$status

@@ -407,3 +407,17 @@ as such.
        of the acknowledgment channels, where a malformed single beat with
        ``cl_last`` low would leave the packet open.
      - none: listed here as logic that does no work in the wide channels
+   * - 41
+     - The top pads each partition's clock pin until the midpoint of the
+       view's shortest and longest tree path meets the top's registers. The
+       longest path ends at an SRAM clock pin, 60 to 75 ps after the
+       registers, so the partitions' registers sit ahead of the top's.
+       Release 1.0's records gave them 9 to 16 ps after the top's, from the
+       views; the flat top, measured since by the clock report, puts them
+       9 to 17 ps ahead at SS, and 16 to 19 ps ahead in release 1.1
+       (run 4). Found while writing the hand-off constraints.
+     - minor
+     - Not changed in release 1.1. Sign-off's port skew and slack checks
+       and flat timing pass with this skew. The balance should take the
+       partition registers' mean latency instead of the view's midpoint.
+     - ``make clock-report``, which prints both figures

@@ -1,7 +1,7 @@
 Delgany-NIU integration notes
 =============================
 
-Delgany-NIU is delivered as one hard block of 373.572 by 241.650 um, placed once in
+Delgany-NIU is delivered as one hard block of 340.740 by 222.210 um, placed once in
 every tile between the tile's four cores (south), the tile router (north)
 and the tile's APB and test network (east). It injects the cores' stores,
 replies and acknowledgments into the router through two injection ports,
@@ -43,10 +43,10 @@ Each clock enters at one pin and has its own tree inside the block, so the
 chip's tree ends at the pin. The block's registers are clocked this long
 after the pin edge, which the chip's tree must allow for where its own logic
 talks to the block. The port budgets below already count from these means.
-The figures come from ``make clock-report`` on the databases of run 3 of the
-release record, extracted, with the input drivers of the functional
-constraints on the clock pins. The partitions' registers are measured in the
-flat top, each partition's netlist and SPEF in its place.
+The figures come from ``make clock-report`` on the databases of run 4 of the
+release record (release 1.1), extracted, with the input drivers of the
+functional constraints on the clock pins. The partitions' registers are
+measured in the flat top, each partition's netlist and SPEF in its place.
 
 .. list-table::
    :header-rows: 1
@@ -56,37 +56,35 @@ flat top, each partition's netlist and SPEF in its place.
      - SS (ps)
      - FF (ps)
    * - top ``clk`` registers, mean (spread)
-     - 485.0 (18.1)
-     - 297.5 (11.9)
+     - 498.0 (15.4)
+     - 303.7 (12.5)
    * - partition registers in the flat top, means
-     - 468.3 to 476.0
-     - 292.1 to 297.1
+     - 479.3 to 481.8
+     - 296.4 to 298.8
    * - ``pclk`` registers, mean (spread)
-     - 160.1 (5.4)
-     - 96.2 (6.3)
+     - 138.1 (6.8)
+     - 84.2 (7.6)
    * - ``tck`` registers, mean (spread)
-     - 102.8 (1.7)
-     - 54.1 (1.9)
+     - 91.6 (1.8)
+     - 54.7 (1.8)
 
-The partitions' registers sit 9 to 17 ps ahead of the top's at SS. The top
+The partitions' registers sit 16 to 19 ps ahead of the top's at SS. The top
 pads each partition's clock pin until the partition's view says that its
 registers meet the top's, but the view's clock tree path runs from the
-earliest register to the latest SRAM clock pin, some 60 to 75 ps after the
-registers, so its midpoint reads about 25 ps late. The clock report prints
-both figures. The partition's tree itself has no latency target. It is left
-as the tree builder makes it, because the top taps each partition's clock pin
-by the view's longest tree path and then pads it, so a latency built into
-the partition would only move that tap. Its routed latency reaches the top
-through the views, and the clock report shows that the partition's views
-hold the tree's extracted latency exactly (earliest register and latest sink
-without derates or driver, 253.8 and 353.2 ps at SS in run 3).
+earliest register to the latest SRAM clock pin, some 70 to 85 ps after the
+registers, so its midpoint reads late. The clock report prints both
+figures. The partition's tree is built to a mean register latency of 315 ps
+at SS on estimated wires, and reads 313.4 ps extracted, inside its band of
+10 ps. The clock report shows that the partition's views hold the tree's
+extracted latency exactly (earliest register and latest sink without
+derates or driver, 292.0 and 400.4 ps at SS in run 4).
 
 The block's own timing models carry each clock's latency as clock tree path
-arcs, without derates and at the sharpest clock slew. For ``clk`` in run 3
-they run from 433.0 ps (the earliest partition register) to 545.1 ps (the
-latest sink, an SRAM clock pin) at SS. A chip that balances its tree to the block
-should use the register means of the table above, not the midpoint of these
-arcs.
+arcs, without derates and at the sharpest clock slew. For ``clk`` in run 4
+they run from 446.5 ps (the earliest partition register) to 561.2 ps (the
+latest sink, an SRAM clock pin) at SS. A chip that balances its tree to the
+block should use the register means of the table above, not the midpoint of
+these arcs.
 
 Resets
 ------
@@ -272,17 +270,18 @@ partitions leave a third of their M6 tracks free, a 3.6 um stripe in every
 own top level routes in these stripes, so how much of them is left for the
 chip's mesh links over the block is shown by the block's LEF.
 
-The power pins ``VDD`` and ``VSS`` are the block's M9 straps, 62 of each
-net running north to south over the whole die, and every strap is a pin of
-the LEF. The IR budget assumes flip-chip bumps on a 50 um pitch over the
+The power pins ``VDD`` and ``VSS`` are the block's M9 straps, on a 6 um
+pitch and running north to south over the whole die, and every strap is a
+pin of the LEF. The IR budget assumes flip-chip bumps on a 50 um pitch over the
 whole outline, alternating ``VDD`` and ``VSS`` in a checkerboard, with pads
-of 10 um on M9 (168 bump points a net, generated from the routed DEF by
+of 10 um on M9 (144 bump points a net, generated from the routed DEF by
 ``flow/bump_points.py``). The specification's 3% of static drop at 1.25
 times full load is shared between the levels, 0.75% to each partition and
-2.25% to the top, because their drops add. Run 3 of the release record measured
-0.45% (VDD) and 0.40% (VSS) for the partition and 1.38% and 0.83% for the top at 1.25 times full load
-(``make ir``), and sign-off's own drop at full load, fed at the bumps, was
-0.26% at the partition and 0.66% at the top. Maps of both rails of both levels, at full load and at 1.25 times,
+2.25% to the top, because their drops add. Run 4 of the release record
+(release 1.1) measured 0.52% (VDD) and 0.48% (VSS) for the partition and
+1.27% and 0.94% for the top at 1.25 times full load (``make ir``), and
+sign-off's own drop at full load, fed at the bumps, was 0.21% at the
+partition and 0.67% at the top. Maps of both rails of both levels, at full load and at 1.25 times,
 are ``runs/ir_<level>_<net>_full.png`` and ``runs/ir_<level>_<net>.png``,
 each with its worst point marked. The drop ends at the bumps, so the
 package and the chip's grid above M9 must be budgeted on top of it.
@@ -338,12 +337,12 @@ each port delay names a reference register, the one whose clock arrival lies
 nearest the mean of its clock on the routed tree. That register differs from
 corner to corner, which is why there is one file a corner. The file's header
 lists the register and its arrival for each clock, for example at SS in run
-3::
+4::
 
    #   clock  mean (ps)  reference (ps)  reference register
-   #   clk        485.8           485.8  u_port1.store_core[1]$_SDFFE_PP0P_/CLK
-   #   pclk       160.2           160.2  u_apb.mask_low[1][30]$_SDFFE_PP0P_/CLK
-   #   tck        105.1           105.1  u_tap.dr_shift[33]$_SDFFE_PP0P_/CLK
+   #   clk        499.4           499.3  u_ledger.g_bank[0].u_bank.queue[13][3]$_DFFE_PP_/CLK
+   #   pclk       137.3           137.3  u_apb.mask_high[0][7]$_SDFFE_PP0P_/CLK
+   #   tck         91.2            91.2  u_tap.dr_shift[21]$_SDFFE_PP0P_/CLK
 
 The flow's own constraints find these registers with the sign-off command's
 helper, which an integrator does not have. ``make handoff`` therefore reads
@@ -352,11 +351,13 @@ them on the final routed database and writes the result
 OpenROAD on the final DEF with parasitics extracted with the kit's via
 resistances (``flow/handoff_rc.tcl``). The hand-off SPEF is the router's own
 extraction, without those via resistances, and on it the helper picks other
-registers (at SS in run 3, the partition's ``clk`` register that it picks
-arrives 1.4 ps after sign-off's on the sign-off parasitics). The view files
-are resolved in the router on the hand-off SPEF, as the timing models were
-written. On the databases of run 3, every reference register of the modes at
-both levels and three corners is the one that sign-off's own record names.
+registers (at SS on the databases of release 1.0, the partition's ``clk``
+register that it picks arrives 1.4 ps after sign-off's on the sign-off
+parasitics). The view files are resolved in the router on the hand-off
+SPEF, as the timing models were written. On the databases of release 1.0
+every reference register of the modes at both levels and three corners was
+the one that sign-off's own record names; that comparison was not repeated
+on release 1.1's, whose mode figures below equal sign-off's.
 
 ``make handoff-sdc-check`` reads every hand-off file back alone and compares
 it with the flow's own constraints on the same database, by worst setup and
@@ -369,7 +370,7 @@ helper picks other registers than OpenSTA's, and are then read alone in sta
 as well. Every figure must be equal to 0.001 ps. ``make
 handoff-sdc-check-selftest`` must see sta fail on the flow's own
 ``niu_part_func.sdc`` without the helper, and the check reject the FF file
-read at SS. On the databases of run 3 all 24 files passed, with these
+read at SS. On the databases of run 4 all 24 files passed, with these
 figures, which equal sign-off's own for the modes (ps).
 
 .. list-table::
@@ -384,47 +385,47 @@ figures, which equal sign-off's own for the modes (ps).
      - hold TT
      - hold FF
    * - ``niu_part``, func and mbist
-     - 38.5
-     - 78.6
-     - 94.6
-     - 31.9
-     - 20.1
-     - 13.1
+     - 46.5
+     - 74.6
+     - 94.0
+     - 46.8
+     - 28.8
+     - 11.1
    * - ``niu_part``, shift
-     - 5,277.2
-     - 5,484.0
-     - 5,599.8
-     - 31.9
-     - 20.1
-     - 13.1
+     - 5,400.4
+     - 5,564.0
+     - 5,647.0
+     - 46.8
+     - 28.8
+     - 11.1
    * - ``niu_part``, views
-     - -291.7
-     - -90.0
-     - 25.2
-     - 32.9
-     - 20.4
-     - 13.1
+     - -164.9
+     - -5.6
+     - 77.1
+     - 42.6
+     - 28.8
+     - 13.7
    * - ``niu``, func and mbist
-     - 29.1
-     - 167.7
-     - 242.1
-     - 11.3
-     - 7.2
-     - 4.9
+     - 53.8
+     - 201.0
+     - 269.0
+     - 22.0
+     - 14.7
+     - 8.6
    * - ``niu``, shift
-     - 714.3
-     - 789.5
-     - 833.6
-     - 11.3
-     - 7.2
-     - 4.9
+     - 674.1
+     - 769.9
+     - 819.1
+     - 22.0
+     - 9.2
+     - 5.7
    * - ``niu``, views
-     - -8,447.0
-     - -8,173.9
-     - -8,018.7
-     - 11.5
-     - 7.5
-     - 5.0
+     - -8,297.7
+     - -8,066.9
+     - -7,935.2
+     - 9.7
+     - 4.8
+     - 0.6
 
 The view constraints leave ``scan_en`` and ``test_mode`` free, as the models
 need, so paths from them at the functional clock set the views' worst setup
@@ -456,7 +457,9 @@ interface:
 
 The tolerance is 4 ps. A correct model differs from the block only by the
 interpolation in its load tables and by the load on the port's net, which
-came to 1.1 ps at SS and 0.9 ps at FF in run 3. Half of the top's 8 ps hold
+came to at most 0.96 ps at SS and FF in run 4, the arcs between clocks and
+the latency arcs included (1.1 and 0.9 ps in run 3 of release 1.0, before
+those arcs were compared). Half of the top's 8 ps hold
 uncertainty is the most a model error may take from the chip's hold margin,
 and the known faults of such models are far larger (a driver counted into
 every arc, about 25 ps, or another corner's delays, hundreds of ps). The
@@ -478,10 +481,11 @@ output:
      - The timer gives only the worst pulse-width check of a session, which
        lies at a partition's clock pin inside the block and at the clock port
        in the model. The model also leaves out the reconvergence credit that
-       the block takes there (18.1 ps at SS in run 3), so the two figures do
-       not measure the same thing. The model is the more pessimistic, with
-       308.7 ps of slack on the low half of ``clk`` at SS against the
-       block's 327.9 ps.
+       the block takes there, so the two figures do not measure the same
+       thing. On release 1.0's databases the credit was 18.1 ps at SS, and
+       the model the more pessimistic, with 308.7 ps of slack on the low
+       half of ``clk`` against the block's 327.9 ps; these figures were not
+       taken again on release 1.1's.
    * - shortest delay from ``trst_n`` to ``tdo``
      - The reset's hold false path removes it on both sides.
    * - hold of ``rst_n``, ``presetn`` and ``trst_n``

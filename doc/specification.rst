@@ -632,7 +632,7 @@ leaf net nearest each of them. Each SRAM is thus clocked from the register
 tree with its own registers, and there is no separate macro tree.
 
 The clock report of the routed levels (``make clock-report`` on
-``route_part_7`` and ``route_top_19``, run 3 of the release record,
+``route_part_11`` and ``route_top_22``, run 4 of the release record,
 extracted) reads as follows.
 
 .. list-table::
@@ -643,32 +643,34 @@ extracted) reads as follows.
      - SS (ps)
      - FF (ps)
    * - partition registers, mean latency
-     - 296.2
-     - 182.5
+     - 313.4
+     - 192.8
    * - partition registers, spread
-     - 21.2
-     - 17.0
+     - 25.2
+     - 14.2
    * - partition SRAM clock pins, after the registers' mean
-     - +60.0 to +74.5
-     - +32.6 to +41.1
+     - +68.9 to +86.0
+     - +34.5 to +43.6
    * - top ``clk`` registers, mean latency and spread
-     - 485.0, 18.1
-     - 297.5, 11.9
-   * - partition registers seen from the top, means after the top's mean
-     - +8.6 to +16.2
-     - +8.0 to +12.9
-   * - top SRAM clock pins, after the registers' mean
-     - +65.9 to +67.3
-     - +31.6 to +33.4
+     - 498.0, 15.4
+     - 303.7, 12.5
+   * - partition tree by the views, midpoints after the top's mean
+     - +15.5 to +18.1
+     - +8.7 to +11.1
+   * - partition registers in the flat top, after the top's mean
+     - -18.8 to -16.2
+     - -7.3 to -4.9
    * - ``pclk`` / ``tck`` registers, mean latency and spread
-     - 160.1, 5.4 / 102.8, 1.7
-     - 96.2, 6.3 / 54.1, 1.9
+     - 138.1, 6.8 / 91.6, 1.8
+     - 84.2, 7.6 / 54.7, 1.8
 
-The tree meets its target on estimated wires, but the extracted mean of the
-routed partition is 296.2 ps, 8.8 ps under the band of 315 +/- 10 ps. The
-top balances to the views of the routed partition, so the gap does not
-reach the top's skew. The partitions' registers sit 9 to 16 ps after the
-top's at SS, and flat timing and both sign-off runs are met with this skew.
+The tree of the release 1.1 partition needs two delay buffers to reach its
+target on estimated wires, and its extracted mean of 313.4 ps lies inside
+the band of 315 +/- 10 ps. The top balances each partition's clock pin to
+the midpoint of the view's shortest and longest tree path, and the longest
+ends at an SRAM clock pin, so the partitions' registers sit 16 to 19 ps
+ahead of the top's at SS in the flat top (design review, row 41). Flat
+timing and both sign-off runs are met with this skew.
 
 Test
 ----
@@ -765,14 +767,14 @@ of its two clocks.
 Floorplan
 ---------
 
-The outline is a rectangle of 373.572 by 241.650 um (1.55:1). The four
+The outline is a rectangle of 340.740 by 222.210 um (1.53:1). The four
 partitions stand in a row along the south edge with channels of about
 12 um between them, under a 45.09 um band of top logic along the north
 edge. A strip of top rows, 3.24 um high, runs along the south edge and
 holds the core links' port buffers. Data flows north through every
 partition and converges in the band on the two router ports at the middle
-of the north edge. The figures below are those of the routed top
-(``route_top_9``) with the routed partition (``route_part_3``).
+of the north edge. The figures below are those of release 1.1, the routed
+top (``route_top_22``) with the routed partition (``route_part_11``).
 
 .. list-table::
    :header-rows: 1
@@ -781,20 +783,20 @@ of the north edge. The figures below are those of the routed top
    * - Region
      - Placement (x, y of the lower-left corner, width by height, in um)
    * - south strip
-     - 0, 0, 373.572 by 3.24
+     - 0, 0, 340.740 by 3.24
    * - partitions 0 to 3
-     - x = 3.024, 98.064, 192.672 and 287.712, y = 3.24, each 82.890 by
-       193.320
+     - x = 3.024, 89.424, 175.824 and 262.224, y = 3.24, each 74.682 by
+       173.880
    * - channels
-     - the gaps of 11.7 to 12.2 um between partitions, 3.24 to 196.56 in y
+     - the gaps of 11.718 um between partitions, 3.24 to 177.12 in y
    * - top band
-     - 0, 196.56, 373.572 by 45.09
+     - 0, 177.12, 340.740 by 45.09
    * - APB, MBIST and TAP region
      - the east 56 um of the band
 
 Partitions stand on a grid of 0.432 um, a multiple of the site and of the
 M5 track pitch, so that their pins lie on the top's M5 tracks. This is why
-the channels differ by a few hundred nanometres. The floorplan script snaps
+a channel can fall a few hundred nanometres short of 12 um. The floorplan script snaps
 every other figure to the placement rows (0.27 um) and the site grid, and
 starts each SRAM column on a multiple of 2.16 um so that every SRAM pin
 lies on an M4 track.
@@ -979,13 +981,11 @@ the ledger). A partition was to have about 11,700 flops and 8,450 um2 of
 cells, and at 62% utilization a core of 87 by 203 um.
 
 ``STAGE_DEPTH`` sets most of a partition's size. Staging holds 9 channels
-of ``STAGE_DEPTH`` flits of up to 270 bits. The specification accepts 1 to
-5, but an adaptive channel admits a packet only with room for all of it, so
-at 1 or 2 every store and reply would take the escape channel. At 3 a
-channel holds one packet and refills only after it has left. At 4 or 5 the
-next header can be staged while the current packet streams. The RTL checks
-the range 3 to 5 at elaboration. The first synthesis gave these counts for
-the partition.
+of up to 270 bits a flit. The specification accepts 1 to 5, but an adaptive
+channel admits a packet only with room for all of it, so at 1 or 2 every
+store and reply would take the escape channel. The RTL checks the range 3
+to 5 at elaboration. The first synthesis, with room returned flit by flit,
+gave these counts for the partition.
 
 .. list-table::
    :header-rows: 1
@@ -1008,24 +1008,26 @@ the partition.
      - 11,197
      - 6,192
 
-Each step moves the partition by about 1,740 flops and 6,000 to 7,700
-cells. ``STAGE_DEPTH`` is 5, the value nearest the plan's 64,000 cells.
-Even at 5, and after the timing changes to the RTL, the partition
-synthesizes to about 45,000 cells (45,467 cells and 11,437 flops), a third
-under the plan. The outline was therefore derived again from the netlist,
-counting every plain flop at the area of its scan twin. The routed
-partition (``route_part_3``, in the flow's run table) has a core of
-82.890 by 193.320 um, holds 56,063 cells with its clock tree, hold buffers
-and port buffers, and is 68.3% full. The SRAM column of 162 um fits that
+Release 1.0 set 5, the value nearest the plan's 64,000 cells, and
+synthesized to 45,706 cells and 11,437 flops. A probe of every channel over
+the bench and a stress bench later showed that no store or reply channel
+ever held more than three flits at that depth, so two slots of each of six
+channels were never written. Release 1.1 returns a packet's room when its
+header shifts out (see Staging and promotion), so three slots admit the
+next packet as early as five did, and sets ``STAGE_DEPTH`` to 3 for stores
+and replies while the acknowledgment channels keep five. The partition now
+synthesizes to 34,042 cells and 8,353 flops, a little over half the plan,
+and the outline is derived from the netlist at 62%, counting every plain
+flop at the area of its scan twin. The core is then widened by whole sites
+until the pin edge of the east SRAM column falls between two M5 tracks,
+which gives 74.682 by 173.880 um. The SRAM column of 162 um fits that
 height with room for halos.
 
 The band must hold the ledger SRAMs upright (33.6 um tall plus halos), and
 routing the top took it from 38 to 45.09 um (see Floorplan). Four
-partitions, three channels and a margin of about 3 um at each end make
-373.572 um, and the
-die of the routed top (``route_top_9``) is 373.572 by 241.650 um, within
-the 1.45 to 1.75 aspect range of the floorplan. The top itself holds 22,568
-cells and is 75.2% full.
+partitions, three channels of 12 um and a margin of about 3 um at each end
+make 340.740 um, and the die of the routed top is 340.740 by 222.210 um
+(ratio 1.53), within the 1.45 to 1.75 aspect range of the floorplan.
 
 The SRAMs ask 50 ps of hold at every corner, against 35 to 41 ps of
 clock-to-output from a scan flop at FF, so each SRAM input needs a few hold
@@ -1033,8 +1035,8 @@ buffers. The wrappers tie the write masks for whole-word writes, which
 removes 64 inputs per macro from that count, and the cell estimate includes
 the buffers.
 
-The as-built sizes of run 3 of the release record set against the plan's
-estimates:
+The as-built sizes of run 4 of the release record (release 1.1) set
+against the plan's estimates, with release 1.0's in brackets:
 
 .. list-table::
    :header-rows: 1
@@ -1047,25 +1049,25 @@ estimates:
      - Cell area (um2)
    * - partition (``niu_part``), each of four
      - 64,000
-     - 45,706
-     - 56,941
-     - 8,406
+     - 34,042 (45,706)
+     - 43,113 (56,941)
+     - 6,304 (8,406)
    * - top (``niu``), own cells
      - 31,000
-     - 13,935
-     - 20,473
-     - 2,807
+     - 13,935 (13,935)
+     - 20,417 (20,473)
+     - 2,767 (2,807)
    * - whole unit
      - about 290,000
-     - 196,759
-     - 248,237
-     - 36,432
+     - 150,103 (196,759)
+     - 192,869 (248,237)
+     - 27,982 (36,432)
 
-Clock trees, hold and port buffers and scan take a partition from 45,706
-to 56,941 cells (68.3% of its core), and the top from 13,935 to 20,473
-(75.0%). The unit has 38 SRAMs, as planned.
+Clock trees, hold and port buffers and scan take a partition from 34,042
+to 43,113 cells (68.1% of its core), and the top from 13,935 to 20,417
+(73.3%). The unit has 38 SRAMs, as planned.
 
-With about 45,000 synthesized cells a partition is well within what the
+With about 34,000 synthesized cells a partition is well within what the
 sign-off machine handles in one level on ASAP7 (about 110,000), and so is
 the top.
 

@@ -518,3 +518,60 @@ Open points
   packet in partitions 2 and 3 and none in partitions 0 and 1. The exact
   count with adaptive credits held covers all four.
 * No ``[[coverage.exclude]]`` or ``[[mutants.keep]]`` entry was added.
+
+Round on the staging change (release 1.1)
+-----------------------------------------
+
+Release 1.1 returns a packet's room when its header shifts out and gives
+the store and reply channels three slots (``runs/staging_recovery.rst``).
+The testbench is the one of release 1.0, unchanged. Run 4 of the release
+record (commit 736fb79) drew these figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Mutants, all
+     - Mutants, control
+     - Lines
+     - Branches
+   * - ``niu_part``
+     - 26 of 30 (3 proved equivalent)
+     - 19 of 20 (1 proved equivalent)
+     - 100%
+     - 99.3%
+   * - ``niu``
+     - 27 of 30 (1 set aside)
+     - 17 of 20 (1 proved equivalent)
+     - 99.7%
+     - 97.4%
+
+The mutants of the two slots that no longer exist (partition 16, 96 and
+105, top 91 and 95 of the earlier draws) are gone with them. The new draw
+leaves these survivors.
+
+* Partition 0 matches slot 4 of a five-slot acknowledgment channel also at
+  a count of 5, where the channel is full and no write commits, as argued
+  in the earlier rounds.
+* Partition 12 and top 3 and 4 hold a channel or class gate open. They are
+  caught only by the clock-gate probe of the project's own bench, as
+  before, and an open gate only loads the slot past the last flit.
+* Partition 19 lies in the one uncovered branch of the class queue, as
+  before.
+* Partition 32 drops the first read stage from the escape channel's busy
+  flag, which blocks a promotion claim while a queued packet is on its way
+  to the escape channel. With three slots that channel has no room left
+  for a claim once the packet was admitted, so the claim waits anyway. The
+  term no longer acts in the store and reply classes. It is listed here as
+  logic that does no work there, and no test can catch it.
+* Partition 97 and top 16 are as argued in the round above.
+* Top 90 shifts slot 3 of a five-slot acknowledgment channel from slot 4 in
+  every cycle of its second 32-bit slice. It matters only while the channel
+  holds five acknowledgments and does not pop, and then only for bits 32 to
+  63 of the fourth. No run of the testbench shows it. A run that fills an
+  acknowledgment channel with distinct payloads and checks every bit of
+  each would; the testbench is held as released, so it is listed as a
+  weakness here, with no test outside it yet.
+* Top 108 and 110 lose a reset value (the arbiter's age mask and a
+  channel's registered pop) that the next edge inside the reset overwrites,
+  as top 107 and 109 did in the earlier draws.

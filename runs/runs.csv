@@ -107,3 +107,9 @@ route_part_10_detailed_route,niu_part,synthesis of 72c3ebd,detailed_route,8.6,0.
 route_top_21_detailed_route,niu,synthesis of 72c3ebd,detailed_route,68.2,0.0,15.3,,0,20363,73.3,340.740 x 222.210,staging_recovery.rst,280.5,0.0,0.0,5.7,0.0,0,2793.3,
 route_part_10_final,niu_part,synthesis of 72c3ebd,final,11.5,0.0,48.1,,0,42992,68.2,74.682 x 173.880,staging_recovery.rst,79.3,0.0,0.0,15.7,0.0,0,6314.4,271.0
 route_top_21_final,niu,synthesis of 72c3ebd,final,66.7,0.0,14.6,,0,20363,73.3,340.740 x 222.210,staging_recovery.rst,281.7,0.0,0.0,5.0,0.0,0,2793.3,456.2
+route_part_11_global_route,niu_part,synthesis of 736fb79,global_route,15.7,0.0,42.4,0,0,42454,67.7,74.682 x 173.880,signoff_release.rst,77.6,0.0,0.0,9.6,0.0,,6251.3,
+route_top_22_global_route,niu,synthesis of 736fb79,global_route,19.5,0.0,20.0,0,0,20292,73.3,340.740 x 222.210,signoff_release.rst,241.2,0.0,0.0,-1.7,-3.8,,2757.3,
+route_part_11_detailed_route,niu_part,synthesis of 736fb79,detailed_route,16.9,0.0,43.6,,0,42454,67.7,74.682 x 173.880,signoff_release.rst,78.0,0.0,0.0,12.7,0.0,0,6251.3,
+route_top_22_detailed_route,niu,synthesis of 736fb79,detailed_route,35.4,0.0,19.7,,0,20292,73.3,340.740 x 222.210,signoff_release.rst,270.9,0.0,0.0,3.1,0.0,0,2757.3,
+route_part_11_final,niu_part,synthesis of 736fb79,final,18.2,0.0,46.4,,0,43113,68.1,74.682 x 173.880,signoff_release.rst,78.0,0.0,0.0,13.7,0.0,0,6303.8,313.4
+route_top_22_final,niu,synthesis of 736fb79,final,43.8,0.0,21.9,,0,20417,73.3,340.740 x 222.210,signoff_release.rst,267.8,0.0,0.0,8.7,0.0,0,2767.1,498.1

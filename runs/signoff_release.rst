@@ -7,7 +7,8 @@ synthesizes and lays out both levels, builds the hand-off views, runs the
 whole sign-off of the partition and then of the top (``--record``), and then
 the project's own scripts (``make own-checks``: flow gate, floorplan check,
 equivalence, scan shift, reset simulation, clock report, power, IR, SLVT
-share, flat timing and the Liberty check, each with its self-test). Make
+share, flat timing and the Liberty check, each with its self-test; from
+run 4 also the ECO stage's and the hand-off constraints' checks). Make
 stops at the first failure.
 
 Run 1: commit 452aaa7
@@ -214,3 +215,103 @@ written::
    SIGNOFF PASS niu_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    SIGNOFF PASS niu: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
+Run 4: commit 736fb79 (release 1.1)
+-----------------------------------
+
+Run 4 is the release run of release 1.1: the staging change, the new
+outline, the ECO stage and the stand-alone hand-off constraints, with the
+testbench of release 1.0. It passed from the clean clone in 3,562 s::
+
+   SIGNOFF PASS niu_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS niu: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   ok   standard-cell idle/full 12.6% (limit 15%), with SRAMs 17.5%
+   ok   standard-cell one_core/full 39.7% (limit 40%), with SRAMs 37.8%
+   ok   niu VDD drop 1.27% at 1.25 x full load (limit 2.25%)
+   PASS: 24 hand-off files give the flow's figures and constraints
+   make signoff rc 0 after 3562 s
+
+The partition is ``route_part_11`` and the top ``route_top_22`` in the run
+table. Both equal the trial layouts ``route_part_9`` and ``route_top_20``
+figure for figure, which is why the generated power table names those.
+The ECO stage found nothing to repair at either level::
+
+   Nothing was left to repair. At every scene setup slack is at least 0 ps and hold slack
+   at least 12 ps (the routing stage's margins), and no slew, capacitance or fanout limit
+   is broken, also with the test inputs released. No cell was changed and no wire was routed
+   again. The stage only filled the rows and checked the database.
+
+.. list-table:: Run 4, sign-off figures
+   :header-rows: 1
+
+   * - Figure
+     - ``niu_part`` (``route_part_11``)
+     - ``niu`` (``route_top_22``)
+   * - Setup slack, SS (func)
+     - +46.5 ps
+     - +53.8 ps
+   * - Hold slack, FF (every mode)
+     - +11.1 ps
+     - +5.7 ps
+   * - Placed cells, utilization
+     - 43,113, 68.1%
+     - 20,417, 73.3%
+   * - Die area (goal)
+     - 12,986 um2 (16,030)
+     - 75,716 um2 (90,300)
+   * - Clock latency, skew (sign-off)
+     - 312.7 ps, 25.0 ps
+     - 499.4 ps, 14.9 ps
+   * - Power (sign-off, TT)
+     - 12.83 mW
+     - 61.16 mW
+   * - IR drop at full load (sign-off)
+     - 0.21%
+     - 0.67% (fed at 144 bumps a net)
+   * - Mutants caught, all / control
+     - 86.7% / 95%
+     - 90% / 85%
+   * - Coverage, lines / branches
+     - 100% / 99.3%
+     - 99.7% / 97.4%
+   * - Gate simulation (twelve runs, four starts, two netlists)
+     - 24 of 24
+     - 24 of 24
+   * - DRC
+     - 0 (36 of 144 windows)
+     - 0 (161 of 805 windows)
+
+.. list-table:: Run 4, project scripts
+   :header-rows: 1
+
+   * - Script
+     - Result
+   * - flow gate, both levels
+     - no router marker, unrouted net, port or supply fault; flow slack
+       +18.2 / +43.8 ps setup at SS, +13.7 / +8.7 ps hold at FF
+   * - ECO stage self-test
+     - stops on a missing instance and on a missing net, naming them
+   * - equivalence, synthesized and final netlists
+     - EQUIVALENT at both levels; the self-test's mutant is not
+   * - scan shift
+     - 8 chains of the partition and 36 of the top
+   * - reset simulation
+     - every reset alone from a running state and power-up pass at both
+       levels; the three listed misses from an unknown start fail as listed
+       (16,736, 393 and 11,841 unknown samples, as in run 3)
+   * - clock report (SS)
+     - partition registers 313.4 ps, spread 25.2 ps, inside the 315 +/- 10
+       ps target; top registers 498.0 ps, spread 15.4 ps; partitions'
+       registers +15.5 to +18.1 ps by the views and -16.2 to -18.8 ps in
+       the flat top
+   * - power and IR
+     - unit standard cells 60.62 / 24.04 / 7.63 mW at full load, one core
+       and idle; drop at 1.25 times full load 0.52% (partition) and 1.27%
+       (top)
+   * - SLVT share
+     - 0.1% of the partition and 4.1% of the top
+   * - flat timing
+     - +43.8 ps setup at SS, +6.8 ps hold at FF (shift), every mode
+   * - Liberty check, SS and FF
+     - within 4 ps at every port, clock and latency arc, worst 0.96 ps
+   * - hand-off constraints
+     - all 24 files read alone give the flow's slack and endpoints

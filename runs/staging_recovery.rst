@@ -252,3 +252,48 @@ from the new top (144 points a net), and the IR check then passed.
 Sign-off read +46.5 ps of setup and +11.1 ps of hold at the partition, and
 +53.8 and +5.7 ps at the top. Its power figures were 12.83 mW a partition
 (14.64 in release 1.0) and 61.16 mW for the top with its partitions (68.86).
+
+The release run (run 4 of ``runs/signoff_release.rst``, commit 736fb79)
+rebuilt both layouts from a clean clone with the same figures as
+``route_part_9`` and ``route_top_20`` and gave SIGNOFF PASS at both levels.
+
+Power against release 1.0
+-------------------------
+
+``make power`` in run 4, standard cells of the whole unit at TT:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Load
+     - 1.0 (run 3)
+     - 1.1 (run 4)
+   * - full load
+     - 70.50 mW
+     - 60.62 mW
+   * - one core
+     - 27.23 mW
+     - 24.04 mW
+   * - idle
+     - 7.34 mW
+     - 7.63 mW
+   * - idle / full load
+     - 10.4%
+     - 12.6% (limit 15%)
+   * - one core / full load
+     - 38.6%
+     - 39.7% (limit 40%)
+
+Full load and one core fall with the staging flops, but idle rises by
+0.29 mW. A partition at idle takes 1.13 mW against 1.01, and the whole
+difference is in its clock tree (0.45 against 0.32 mW). At idle only the
+ungated trunk of the tree toggles, the net that feeds the root gate, the 18
+SRAM clock gates and the 201 ungated registers. On the smaller partition
+the tree builder put 47 buffers there against release 1.0's 22, counted in
+the final DEF, to balance those sinks to the gated registers. The two
+delay buffers that reach the latency target are not the cause: built with
+no target (``route_part_10``, ``route_top_21``), the partition kept 0.45
+mW of idle clock power, the unit read 7.58 mW at idle, and the one-core
+ratio rose to 40.2%, over its limit, so the target stayed. The idle power
+of release 1.1 is therefore not smaller than release 1.0's, and we have
+not yet tried a tree that feeds the ungated sinks with fewer buffers.
