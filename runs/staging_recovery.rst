@@ -260,23 +260,48 @@ rebuilt both layouts from a clean clone with the same figures as
 Power against release 1.0
 -------------------------
 
-``make power`` in run 4, standard cells of the whole unit at TT:
+``make power`` in run 4 against run 3, standard cells at TT in mW, by
+level (the busiest partition of each load, ``u_part0``, and the top without
+its partitions) and for the unit:
 
 .. list-table::
    :header-rows: 1
 
    * - Load
+     - Partition 1.0
+     - Partition 1.1
+     - Top 1.0
+     - Top 1.1
+     - Unit 1.0
+     - Unit 1.1
+   * - full load
+     - 14.90
+     - 12.81
+     - 10.43
+     - 9.78
+     - 70.50
+     - 60.62
+   * - one core
+     - 17.13
+     - 14.16
+     - 7.04
+     - 6.46
+     - 27.23
+     - 24.04
+   * - idle
+     - 1.01
+     - 1.14
+     - 3.30
+     - 3.09
+     - 7.34
+     - 7.63
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ratio of the unit
      - 1.0 (run 3)
      - 1.1 (run 4)
-   * - full load
-     - 70.50 mW
-     - 60.62 mW
-   * - one core
-     - 27.23 mW
-     - 24.04 mW
-   * - idle
-     - 7.34 mW
-     - 7.63 mW
    * - idle / full load
      - 10.4%
      - 12.6% (limit 15%)
@@ -285,7 +310,7 @@ Power against release 1.0
      - 39.7% (limit 40%)
 
 Full load and one core fall with the staging flops, but idle rises by
-0.29 mW. A partition at idle takes 1.13 mW against 1.01, and the whole
+0.29 mW. A partition at idle takes 1.13 to 1.14 mW against 1.01, and the whole
 difference is in its clock tree (0.45 against 0.32 mW). At idle only the
 ungated trunk of the tree toggles, the net that feeds the root gate, the 18
 SRAM clock gates and the 201 ungated registers. On the smaller partition
