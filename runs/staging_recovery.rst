@@ -314,7 +314,7 @@ Full load and one core fall with the staging flops, but idle rises by
 difference is in its clock tree (0.45 against 0.32 mW). At idle only the
 ungated trunk of the tree toggles, the net that feeds the root gate, the 18
 SRAM clock gates and the 201 ungated registers. On the smaller partition
-the tree builder put 47 buffers there against release 1.0's 22, counted in
+the tree builder put 47 cells there against release 1.0's 22 buffers, counted in
 the final DEF, to balance those sinks to the gated registers. The two
 delay buffers that reach the latency target are not the cause: built with
 no target (``route_part_10``, ``route_top_21``), the partition kept 0.45
