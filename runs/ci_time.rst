@@ -43,3 +43,8 @@ average of about 20. The function stream set the time: the top's mutants
 took 973 s under that load, against 698 s alone at four cores. The flow
 stream ended 20.7 minutes in. A run on an idle machine was not made, so the
 time where CI runs is not yet known.
+
+A clean-clone run of ``.ci/run`` at 736fb79 (release 1.1), with an empty
+``HOME``, passed in 840 s (14.0 minutes), beside the partition's release-bar
+sign-off run (twelve cores). The smaller partition shortens both streams,
+and the flow now includes the ECO stage and its self-test.
