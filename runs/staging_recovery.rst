@@ -320,5 +320,9 @@ delay buffers that reach the latency target are not the cause: built with
 no target (``route_part_10``, ``route_top_21``), the partition kept 0.45
 mW of idle clock power, the unit read 7.58 mW at idle, and the one-core
 ratio rose to 40.2%, over its limit, so the target stayed. The idle power
-of release 1.1 is therefore not smaller than release 1.0's, and we have
-not yet tried a tree that feeds the ungated sinks with fewer buffers.
+of release 1.1 is therefore not smaller than release 1.0's. A third try,
+with ``BUFx4_ASAP7_75t_R`` added to the tree's buffers so that the trunk's
+chains could take a smaller cell, built 513 clock buffers against 505 and
+overshot its latency band after its two delay buffers (325.4 ps), so it was
+stopped at the tree stage and not measured for power. A tree that feeds the
+ungated sinks with fewer cells has not been found.
