@@ -315,3 +315,16 @@ The ECO stage found nothing to repair at either level::
      - within 4 ps at every port, clock and latency arc, worst 0.96 ps
    * - hand-off constraints
      - all 24 files read alone give the flow's slack and endpoints
+
+Release bars of run 4
+~~~~~~~~~~~~~~~~~~~~~
+
+On run 4's databases, in the same clone, ``signoff run signoff/LEVEL.toml
+-j 12 --release`` was run for each level, the partition first, each into a
+folder of its own. Both passed, and the ``record`` check compared every
+figure with the ``runs/signoff.csv`` that run 4 had written::
+
+   PASS  record       16 of 16 items passed, 0 s     (niu_part)
+   PASS  record       17 of 17 items passed, 0 s     (niu)
+   SIGNOFF PASS niu_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS niu: 30 passed; not applicable: frozen, antenna, rebuilt, faults
