@@ -5,10 +5,11 @@ Each fault is listed with its failing case, its severity, its fix or the
 reason for none, and the test or run that covers it. Rows 1 to 10 come from
 the first review of the plan, 11 to 16 from the second, 17 to 24 from the
 runs of the built design, 25 to 33 from the review of the reset epoch
-change after RTL freeze, and 34 on from the review of the staging change
+change after RTL freeze, 34 to 40 from the review of the staging change
 of release 1.1 (room returned for a whole packet, three slots for stores
-and replies). Both later reviews were read against the requirements and
-the changed sections only. For the staging change the review built the
+and replies), and 41 from the work on the hand-off constraints. Both
+change reviews were read against the requirements and the changed sections
+only. For the staging change the review built the
 old and the new channel side by side in a formal harness of its own and
 proved every output equal, with a count of at most three, under the
 environment rules of row 35 (its harness was not kept in the project or
