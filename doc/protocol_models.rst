@@ -62,7 +62,12 @@ dropped request only through a message, and it answers a drop that it has not
 already granted with a drop answer. A partition that dropped an adaptive
 request therefore receives exactly one of a grant (the packet is sent as
 granted) or a drop answer (the packet moves to escape). A granted packet
-enters the router buffer as a whole. The router frees flits of any VC in any
+enters the router buffer as a whole, and its channel is free again at
+once. Since release 1.1 the RTL's channels also return a packet's room
+whole, when its header shifts out two edges after the grant, so the model's
+one packet a channel stands for the three slots of a store or reply
+channel; it leaves out those two edges and the acknowledgment channels'
+five slots. The router frees flits of any VC in any
 order. In the credit runs a second start state has a router that never frees
 the adaptive VCs, which stands for a congested mesh in which only
 dimension-order routes move. Delivery of a store and its acknowledgment are
