@@ -565,13 +565,16 @@ leaves these survivors.
   term no longer acts in the store and reply classes. It is listed here as
   logic that does no work there, and no test can catch it.
 * Partition 97 and top 16 are as argued in the round above.
-* Top 90 shifts slot 3 of a five-slot acknowledgment channel from slot 4 in
-  every cycle of its second 32-bit slice. It matters only while the channel
-  holds five acknowledgments and does not pop, and then only for bits 32 to
-  63 of the fourth. No run of the testbench shows it. A run that fills an
-  acknowledgment channel with distinct payloads and checks every bit of
-  each would; the testbench is held as released, so it is listed as a
-  weakness here, with no test outside it yet.
+* Top 90 shifts slot 3 of a five-slot acknowledgment channel from slot 4
+  at every edge of its slot clock in its second 32-bit slice, which differs
+  from the design only at a count of 5 with no pop. The channel's clock
+  gate opens only for a commit or a registered pop, a full channel takes no
+  commit, and with a pop the shift is due anyway, so the slots never see
+  such an edge outside reset and scan. The stress bench of
+  ``tests/staging``, which checks the tag and data of every flit that
+  leaves and fills the acknowledgment channels to five, passed 8 seeds of a
+  million cycles on a copy of the RTL with this mutant. No test can catch
+  it through the ports.
 * Top 108 and 110 lose a reset value (the arbiter's age mask and a
   channel's registered pop) that the next edge inside the reset overwrites,
   as top 107 and 109 did in the earlier draws.
