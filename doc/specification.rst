@@ -602,7 +602,11 @@ root, one per class and one per channel. A small group stays ungated (the
 link receiver's input stage, the wake-up logic, the configuration capture
 and the memory test collars). Every SRAM port clock is gated by that port's
 access enable in its wrapper, so a macro draws clock power only on access.
-Clock gates, SRAMs and synchronizers sit behind the wrappers
+At the top, the configuration copy, each ledger bank and each output port's
+data register have a gate: a port's 256 data flops are clocked only in a
+cycle that loads a flit (release 1.1; they were enable-muxed flops on the
+free-running clock before, two fifths of the top's ungated flops, and drew
+clock power on an idle unit). Clock gates, SRAMs and synchronizers sit behind the wrappers
 ``clock_gate``, ``sram_2p_128x64``, ``sram_2p_64x64`` and ``sync_2ff``, and
 each gate's test enable is driven by ``scan_en``.
 

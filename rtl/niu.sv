@@ -369,6 +369,7 @@ module niu
   port_mux #(.PORT(0)) u_port0 (
     .clk         (clk),
     .rst_n       (part_rst_n),
+    .test_enable (scan_en),
     .grant_valid (grant_valid),
     .grant_vc    (grant_vc),
     .grant_port  (grant_port),
@@ -390,6 +391,7 @@ module niu
   port_mux #(.PORT(1)) u_port1 (
     .clk         (clk),
     .rst_n       (part_rst_n),
+    .test_enable (scan_en),
     .grant_valid (grant_valid),
     .grant_vc    (grant_vc),
     .grant_port  (grant_port),

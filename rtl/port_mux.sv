@@ -8,6 +8,7 @@ module port_mux
 ) (
   input  logic                           clk,
   input  logic                           rst_n,
+  input  logic                           test_enable,
 
   input  logic [NUM_PARTS-1:0]           grant_valid,
   input  logic [NUM_PARTS*4-1:0]         grant_vc,
@@ -95,11 +96,21 @@ module port_mux
     end
   end
 
-  // Data is loaded only with a flit and needs no reset.
-  always_ff @(posedge clk) begin
-    if (load) begin
-      port_data <= flit_data[FLIT_BITS*part +: FLIT_BITS];
-    end
+  // Data is loaded only with a flit and needs no reset. Its clock is gated by
+  // the same load: the two ports' 512 data registers are a sixth of the top's
+  // flops but two fifths of those on the free-running clock, and there they
+  // drew clock power in every cycle without a flit.
+  logic data_clk;
+
+  clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (load),
+    .test_enable (test_enable),
+    .gated_clk   (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    port_data <= flit_data[FLIT_BITS*part +: FLIT_BITS];
   end
 
 endmodule
