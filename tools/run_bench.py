@@ -110,6 +110,52 @@ def run_poppy(plusargs, log_path, extra=()):
     run_logged(command + plusargs.split() + [f"+period_ns={PERIOD_NS}"], log_path)
 
 
+# Failures of the held testbench that are listed, each against a row of
+# signoff/pending: a regular expression for the failure's message, a tab, and
+# the row's name. A run that fails on these alone stays a failing run; this only
+# tells such a run from one with a failure that nobody has listed.
+MISSES = ROOT / "tests" / "bench_misses.txt"
+PENDING = ROOT / "signoff" / "pending"
+FAIL_LINE = re.compile(r"^BENCH FAIL @\d+ (.*)$")
+FAIL_SUMMARY = re.compile(r"^BENCH FAIL (\d+) errors$")
+
+
+def listed_misses(path=MISSES, pending=PENDING):
+    """The listed misses as (pattern, pending row); an unreadable or unmatched list stops the run."""
+    rows = {line.split(None, 1)[0] for line in pending.read_text().splitlines() if line.strip()}
+    misses = []
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        fields = line.split("\t")
+        if len(fields) != 2 or not fields[0] or fields[1] not in rows:
+            sys.exit(f"{path}:{number}: not a pattern, a tab and a row of {pending.name}: {line!r}")
+        misses.append((re.compile(fields[0]), fields[1]))
+    return misses
+
+
+def unlisted(log_path, misses):
+    """The failures of a failing run that no listed miss accounts for, and the rows of those that one does."""
+    lines = [line.strip() for line in log_path.read_text(errors="replace").splitlines()]
+    other = [line for line in lines if line.startswith("%Error") or "Assertion failed" in line]
+    rows, count = [], 0
+    summaries = [int(m.group(1)) for m in map(FAIL_SUMMARY.match, lines) if m]
+    for line in lines:
+        failure = FAIL_LINE.match(line)
+        if failure:
+            count += 1
+            row = next((row for pattern, row in misses if pattern.fullmatch(failure.group(1))), None)
+            if row:
+                rows.append(row)
+            else:
+                other.append(line)
+        elif line.startswith("BENCH FAIL") and not FAIL_SUMMARY.match(line):
+            other.append(line)
+    if summaries != [count]:
+        other.append(f"the bench reports {summaries} errors at its end, {count} failure lines")
+    return other, sorted(set(rows))
+
+
 def verdict(log_path):
     lines = [line.strip() for line in log_path.read_text(errors="replace").splitlines()]
     own = [line for line in lines if line and not line.startswith("- ") and not line.startswith("poppy:")
@@ -127,12 +173,24 @@ def main():
     parser.add_argument("--no-build", action="store_true")
     parser.add_argument("--build", help="output folder under the project, default build/tb")
     parser.add_argument("--extra", nargs="*", default=[], help="probe files compiled after the bench's own")
+    parser.add_argument("--classify", metavar="LOG", help="only read a run's log: exit 0 on a pass, "
+                        "2 on a failure of listed misses alone, 1 otherwise")
+    parser.add_argument("--misses", default=str(MISSES), help="the list of misses, default tests/bench_misses.txt")
     args = parser.parse_args()
 
     global BUILD
     if args.build:
         BUILD = ROOT / args.build
 
+    misses = listed_misses(Path(args.misses))
+    if args.classify:
+        passed, _ = verdict(Path(args.classify))
+        if passed:
+            print("PASS")
+            return 0
+        other, rows = unlisted(Path(args.classify), misses)
+        print("\n".join(["FAIL"] + other) if other or not rows else f"FAIL listed: {' '.join(rows)}")
+        return 1 if other or not rows else 2
     runs = RUNS
     if args.only:
         runs = [r for r in RUNS if r in args.only or r.split("=", 1)[1].split()[0] in args.only]
@@ -146,6 +204,7 @@ def main():
 
     total = 0.0
     failures = 0
+    listed = 0
     for plusargs in runs:
         name = plusargs.lstrip("+").replace(" +", ",")
         log_path = BUILD / f"{args.simulator}_{name.replace('=', '_').replace(',', '_')}.log"
@@ -160,8 +219,13 @@ def main():
         total += seconds
         passed, figures = verdict(log_path)
         failures += not passed
-        print(f"{name:24s} {'PASS' if passed else 'FAIL'} {seconds:6.1f} s  {' '.join(f.split(None, 1)[1] for f in figures)}")
-    print(f"total {total:.1f} s, {failures} failing")
+        state = "PASS"
+        if not passed:
+            other, rows = unlisted(log_path, misses)
+            state = "FAIL" if other or not rows else f"FAIL listed: {' '.join(rows)}"
+            listed += state != "FAIL"
+        print(f"{name:24s} {state:4s} {seconds:6.1f} s  {' '.join(f.split(None, 1)[1] for f in figures)}")
+    print(f"total {total:.1f} s, {failures} failing, of them {listed} only on listed misses")
     return 1 if failures else 0
 
 
