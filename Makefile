@@ -725,7 +725,20 @@ signoff-top: route-top handoff
 
 own-checks: flow-gate flow-gate-selftest eco-selftest check-floorplan equiv equiv-selftest scan-sim scan-sim-selftest \
   reset-sim reset-sim-selftest clock-report power ir slvt flat-timing flat-timing-selftest \
-  liberty-check liberty-check-selftest handoff-sdc-check handoff-sdc-check-selftest
+  liberty-check liberty-check-selftest handoff-sdc-check handoff-sdc-check-selftest bench-misses-selftest
+
+# A run of the held bench that fails only on a miss of tests/bench_misses.txt is
+# told apart from one with an unlisted failure; the reader must reject the
+# second case log, and a list naming no row of signoff/pending.
+.PHONY: bench-misses-selftest
+bench-misses-selftest:
+	$(PYTHON) tools/run_bench.py --classify tests/cases/bench_listed.log; \
+	  [ $$? -eq 2 ] || { echo "bench-misses-selftest: the listed case was not read as listed"; exit 1; }
+	$(PYTHON) tools/run_bench.py --classify tests/cases/bench_unlisted.log; \
+	  [ $$? -eq 1 ] || { echo "bench-misses-selftest: an unlisted failure was not rejected"; exit 1; }
+	mkdir -p $(BUILD)/bench && sed 's/\tbench_clock_gate_count$$/\tno_such_row/' tests/bench_misses.txt > $(BUILD)/bench/misses_bad.txt
+	! $(PYTHON) tools/run_bench.py --classify tests/cases/bench_listed.log --misses $(BUILD)/bench/misses_bad.txt
+	@echo "bench-misses-selftest: the reader rejects an unlisted failure and an unknown row as it must"
 
 # Partition port signatures over the twelve bench runs, of this RTL against
 # release 1.0's (taken from its commit), which must agree in every cycle.

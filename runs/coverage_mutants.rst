@@ -375,6 +375,10 @@ Testbench changes
   every drain, with no APB access. All 147 gates must carry the probe,
   among them every root, class and channel gate and both port gates of
   every SRAM, whose enables are the SRAM's read and write enables.
+  Release 1.1 has 149 (a gate on each of the top's two port data
+  registers), so the held bench fails on the count in every run that
+  reaches its final checks, and finds all 149 enables low; the miss is
+  listed in ``signoff/pending`` (``bench_clock_gate_count``).
   Sign-off's bench may not reach inside the design and brings its own
   clock-gate model, so the probe runs only in ``tools/run_bench.py`` and
   the sign-off logs say ``clock-gate enables not probed``.

@@ -36,6 +36,7 @@ def build(tree, out):
 
 
 def run_all(simulator, out):
+    misses = run_bench.listed_misses()
     results = {}
     for plusargs in run_bench.RUNS:
         name = plusargs.lstrip("+").replace(" +", ",").replace("=", "_")
@@ -47,11 +48,16 @@ def run_all(simulator, out):
         bench_log = out / f"{name}.bench.log"
         bench_log.write_text("\n".join(line for line in text if not line.startswith("PORTSIG")) + "\n")
         passed, _ = run_bench.verdict(bench_log)
+        listed = []
+        if not passed:
+            other, rows = run_bench.unlisted(bench_log, misses)
+            listed = rows if rows and not other else []
         lines = [LINE.match(line.strip()) for line in text if line.startswith("PORTSIG")]
         if not lines or None in lines:
             sys.exit(f"{name}: no signature, or an unparsed PORTSIG line, in {log_path}")
-        results[name] = {"passed": passed, "ports": {m.group(1): [int(m.group(2)), m.group(3)] for m in lines}}
-        print(f"{name:28s} {'PASS' if passed else 'FAIL'} {len(lines)} partitions")
+        results[name] = {"passed": passed, "listed": listed, "ports": {m.group(1): [int(m.group(2)), m.group(3)] for m in lines}}
+        state = "PASS" if passed else f"FAIL listed: {' '.join(listed)}" if listed else "FAIL"
+        print(f"{name:28s} {state} {len(lines)} partitions")
     return results
 
 
@@ -62,10 +68,19 @@ def compare(first, second):
     if sorted(a) != sorted(b) or not a:
         print(f"the runs differ: {sorted(a)} against {sorted(b)}")
         return 1
+    listed = 0
     for run in sorted(a):
-        if not (a[run]["passed"] and b[run]["passed"]):
-            print(f"{run}: the bench failed in {'the first' if not a[run]['passed'] else 'the second'} design")
-            differ += 1
+        # A run that fails only on misses listed in signoff/pending is named, not
+        # counted: its port signatures are still compared below.
+        for label, result in (("first", a[run]), ("second", b[run])):
+            if result["passed"]:
+                continue
+            if result.get("listed"):
+                print(f"{run}: the bench failed in the {label} design only on listed misses: {' '.join(result['listed'])}")
+                listed += 1
+            else:
+                print(f"{run}: the bench failed in the {label} design")
+                differ += 1
         if sorted(a[run]["ports"]) != sorted(b[run]["ports"]) or len(a[run]["ports"]) != 4:
             print(f"{run}: the partitions differ")
             differ += 1
@@ -75,6 +90,7 @@ def compare(first, second):
             differ += not same
             edges, signature = b[run]["ports"][part]
             print(f"{run:28s} {part.split('.')[-2]:8s} {edges:8d} edges  {'same' if same else 'DIFFERENT'}  {signature}")
+    print(f"{listed} runs failing only on listed misses")
     print(f"{differ} differences")
     return 1 if differ else 0
 

@@ -137,12 +137,16 @@ def unwritten(total, label):
 
 # runs
 def bench_verdict(path, code, kind):
+    """PASS, FAIL, or FAIL on misses listed in signoff/pending alone (the rows named)."""
     if kind == "bench":
         passed, _ = run_bench.verdict(path)
-        return passed and code == 0
+        if passed or code != 0:
+            return "PASS" if passed and code == 0 else "FAIL"
+        other, rows = run_bench.unlisted(path, run_bench.listed_misses())
+        return f"FAIL listed: {' '.join(rows)}" if rows and not other else "FAIL"
     lines = [line.strip() for line in path.read_text(errors="replace").splitlines()]
     failed = any(line.startswith(("STRESS FAIL", "%Error")) or "Assertion failed" in line for line in lines)
-    return code == 0 and not failed and "STRESS PASS" in lines
+    return "PASS" if code == 0 and not failed and "STRESS PASS" in lines else "FAIL"
 
 
 def run_all(jobs, runs):
@@ -236,8 +240,8 @@ def main():
         total = {}
         for name, log, code in entries:
             ran += 1
-            passed = bench_verdict(log, code, kind)
-            if not passed:
+            state = bench_verdict(log, code, kind)
+            if state == "FAIL":
                 problems.append(f"{kind} {name} failed (exit {code}), see {log}")
             records, found = parse_log(log, channels, depths)
             problems += [f"{log}: {p}" for p in found]
@@ -247,7 +251,7 @@ def main():
             sections.append(f"{kind} {name} ({where})\n\n" + "".join(f"    {line}\n" for line in stats[:-1])
                             + ("\n" if stats else "") + slot_table(records, kind == "bench"))
             cycles = next((line.split()[4] for line in stats if line.startswith("STRESS seed")), "")
-            summary.append(f"{kind} {name}: {'PASS' if passed else 'FAIL'}, {len(records)} probe lines"
+            summary.append(f"{kind} {name}: {state}, {len(records)} probe lines"
                            + (f", {cycles} cycles" if cycles else ""))
         totals[kind] = total
         tables = [f"{kind}, all {len(entries)} runs\n\n" + slot_table(total, kind == "bench")]
