@@ -326,3 +326,58 @@ chains could take a smaller cell, built 513 clock buffers against 505 and
 overshot its latency band after its two delay buffers (325.4 ps), so it was
 stopped at the tree stage and not measured for power. A tree that feeds the
 ungated sinks with fewer cells has not been found.
+
+A fourth attempt looked at the top instead, with a report of each
+instance's power on the idle run of run 4's databases. Of the top's 3.09 mW
+at idle, registers took 1.76 mW and 1,291 of its flops were on the
+free-running clock; 512 of those were the two output ports' data
+registers, enable-muxed flops that took 0.68 mW at idle with no flit to
+load, besides their leaf buffers. Each port's data register now has a clock
+gate opened by the port's load (``rtl/port_mux.sv``), which changes nothing
+at the ports: the port signatures of the twelve bench runs agree with
+release 1.0's in every cycle (``make port-signature``, 0 differences). The
+top then synthesizes to 13,294 cells and 3,076 flops with 9 clock gates
+(13,935 cells and 7 gates before). Routed, it has 21,475 cells (20,417),
+2,876.4 um2 of cells (2,767.1) and +53.3 ps of setup and +15.2 / +3.5 ps of
+hold at SS / FF (+43.8, +21.9 / +8.7). The hold buffers doubled, from 817
+to 1,635: the enable multiplexer no longer stands between a partition's
+flit output and the port data flop and so no longer pads its hold. The
+trial's ``make power`` gave these figures (unit, standard cells, mW, against
+run 4 and release 1.0):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Load
+     - 1.0 (run 3)
+     - 1.1 (run 4)
+     - port data gates
+   * - full load
+     - 70.50
+     - 60.62
+     - 61.24
+   * - one core
+     - 27.23
+     - 24.04
+     - 23.69
+   * - idle
+     - 7.34
+     - 7.63
+     - 6.90
+   * - idle / full load
+     - 10.4%
+     - 12.6%
+     - 11.3%
+   * - one core / full load
+     - 38.6%
+     - 39.7%
+     - 38.7%
+
+The top's idle power falls from 3.09 to 2.37 mW, and the unit's idle power is
+now below release 1.0's. Full load rises by 0.62 mW, with the hold buffers
+that now toggle with the flits, and stays 9.26 mW under release 1.0. The
+partition's idle clock tree is unchanged at 0.45 mW. The change costs one
+listed miss: the testbench held from release 1.0 counts 147 clock gates,
+and the design now has 149, so its runs fail on that count alone while
+finding all 149 enables low on the quiet unit (``signoff/pending``,
+``bench_clock_gate_count``).
