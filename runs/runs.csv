@@ -113,3 +113,6 @@ route_part_11_detailed_route,niu_part,synthesis of 736fb79,detailed_route,16.9,0
 route_top_22_detailed_route,niu,synthesis of 736fb79,detailed_route,35.4,0.0,19.7,,0,20292,73.3,340.740 x 222.210,signoff_release.rst,270.9,0.0,0.0,3.1,0.0,0,2757.3,
 route_part_11_final,niu_part,synthesis of 736fb79,final,18.2,0.0,46.4,,0,43113,68.1,74.682 x 173.880,signoff_release.rst,78.0,0.0,0.0,13.7,0.0,0,6303.8,313.4
 route_top_22_final,niu,synthesis of 736fb79,final,43.8,0.0,21.9,,0,20417,73.3,340.740 x 222.210,signoff_release.rst,267.8,0.0,0.0,8.7,0.0,0,2767.1,498.1
+route_top_23_global_route,niu,synthesis of 1993374,global_route,14.1,0.0,18.6,0,0,21475,73.5,340.740 x 222.210,staging_recovery.rst,228.8,0.0,0.0,5.1,0.0,,2876.4,
+route_top_23_detailed_route,niu,synthesis of 1993374,detailed_route,47.4,0.0,16.0,,0,21475,73.5,340.740 x 222.210,staging_recovery.rst,253.9,0.0,0.0,4.2,0.0,0,2876.4,
+route_top_23_final,niu,synthesis of 1993374,final,53.3,0.0,15.2,,0,21475,73.5,340.740 x 222.210,staging_recovery.rst,257.5,0.0,0.0,3.5,0.0,0,2876.4,510.0

@@ -337,7 +337,8 @@ gate opened by the port's load (``rtl/port_mux.sv``), which changes nothing
 at the ports: the port signatures of the twelve bench runs agree with
 release 1.0's in every cycle (``make port-signature``, 0 differences). The
 top then synthesizes to 13,294 cells and 3,076 flops with 9 clock gates
-(13,935 cells and 7 gates before). Routed, it has 21,475 cells (20,417),
+(13,935 cells and 7 gates before). Routed (``route_top_23``, against
+``route_top_22`` of run 4), it has 21,475 cells (20,417),
 2,876.4 um2 of cells (2,767.1) and +53.3 ps of setup and +15.2 / +3.5 ps of
 hold at SS / FF (+43.8, +21.9 / +8.7). The hold buffers doubled, from 817
 to 1,635: the enable multiplexer no longer stands between a partition's
