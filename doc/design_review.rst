@@ -415,8 +415,10 @@ as such.
        registers, so the partitions' registers sit ahead of the top's.
        Release 1.0's records gave them 9 to 16 ps after the top's, from the
        views; the flat top, measured since by the clock report, puts them
-       9 to 17 ps ahead at SS, and 16 to 19 ps ahead in release 1.1
-       (run 4). Found while writing the hand-off constraints.
+       9 to 17 ps ahead at SS, 16 to 19 ps ahead in run 4 of release
+       1.1, and 27 to 28 ps ahead in run 5, where the top's own
+       registers are clocked 12 ps later. Found while writing the
+       hand-off constraints.
      - minor
      - Not changed in release 1.1. Sign-off's port skew and slack checks
        and flat timing pass with this skew. The balance should take the

@@ -43,7 +43,7 @@ Each clock enters at one pin and has its own tree inside the block, so the
 chip's tree ends at the pin. The block's registers are clocked this long
 after the pin edge, which the chip's tree must allow for where its own logic
 talks to the block. The port budgets below already count from these means.
-The figures come from ``make clock-report`` on the databases of run 4 of the
+The figures come from ``make clock-report`` on the databases of run 5 of the
 release record (release 1.1), extracted, with the input drivers of the
 functional constraints on the clock pins. The partitions' registers are
 measured in the flat top, each partition's netlist and SPEF in its place.
@@ -56,19 +56,19 @@ measured in the flat top, each partition's netlist and SPEF in its place.
      - SS (ps)
      - FF (ps)
    * - top ``clk`` registers, mean (spread)
-     - 498.0 (15.4)
-     - 303.7 (12.5)
+     - 510.0 (20.5)
+     - 312.3 (12.7)
    * - partition registers in the flat top, means
-     - 479.3 to 481.8
-     - 296.4 to 298.8
+     - 481.7 to 482.8
+     - 297.4 to 298.2
    * - ``pclk`` registers, mean (spread)
-     - 138.1 (6.8)
-     - 84.2 (7.6)
+     - 151.1 (7.4)
+     - 90.3 (7.5)
    * - ``tck`` registers, mean (spread)
-     - 91.6 (1.8)
-     - 54.7 (1.8)
+     - 95.5 (1.5)
+     - 57.0 (1.5)
 
-The partitions' registers sit 16 to 19 ps ahead of the top's at SS. The top
+The partitions' registers sit 27 to 28 ps ahead of the top's at SS. The top
 pads each partition's clock pin until the partition's view says that its
 registers meet the top's, but the view's clock tree path runs from the
 earliest register to the latest SRAM clock pin, some 70 to 85 ps after the
@@ -77,11 +77,11 @@ figures. The partition's tree is built to a mean register latency of 315 ps
 at SS on estimated wires, and reads 313.4 ps extracted, inside its band of
 10 ps. The clock report shows that the partition's views hold the tree's
 extracted latency exactly (earliest register and latest sink without
-derates or driver, 292.0 and 400.4 ps at SS in run 4).
+derates or driver, 292.0 and 400.4 ps at SS in run 5).
 
 The block's own timing models carry each clock's latency as clock tree path
-arcs, without derates and at the sharpest clock slew. For ``clk`` in run 4
-they run from 446.5 ps (the earliest partition register) to 561.2 ps (the
+arcs, without derates and at the sharpest clock slew. For ``clk`` in run 5
+they run from 449.4 ps (the earliest partition register) to 593.5 ps (the
 latest sink, an SRAM clock pin) at SS. A chip that balances its tree to the
 block should use the register means of the table above, not the midpoint of
 these arcs.
@@ -277,9 +277,9 @@ whole outline, alternating ``VDD`` and ``VSS`` in a checkerboard, with pads
 of 10 um on M9 (144 bump points a net, generated from the routed DEF by
 ``flow/bump_points.py``). The specification's 3% of static drop at 1.25
 times full load is shared between the levels, 0.75% to each partition and
-2.25% to the top, because their drops add. Run 4 of the release record
+2.25% to the top, because their drops add. Run 5 of the release record
 (release 1.1) measured 0.52% (VDD) and 0.48% (VSS) for the partition and
-1.27% and 0.94% for the top at 1.25 times full load (``make ir``), and
+1.32% and 0.94% for the top at 1.25 times full load (``make ir``), and
 sign-off's own drop at full load, fed at the bumps, was 0.21% at the
 partition and 0.67% at the top. Maps of both rails of both levels, at full load and at 1.25 times,
 are ``runs/ir_<level>_<net>_full.png`` and ``runs/ir_<level>_<net>.png``,
@@ -370,7 +370,7 @@ helper picks other registers than OpenSTA's, and are then read alone in sta
 as well. Every figure must be equal to 0.001 ps. ``make
 handoff-sdc-check-selftest`` must see sta fail on the flow's own
 ``niu_part_func.sdc`` without the helper, and the check reject the FF file
-read at SS. On the databases of run 4 all 24 files passed, with these
+read at SS. On the databases of run 5 all 24 files passed, with these
 figures, which equal sign-off's own for the modes (ps).
 
 .. list-table::
@@ -406,26 +406,26 @@ figures, which equal sign-off's own for the modes (ps).
      - 28.8
      - 13.7
    * - ``niu``, func and mbist
-     - 53.8
-     - 201.0
-     - 269.0
-     - 22.0
-     - 14.7
-     - 8.6
+     - 47.2
+     - 191.6
+     - 255.8
+     - 15.7
+     - 9.3
+     - 3.7
    * - ``niu``, shift
-     - 674.1
-     - 769.9
-     - 819.1
-     - 22.0
-     - 9.2
-     - 5.7
+     - 650.7
+     - 752.0
+     - 804.0
+     - 15.7
+     - 9.3
+     - 3.7
    * - ``niu``, views
-     - -8,297.7
-     - -8,066.9
-     - -7,935.2
-     - 9.7
-     - 4.8
-     - 0.6
+     - -8,384.2
+     - -8,126.4
+     - -7,980.2
+     - 15.2
+     - 8.9
+     - 3.5
 
 The view constraints leave ``scan_en`` and ``test_mode`` free, as the models
 need, so paths from them at the functional clock set the views' worst setup
@@ -457,8 +457,8 @@ interface:
 
 The tolerance is 4 ps. A correct model differs from the block only by the
 interpolation in its load tables and by the load on the port's net, which
-came to at most 0.96 ps at SS and FF in run 4, the arcs between clocks and
-the latency arcs included (1.1 and 0.9 ps in run 3 of release 1.0, before
+came to at most 1.06 ps at SS and FF in run 5 (0.96 ps in run 4), the arcs
+between clocks and the latency arcs included (1.1 and 0.9 ps in run 3 of release 1.0, before
 those arcs were compared). Half of the top's 8 ps hold
 uncertainty is the most a model error may take from the chip's hold margin,
 and the known faults of such models are far larger (a driver counted into

@@ -636,7 +636,7 @@ leaf net nearest each of them. Each SRAM is thus clocked from the register
 tree with its own registers, and there is no separate macro tree.
 
 The clock report of the routed levels (``make clock-report`` on
-``route_part_11`` and ``route_top_22``, run 4 of the release record,
+``route_part_11`` and ``route_top_23``, run 5 of the release record,
 extracted) reads as follows.
 
 .. list-table::
@@ -656,23 +656,23 @@ extracted) reads as follows.
      - +68.9 to +86.0
      - +34.5 to +43.6
    * - top ``clk`` registers, mean latency and spread
-     - 498.0, 15.4
-     - 303.7, 12.5
+     - 510.0, 20.5
+     - 312.3, 12.7
    * - partition tree by the views, midpoints after the top's mean
-     - +15.5 to +18.1
-     - +8.7 to +11.1
+     - +5.9 to +7.1
+     - +1.0 to +1.9
    * - partition registers in the flat top, after the top's mean
-     - -18.8 to -16.2
-     - -7.3 to -4.9
+     - -28.4 to -27.2
+     - -15.0 to -14.1
    * - ``pclk`` / ``tck`` registers, mean latency and spread
-     - 138.1, 6.8 / 91.6, 1.8
-     - 84.2, 7.6 / 54.7, 1.8
+     - 151.1, 7.4 / 95.5, 1.5
+     - 90.3, 7.5 / 57.0, 1.5
 
 The tree of the release 1.1 partition needs two delay buffers to reach its
 target on estimated wires, and its extracted mean of 313.4 ps lies inside
 the band of 315 +/- 10 ps. The top balances each partition's clock pin to
 the midpoint of the view's shortest and longest tree path, and the longest
-ends at an SRAM clock pin, so the partitions' registers sit 16 to 19 ps
+ends at an SRAM clock pin, so the partitions' registers sit 27 to 28 ps
 ahead of the top's at SS in the flat top (design review, row 41). Flat
 timing and both sign-off runs are met with this skew.
 
@@ -778,7 +778,7 @@ edge. A strip of top rows, 3.24 um high, runs along the south edge and
 holds the core links' port buffers. Data flows north through every
 partition and converges in the band on the two router ports at the middle
 of the north edge. The figures below are those of release 1.1, the routed
-top (``route_top_22``) with the routed partition (``route_part_11``).
+top (``route_top_23``) with the routed partition (``route_part_11``).
 
 .. list-table::
    :header-rows: 1
@@ -886,8 +886,8 @@ Power and drop estimates
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The figures below come from ``make power`` and ``make ir`` on the routed
-databases of ``route_part_7`` and ``route_top_19`` (run 3 of the release
-record), at TT with extracted wires. Activity comes from the testbench's
+databases of ``route_part_11`` and ``route_top_23`` (run 5 of the release
+record, release 1.1), at TT with extracted wires. Activity comes from the testbench's
 ``workload``, ``one_core`` and ``idle`` runs on the final netlists. The
 whole split by level, load and group is the generated table
 ``runs/power_table.rst``. The SRAM figures rest on the typical-only
@@ -904,27 +904,27 @@ project's own run with the bumps as sources.
      - Limit
      - Result
    * - unit standard-cell power, full load
-     - 70.50 mW
+     - 61.24 mW (release 1.0: 70.50)
      -
      -
    * - idle over full load, unit, standard cells
-     - 10.4%
+     - 11.3% (6.90 mW; release 1.0: 7.34)
      - 15%
      - meets
    * - one core over full load, unit, standard cells
-     - 38.6%
+     - 38.7% (23.69 mW; release 1.0: 27.23)
      - 40%
      - meets, with little room
    * - SRAM power, full load (38 macros)
-     - 26.79 mW
+     - 27.20 mW
      -
      - estimate
    * - partition drop, VDD / VSS, 1.25 times full load
-     - 0.45% / 0.40%
+     - 0.52% / 0.48%
      - 0.75%
      - meets
    * - top drop, VDD / VSS, 1.25 times full load
-     - 1.38% / 0.83%
+     - 1.32% / 0.94%
      - 2.25%
      - meets
 
@@ -1039,7 +1039,7 @@ buffers. The wrappers tie the write masks for whole-word writes, which
 removes 64 inputs per macro from that count, and the cell estimate includes
 the buffers.
 
-The as-built sizes of run 4 of the release record (release 1.1) set
+The as-built sizes of run 5 of the release record (release 1.1) set
 against the plan's estimates, with release 1.0's in brackets:
 
 .. list-table::
@@ -1058,18 +1058,21 @@ against the plan's estimates, with release 1.0's in brackets:
      - 6,304 (8,406)
    * - top (``niu``), own cells
      - 31,000
-     - 13,935 (13,935)
-     - 20,417 (20,473)
-     - 2,767 (2,807)
+     - 13,294 (13,935)
+     - 21,475 (20,473)
+     - 2,876 (2,807)
    * - whole unit
      - about 290,000
-     - 150,103 (196,759)
-     - 192,869 (248,237)
-     - 27,982 (36,432)
+     - 149,462 (196,759)
+     - 193,927 (248,237)
+     - 28,091 (36,432)
 
 Clock trees, hold and port buffers and scan take a partition from 34,042
-to 43,113 cells (68.1% of its core), and the top from 13,935 to 20,417
-(73.3%). The unit has 38 SRAMs, as planned.
+to 43,113 cells (68.1% of its core), and the top from 13,294 to 21,475
+(73.5%). The gates on the top's port data registers took 641 cells of
+load enables out of its synthesized netlist, and its routing added 1,635
+hold buffers against 817, so its routed cells grew against release 1.0's.
+The unit has 38 SRAMs, as planned.
 
 With about 34,000 synthesized cells a partition is well within what the
 sign-off machine handles in one level on ASAP7 (about 110,000), and so is

@@ -548,7 +548,12 @@ record (commit 736fb79) drew these figures:
      - 27 of 30 (1 set aside)
      - 17 of 20 (1 proved equivalent)
      - 99.7%
-     - 97.4%
+     - 97.3%
+
+The top's branch figure is that of run 5 (97.3%, 696 of 715): the gated
+port data registers dropped the branches of the load enable, which the runs covered, so the
+figure fell from 97.4%. The mutant draw and its survivors are the same as in
+run 4.
 
 The mutants of the two slots that no longer exist (partition 16, 96 and
 105, top 91 and 95 of the earlier draws) are gone with them. The new draw

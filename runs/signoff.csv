@@ -1,19 +1,19 @@
 name,figure,value
 niu,bench_idle_store_latency_cycles,6
 niu,bench_router_flits_per_cycle,2
-niu,cell_area_um2,2767.08
+niu,cell_area_um2,2876.44
 niu,core_area_um2,75715.8
 niu,die_area_um2,75715.8
 niu,excepted_endpoints,2248
 niu,exceptions,19
-niu,hold_slack_ns,0.005726
+niu,hold_slack_ns,0.003656
 niu,max_delays_ns,35.952
 niu,period_ns,0.952
-niu,power_mw,61.1563
-niu,setup_slack_ns,0.053798
-niu,synth_cells,13935
-niu,timed_endpoints,27960
-niu,wire_length_um,306519
+niu,power_mw,61.2681
+niu,setup_slack_ns,0.047215
+niu,synth_cells,13294
+niu,timed_endpoints,27968
+niu,wire_length_um,309512
 niu_part,bench_idle_store_latency_cycles,6
 niu_part,bench_router_flits_per_cycle,2
 niu_part,cell_area_um2,6303.79

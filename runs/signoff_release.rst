@@ -8,8 +8,8 @@ whole sign-off of the partition and then of the top (``--record``), and then
 the project's own scripts (``make own-checks``: flow gate, floorplan check,
 equivalence, scan shift, reset simulation, clock report, power, IR, SLVT
 share, flat timing and the Liberty check, each with its self-test; from
-run 4 also the ECO stage's and the hand-off constraints' checks). Make
-stops at the first failure.
+run 4 also the ECO stage's and the hand-off constraints' checks, from run 5
+the listed-miss reader's self-test). Make stops at the first failure.
 
 Run 1: commit 452aaa7
 ---------------------
@@ -327,4 +327,139 @@ figure with the ``runs/signoff.csv`` that run 4 had written::
    PASS  record       16 of 16 items passed, 0 s     (niu_part)
    PASS  record       17 of 17 items passed, 0 s     (niu)
    SIGNOFF PASS niu_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS niu: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Run 5: commit 7488ac9 (release 1.1)
+-----------------------------------
+
+Run 5 is the release run of release 1.1 after the fourth idle-power attempt
+of ``runs/staging_recovery.rst``: run 4's design with a clock gate on each
+of the top's two port data registers. It passed from the clean clone in
+3,052 s::
+
+   SIGNOFF PASS niu_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS niu: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   ok   standard-cell idle/full 11.3% (limit 15%), with SRAMs 16.4%
+   ok   standard-cell one_core/full 38.7% (limit 40%), with SRAMs 36.8%
+   ok   niu VDD drop 1.32% at 1.25 x full load (limit 2.25%)
+   PASS: 24 hand-off files give the flow's figures and constraints
+   make signoff rc 0 after 3052 s
+
+The partition is ``route_part_11`` again (its netlist did not change, and
+its database has the same SHA-256, 5ad5fd2780d5), and the top is
+``route_top_23``, equal figure for figure to the trial build of the
+staging record. The ECO stage found nothing to repair at either level; at
+the top::
+
+   Change list flow/eco/niu.toml: 0 changes
+   Nothing was left to repair. At every scene setup slack is at least 0 ps and hold slack
+   at least 3 ps (the routing stage's margins), and no slew, capacitance or fanout limit
+   is broken, also with the test inputs released. No cell was changed and no wire was routed
+   again. The stage only filled the rows and checked the database.
+
+.. list-table:: Run 5, sign-off figures
+   :header-rows: 1
+
+   * - Figure
+     - ``niu_part`` (``route_part_11``)
+     - ``niu`` (``route_top_23``)
+   * - Setup slack, SS (func)
+     - +46.5 ps
+     - +47.2 ps
+   * - Hold slack, FF (every mode)
+     - +11.1 ps
+     - +3.7 ps
+   * - Placed cells, utilization
+     - 43,113, 68.1%
+     - 21,475, 73.5%
+   * - Die area (goal)
+     - 12,986 um2 (16,030)
+     - 75,716 um2 (90,300)
+   * - Clock latency, skew (sign-off)
+     - 312.7 ps, 25.0 ps
+     - 514.7 ps, 18.0 ps
+   * - Power (sign-off, TT)
+     - 12.83 mW
+     - 61.27 mW
+   * - IR drop at full load (sign-off)
+     - 0.21%
+     - 0.67% (fed at 144 bumps a net)
+   * - Mutants caught, all / control
+     - 86.7% / 95%
+     - 90% / 85%
+   * - Coverage, lines / branches
+     - 100% / 99.3%
+     - 99.7% / 97.3%
+   * - Gate simulation (twelve runs, four starts, two netlists)
+     - 24 of 24
+     - 24 of 24
+   * - DRC
+     - 0 (36 of 144 windows)
+     - 0 (161 of 805 windows)
+
+.. list-table:: Run 5, project scripts
+   :header-rows: 1
+
+   * - Script
+     - Result
+   * - flow gate, both levels
+     - no router marker, unrouted net, port or supply fault; flow slack
+       +18.2 / +53.3 ps setup at SS, +13.7 / +3.5 ps hold at FF
+   * - ECO stage self-test
+     - stops on a missing instance and on a missing net, naming them
+   * - equivalence, synthesized and final netlists
+     - EQUIVALENT at both levels; the self-test's mutant is not
+   * - scan shift
+     - 8 chains of the partition and 36 of the top
+   * - reset simulation
+     - every reset alone from a running state and power-up pass at both
+       levels; the three listed misses from an unknown start fail as listed
+       (16,736, 393 and 11,841 unknown samples, as in runs 3 and 4)
+   * - clock report (SS)
+     - partition registers 313.4 ps, spread 25.2 ps, inside the 315 +/- 10
+       ps target; top registers 510.0 ps, spread 20.5 ps; partitions'
+       registers +5.9 to +7.1 ps by the views and -27.2 to -28.4 ps in the
+       flat top
+   * - power and IR
+     - unit standard cells 61.24 / 23.69 / 6.90 mW at full load, one core
+       and idle; drop at 1.25 times full load 0.52% (partition) and 1.32%
+       (top)
+   * - SLVT share
+     - 0.1% of the partition and 4.1% of the top
+   * - flat timing
+     - +48.5 ps setup at SS, +3.5 ps hold at FF, every mode
+   * - Liberty check, SS and FF
+     - within 4 ps at every port, clock and latency arc, worst 1.06 ps
+   * - hand-off constraints
+     - all 24 files read alone give the flow's slack and endpoints
+   * - listed-miss reader self-test
+     - reads the listed case as listed, rejects a log with an unlisted
+       failure and a list naming no pending row
+
+The top's partitions sit 27 to 28 ps ahead of its registers in the flat
+top, against 16 to 19 ps in run 4: the top's own registers are clocked 12
+ps later (510.0 against 498.0 ps), while the partitions' registers stay
+where they were (481.7 to 482.8 ps against 479.3 to 481.8 ps). The views
+put the partitions' midpoints 5.9 to 7.1 ps after the top's mean, so the
+clock-pin padding, which acts only on a shortfall, finds none. Sign-off and
+flat timing meet setup and hold all the same, and the top's hold at FF,
++3.7 ps in sign-off, is its thinnest margin.
+
+The held testbench was not run by ``make signoff``, whose bench is
+sign-off's own. ``make port-signature`` on the same RTL ran its twelve runs
+in the project's runner: the partitions' port signatures agree with release
+1.0's in every cycle (0 differences), and 11 runs fail only on the listed
+clock-gate count (``bench_clock_gate_count``).
+
+Release bars of run 5
+~~~~~~~~~~~~~~~~~~~~~
+
+On run 5's databases, in the same clone, ``signoff run signoff/LEVEL.toml
+-j 12 --release`` was run for each level, the partition first, each into a
+folder of its own, and the ``record`` check compared every figure with the
+``runs/signoff.csv`` that run 5 had written::
+
+   PASS  record       16 of 16 items passed, 0 s     (niu_part)
+   SIGNOFF PASS niu_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  record       17 of 17 items passed, 0 s     (niu)
    SIGNOFF PASS niu: 30 passed; not applicable: frozen, antenna, rebuilt, faults

@@ -382,3 +382,9 @@ listed miss: the testbench held from release 1.0 counts 147 clock gates,
 and the design now has 149, so its runs fail on that count alone while
 finding all 149 enables low on the quiet unit (``signoff/pending``,
 ``bench_clock_gate_count``).
+
+The release run from a clean clone of commit 7488ac9 (run 5 of
+``runs/signoff_release.rst``) rebuilt the same layouts and power figures
+and gave SIGNOFF PASS at both levels, so the idle target of release 1.0 is
+met at the unit. The partition alone still takes more at idle than release
+1.0's (1.13 to 1.14 mW against 1.01).
