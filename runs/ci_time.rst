@@ -48,3 +48,7 @@ A clean-clone run of ``.ci/run`` at 736fb79 (release 1.1), with an empty
 ``HOME``, passed in 840 s (14.0 minutes), beside the partition's release-bar
 sign-off run (twelve cores). The smaller partition shortens both streams,
 and the flow now includes the ECO stage and its self-test.
+
+A clean-clone run of ``.ci/run`` at b01ef55 (release 1.1, commit 7488ac9,
+with its records), with an empty ``HOME`` and nothing else running, passed
+in 644 s (10.7 minutes).
