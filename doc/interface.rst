@@ -417,7 +417,8 @@ The configuration registers are written through APB and broadcast on
      - ``[7:0]``
      - 16
      - Cycles that an adaptive head packet waits before promotion. A value
-       of 0 acts as 1.
+       of 0 acts as 1. Every write, of any value, restarts ``PROMOTIONS``
+       in every partition (release 1.2).
    * - 0x03
      - ``EPOCH``
      - ``[3:0]``
@@ -463,13 +464,26 @@ partition's copy of the configuration register):
        ``[3v+2:3v]``
    * - 0x22
      - ``PROMOTIONS``
-     - Packets promoted since reset (16 bits, saturating)
+     - Packets promoted since ``rst_n`` or the last ``PROMO_LIMIT`` write
+       (16 bits, saturating), see below
    * - 0x23
      - ``PORT_FLITS``
      - ``[15:0]`` flits sent on port 0, ``[31:16]`` on port 1 (wrapping)
    * - 0x24
      - ``MBIST_FAIL``
      - ``[8:0]`` the fail flags
+
+A partition applies a ``PROMO_LIMIT`` write at edge ``w``, one edge after
+it registers ``cfg_wr_valid``, and every stage of its promotion count is
+cleared there. A move is counted at its first edge ``d+1`` (see the
+promotion rule above). Moves with ``d+1`` at or before ``w`` are dropped,
+the one at ``w`` included, because it was decided under the old limit, and
+every move with ``d+1`` after ``w`` is counted. ``PROMOTIONS`` on
+``cfg_rd_data`` reads 0 from ``w+1`` and includes a move with ``d+1`` at
+``m`` from ``m+4``. The replay's write of ``PROMO_LIMIT`` restarts the count
+too, which is 0 then. A lone ``presetn`` sends no write and leaves the count
+alone. A partition whose root clock is gated restarts at the same edge,
+because the write holds the root gate open for that cycle.
 
 APB registers
 -------------

@@ -228,6 +228,46 @@ request is refused for lack of shared credit has its request dropped at
 edge 5 (``d``), moves at edges 6 to 8 and requests the escape VC from
 edge 7, provided the escape channel had room for three flits at edge 5.
 
+Promotion count
+~~~~~~~~~~~~~~~
+
+``PROMOTIONS`` counts the moves of all three classes since the last
+``rst_n`` or the last write of ``PROMO_LIMIT``, whichever came later, and
+holds at 65,535. Any write of ``PROMO_LIMIT`` restarts the count in every
+partition, whatever value it writes, the value already held included
+(release 1.2). Software can thus measure the promotion rate of a new limit
+in a running system, where the count saturates within milliseconds under
+contention and a reset would need the drain procedure.
+
+The restart is exact. A partition applies the write at edge ``w``, one edge
+after it registers ``cfg_wr_valid``, and its copy of ``PROMO_LIMIT`` changes
+at ``w``. A move is counted at its first edge ``d+1``. Every stage of the
+count is cleared at ``w``, so moves with ``d+1`` at or before ``w`` are not
+in the new count and every move with ``d+1`` after ``w`` is. A move whose
+``d+1`` is ``w`` itself was decided under the old limit, so it is dropped
+with the earlier ones. On ``cfg_rd_data`` the count reads 0 from edge
+``w+1``, and a move with ``d+1`` at edge ``m`` is included from edge
+``m+4``. For example, a write registered at edge 100 is applied at 101. A
+move at 101 is lost, a move at 102 reads as 1 from edge 106, and a status
+read returns 0 for the edges between.
+
+The count sees the write wherever it comes from.
+
+* The replay after ``rst_n`` writes ``PROMO_LIMIT`` like every other
+  register. The count is already 0 and no packet moves before ``RUN``, so
+  it still reads 0 after the replay.
+* An APB write of ``PROMO_LIMIT`` made during a replay waits behind it and
+  restarts the count when it reaches the partitions.
+* A lone ``presetn`` sends no write, so the count carries on. The APB copy
+  of ``PROMO_LIMIT`` reads 16 again while the partitions keep their own
+  until the next write. A write crossing that ``presetn`` cuts has either
+  reached the partitions, and restarted the count, or not.
+* The write is registered on the ungated clock and holds the root gate
+  open for the cycle that applies it, so a partition whose root clock is
+  gated restarts at the same edge as a busy one.
+* A saturated count restarts at 0 and counts again. Writes of other
+  registers leave the count alone.
+
 Credit reservation and arbitration
 ----------------------------------
 
