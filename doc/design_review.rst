@@ -7,7 +7,13 @@ the first review of the plan, 11 to 16 from the second, 17 to 24 from the
 runs of the built design, 25 to 33 from the review of the reset epoch
 change after RTL freeze, 34 to 40 from the review of the staging change
 of release 1.1 (room returned for a whole packet, three slots for stores
-and replies), and 41 from the work on the hand-off constraints. Both
+and replies), 41 from the work on the hand-off constraints, and 42 to 45
+from the review of release 1.2's change (a ``PROMO_LIMIT`` write restarts
+``PROMOTIONS``), made before the ECO was built. That review also built the
+patched module with a timer in a harness of its own and ran the example,
+a carry in flight at ``w-1``, writes of every other register, a gated
+root, a restart after saturation and ``rst_n`` followed by the replay,
+all as specified (the harness was not kept in the project or rerun). The
 change reviews were read against the requirements and the changed sections
 only. For the staging change the review built the
 old and the new channel side by side in a formal harness of its own and
@@ -424,3 +430,45 @@ as such.
        and flat timing pass with this skew. The balance should take the
        partition registers' mean latency instead of the view's midpoint.
      - ``make clock-report``, which prints both figures
+   * - 42
+     - ``PROMO_LIMIT`` changes from 1 to 255, applied at edge ``w``. A head
+       whose request first reads 1 at ``w`` is dropped at ``w+1`` and moves
+       from ``w+2``, and the restarted count includes it, although under
+       limit 255 it would have waited. The draft gave "a move at ``w`` was
+       decided under the old limit" as the reason for the cut, which implies
+       that later moves follow the new one. The timers read the new limit
+       only from ``w+1``.
+     - minor
+     - The cut stays by edge, as the draft's RTL has it. The specification
+       and the RTL comment now say that a move counted at ``w+1`` or ``w+2``
+       (at most one a class) was still decided under the old limit.
+     - review harness (not kept) with the RTL patch; the bench's
+       ``promotion_restart`` run checks the count against the moves seen at
+       the partition ports by edge
+   * - 43
+     - The section on configuration said that a write reaches a partition's
+       copy at the edge that registers ``cfg_wr_valid``. The copy changes
+       one edge later (``w``), so a bench written from that text is off by
+       one against the new count's rule.
+     - minor
+     - The section now says one edge after.
+     - ``promotion_restart`` run, which finds ``w`` from ``cfg_wr_valid``
+   * - 44
+     - A top-level bench writes ``PROMO_LIMIT`` over APB while a partition
+       promotes, and a promoted packet leaves between the start of the
+       access and ``apb_pready``. The draft stated the rule only in the
+       partition's edges, so the outcome at APB was not given.
+     - minor
+     - The specification gives the APB bounds: moves that end before the
+       access starts are not counted, moves that start after ``apb_pready``
+       are, and a move in between may be either.
+     - ``promotion_restart`` run (the count after a write under traffic)
+   * - 45
+     - Loose wording: edge 101 of the example still reads the old count,
+       the 0 from ``w+1`` needs ``cfg_rd_addr`` held at 0x22, and a lone
+       ``presetn`` can be followed by a replay of a domain that is not
+       running, which does write ``PROMO_LIMIT``.
+     - editorial
+     - The example, the read condition and the ``presetn`` case are stated
+       exactly.
+     - none needed beyond the text

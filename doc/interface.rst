@@ -477,12 +477,15 @@ A partition applies a ``PROMO_LIMIT`` write at edge ``w``, one edge after
 it registers ``cfg_wr_valid``, and every stage of its promotion count is
 cleared there. A move is counted at its first edge ``d+1`` (see the
 promotion rule above). Moves with ``d+1`` at or before ``w`` are dropped,
-the one at ``w`` included, because it was decided under the old limit, and
-every move with ``d+1`` after ``w`` is counted. ``PROMOTIONS`` on
-``cfg_rd_data`` reads 0 from ``w+1`` and includes a move with ``d+1`` at
-``m`` from ``m+4``. The replay's write of ``PROMO_LIMIT`` restarts the count
-too, which is 0 then. A lone ``presetn`` sends no write and leaves the count
-alone. A partition whose root clock is gated restarts at the same edge,
+the one at ``w`` included, and every move with ``d+1`` after ``w`` is
+counted, although the timers read the new limit only from ``w+1``. With
+``cfg_rd_addr`` held at 0x22, ``cfg_rd_data`` gives the old count at ``w``,
+0 from ``w+1``, and includes a move with ``d+1`` at ``m`` from ``m+4``.
+Seen from APB, moves that end before the write's access starts are not
+counted, moves that start after ``apb_pready`` ends it are, and a move in
+between may be either. The replay's write of ``PROMO_LIMIT`` restarts the
+count too, which is 0 then. A lone ``presetn`` sends no write to a running
+``clk`` domain and leaves the count alone. A partition whose root clock is gated restarts at the same edge,
 because the write holds the root gate open for that cycle.
 
 APB registers

@@ -239,17 +239,24 @@ partition, whatever value it writes, the value already held included
 in a running system, where the count saturates within milliseconds under
 contention and a reset would need the drain procedure.
 
-The restart is exact. A partition applies the write at edge ``w``, one edge
-after it registers ``cfg_wr_valid``, and its copy of ``PROMO_LIMIT`` changes
-at ``w``. A move is counted at its first edge ``d+1``. Every stage of the
-count is cleared at ``w``, so moves with ``d+1`` at or before ``w`` are not
-in the new count and every move with ``d+1`` after ``w`` is. A move whose
-``d+1`` is ``w`` itself was decided under the old limit, so it is dropped
-with the earlier ones. On ``cfg_rd_data`` the count reads 0 from edge
-``w+1``, and a move with ``d+1`` at edge ``m`` is included from edge
+The restart is exact, and it cuts by edge. A partition applies the write
+at edge ``w``, one edge after it registers ``cfg_wr_valid``, and its copy of
+``PROMO_LIMIT`` changes at ``w``. A move is counted at its first edge
+``d+1``. Every stage of the count is cleared at ``w``, so moves with ``d+1``
+at or before ``w`` are not in the new count, the one at ``w`` included, and
+every move with ``d+1`` after ``w`` is. Note that the timers read the new
+limit from ``w+1``, so a move counted at ``w+1`` or ``w+2`` (at most one a
+class) was still decided under the old limit.
+
+With ``cfg_rd_addr`` held at 0x22, ``cfg_rd_data`` gives the old count at
+``w``, 0 from ``w+1``, and includes a move with ``d+1`` at edge ``m`` from
 ``m+4``. For example, a write registered at edge 100 is applied at 101. A
-move at 101 is lost, a move at 102 reads as 1 from edge 106, and a status
-read returns 0 for the edges between.
+move at 101 is lost, the count reads 0 at edges 102 to 105, and a move at
+102 reads as 1 from edge 106.
+
+Seen from APB, moves that end before the ``PROMO_LIMIT`` write's access
+starts are not counted, moves that start after ``apb_pready`` ends the write
+are counted, and a move in between may be either.
 
 The count sees the write wherever it comes from.
 
@@ -258,10 +265,12 @@ The count sees the write wherever it comes from.
   it still reads 0 after the replay.
 * An APB write of ``PROMO_LIMIT`` made during a replay waits behind it and
   restarts the count when it reaches the partitions.
-* A lone ``presetn`` sends no write, so the count carries on. The APB copy
-  of ``PROMO_LIMIT`` reads 16 again while the partitions keep their own
-  until the next write. A write crossing that ``presetn`` cuts has either
-  reached the partitions, and restarted the count, or not.
+* A lone ``presetn`` sends no write to a running ``clk`` domain, so the
+  count carries on. The APB copy of ``PROMO_LIMIT`` reads 16 again while
+  the partitions keep their own until the next ``PROMO_LIMIT`` write or
+  replay. A domain that is out of reset but not running gets its replay,
+  whose write finds the count at 0. A write crossing that ``presetn`` cuts
+  has either reached the partitions, and restarted the count, or not.
 * The write is registered on the ungated clock and holds the root gate
   open for the cycle that applies it, so a partition whose root clock is
   gated restarts at the same edge as a busy one.
@@ -465,9 +474,9 @@ The bridge starts a crossing only while the returned acknowledge reads low,
 so a crossing cut by ``presetn`` has either taken effect or not, and is
 never mistaken for the next one.
 
-A write reaches a partition's copy at the edge that registers
-``cfg_wr_valid`` there, and every register load after that edge reads the
-new value (the hash stage reads the masks, the header stage reads
+A write reaches a partition's copy one edge after the edge that registers
+``cfg_wr_valid`` there, and every register load after that reads the new
+value (the hash stage reads the masks, the header stage reads
 ``TILE_ID`` and ``EPOCH``, the timers read ``PROMO_LIMIT`` and the link
 reads ``LINK_ENABLE``). A packet that has already passed the stage keeps
 the old value. Seen from the ports, packets accepted before the APB access
