@@ -159,8 +159,9 @@ $(BUILD)/$(1)/eco.done: $(BUILD)/$(1)/eco.inputs
 	$$(call run_stage,$(1),eco,$(STAGE_CORNERS))
 	cp $$< $$@
 
-# The final database is the ECO stage's, so what reads final.* waits for it
-$(BUILD)/$(1)/route.done: $(BUILD)/$(1)/eco.done
+# The final database is the ECO stage's, so what reads final.* waits for it.
+# In a patched copy (ECO_BASE set) it is the functional ECO's instead.
+$(BUILD)/$(1)/route.done: $(BUILD)/$(1)/$(if $(ECO_BASE),eco_apply,eco).done
 	cp $$< $$@
 
 $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.spef: $(BUILD)/$(1)/route.done
@@ -185,6 +186,86 @@ runs/$(1)_routed.png: $(BUILD)/$(1)/routed_picture.inputs
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call route_rules,$(level))))
+
+# ---------------------------------------------------------------------------
+# Functional ECO of release 1.2 on release 1.1's routed databases. The RTL and
+# test patches in eco/ are applied to a copy of the repository in
+# build/eco/tree, whose own make (with ECO_BASE naming this build folder)
+# synthesizes the patched RTL with the same script, compares the netlists
+# (flow/eco_diff.py), and runs flow/eco_apply.tcl on each level's released
+# final database. Everything after the final database (GDS, views, hand-off,
+# the project's checks) then runs in the copy as for the base.
+
+ECO_DIR := $(BUILD)/eco
+ECO_TREE := $(ECO_DIR)/tree
+ECO_PATCHES := eco/rtl.patch $(wildcard eco/test.patch)
+ECO_MAKE = $(MAKE) -C $(ECO_TREE) ECO_BASE=$(abspath $(BUILD))
+ECO_APPLY_SCRIPTS := flow/eco_apply.tcl flow/eco_procs.tcl flow/eco_changes.py flow/clock_procs.tcl \
+  flow/stage_report.tcl flow/route_procs.tcl
+repository_files = git ls-files --cached --others --exclude-standard
+
+.PHONY: eco-tree eco-route eco-handoff eco-design
+
+$(ECO_DIR)/tree.inputs: FORCE
+	@mkdir -p $(@D)
+	@$(PYTHON) flow/stamp.py $@ $$($(repository_files))
+
+# Unchanged files keep their dates in the copy, so its make redoes only what
+# a changed file feeds.
+$(ECO_DIR)/tree.done: $(ECO_DIR)/tree.inputs
+	rm -rf $(ECO_DIR)/copy && mkdir -p $(ECO_DIR)/copy $(ECO_TREE)/build
+	$(repository_files) | rsync -a --files-from=- . $(ECO_DIR)/copy/
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_DIR)/copy < $$patch || exit 1; done
+	rsync -rlp --checksum --delete --exclude=/build/ $(ECO_DIR)/copy/ $(ECO_TREE)/
+	cp $< $@
+
+eco-tree: $(ECO_DIR)/tree.done
+
+eco-route: route-part route-top eco-tree
+	$(ECO_MAKE) route-part route-top
+
+eco-handoff: eco-route
+	$(ECO_MAKE) handoff
+
+# Sign-off's design files of the patched copy, with paths from this folder
+eco-design: eco-tree
+	$(PYTHON) flow/eco_design.py $(ECO_TREE) $(ECO_DIR)/design
+
+ifdef ECO_BASE
+$(foreach level,$(LEVELS),$(eval NETLIST_BASE_$(level) := $(ECO_BASE)/synth/$(level)/netlist.v))
+
+define eco_apply_rules
+$(BUILD)/$(1)/settings.tcl: $(ECO_BASE)/$(1)/settings.tcl
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(BUILD)/$(1)/eco_list.inputs: $(NETLIST_$(1)) $(if $(BLOCK_VIEWS_$(1)),$(BUILD)/$(PART)/views.done) FORCE
+	@mkdir -p $$(@D)
+	@$(PYTHON) flow/stamp.py $$@ $(NETLIST_BASE_$(1)) $(NETLIST_$(1)) $(ECO_BASE)/$(1)/final.v flow/eco_diff.py \
+	  $(if $(BLOCK_VIEWS_$(1)),$(BUILD)/$(PART)/$(PART).lef)
+
+$(BUILD)/$(1)/eco_list.toml: $(BUILD)/$(1)/eco_list.inputs
+	$(PYTHON) flow/eco_diff.py --base $(NETLIST_BASE_$(1)) --patched $(NETLIST_$(1)) --routed $(ECO_BASE)/$(1)/final.v \
+	  --platform $(FLOW_HOME)/platforms/asap7 $(if $(BLOCK_VIEWS_$(1)),--block-lef $(BUILD)/$(PART)/$(PART).lef) \
+	  --changes $$@ --summary $(BUILD)/$(1)/eco_list.txt
+
+$(BUILD)/$(1)/eco_apply_changes.tcl: $(BUILD)/$(1)/eco_list.toml flow/eco_changes.py
+	$(PYTHON) flow/eco_changes.py $$< $$@
+
+$(BUILD)/$(1)/eco_apply.inputs: $(BUILD)/$(1)/eco_apply_changes.tcl $(BUILD)/$(1)/settings.tcl \
+    $(BUILD)/$(1)/stage_settings.tcl FORCE
+	@$(PYTHON) flow/stamp.py $$@ $(ECO_BASE)/$(1)/final.odb $(BUILD)/$(1)/eco_apply_changes.tcl $(BUILD)/$(1)/settings.tcl \
+	  $(BUILD)/$(1)/stage_settings.tcl $(SDC_$(1)) $(SHIFT_SDC_$(1)) $(COMMON_SCRIPTS) $(ECO_APPLY_SCRIPTS) \
+	  $(if $(BLOCK_VIEWS_$(1)),$(PART_VIEWS))
+
+$(BUILD)/$(1)/eco_apply.done: $(BUILD)/$(1)/eco_apply.inputs
+	export ECO_START=$(ECO_BASE)/$(1)/final.odb ECO_CHANGES_TCL=$(CURDIR)/$(BUILD)/$(1)/eco_apply_changes.tcl; \
+	  $$(call run_stage,$(1),eco_apply,$(STAGE_CORNERS))
+	cp $$< $$@
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call eco_apply_rules,$(level))))
+endif
 
 .PHONY: droute-part droute-top eco-part eco-top eco-selftest
 
@@ -714,8 +795,9 @@ ci-early-part: $(BUILD)/$(PART)/place.done
 ci-early-top: $(BUILD)/$(TOP)/place.done
 	$(SIGNOFF) run signoff/$(TOP).toml -j $(CI_EARLY_CORES) --early $(BUILD)/$(TOP)/2_4_place.def --out $(CHECKS)/$(TOP)_early
 
-# The whole sign-off, one level at a time, then the project's own scripts
-signoff: signoff-part signoff-top own-checks
+# The whole sign-off, one level at a time, then the project's own scripts;
+# then the same for release 1.2's ECO of both levels
+signoff: signoff-part signoff-top own-checks eco-base-hash eco-signoff-part eco-signoff-top eco-own-checks
 
 signoff-part: route-part handoff
 	$(SIGNOFF) run signoff/$(PART).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
@@ -726,6 +808,49 @@ signoff-top: route-top handoff
 own-checks: flow-gate flow-gate-selftest eco-selftest check-floorplan equiv equiv-selftest scan-sim scan-sim-selftest \
   reset-sim reset-sim-selftest clock-report power ir slvt flat-timing flat-timing-selftest \
   liberty-check liberty-check-selftest handoff-sdc-check handoff-sdc-check-selftest bench-misses-selftest
+
+# The ECO's own checks run in the patched copy on its final databases. The
+# floorplan check reads the placed DEF and the ECO self-test the routed one,
+# which the ECO does not make; its [frozen] table holds the outline, pins and
+# placement to the released database instead.
+OWN_CHECKS_ECO := flow-gate flow-gate-selftest equiv equiv-selftest scan-sim scan-sim-selftest reset-sim \
+  reset-sim-selftest clock-report power ir slvt flat-timing flat-timing-selftest liberty-check liberty-check-selftest \
+  handoff-sdc-check handoff-sdc-check-selftest
+
+.PHONY: own-checks-eco eco-signoff-part eco-signoff-top eco-own-checks eco-base-hash eco-port-signature
+
+own-checks-eco: $(OWN_CHECKS_ECO)
+
+eco-signoff-part: eco-handoff eco-design
+	$(SIGNOFF) run signoff/$(PART)_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+
+eco-signoff-top: eco-handoff eco-design
+	$(SIGNOFF) run signoff/$(TOP)_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+
+eco-own-checks: eco-route
+	$(ECO_MAKE) own-checks-eco
+
+# Each level's base database must rebuild as release 1.1's did: the hashes of
+# its final databases are in eco/base.sha256.
+eco-base-hash: route-part route-top
+	cd $(BUILD) && sha256sum -c $(CURDIR)/eco/base.sha256
+
+# Partition port signatures of the twelve released bench runs, of release
+# 1.1's RTL (from its commit) against the patched copy's
+ECO_PORTS_DIR := $(ECO_DIR)/ports
+RELEASE_1_1 := 7488ac9
+
+eco-port-signature: eco-tree
+	rm -rf $(ECO_PORTS_DIR)/before_tree && mkdir -p $(ECO_PORTS_DIR)/before_tree
+	git archive $(RELEASE_1_1) rtl designs | tar -x -C $(ECO_PORTS_DIR)/before_tree
+	$(PYTHON) tests/ports/run_signature.py --tree $(ECO_PORTS_DIR)/before_tree --out $(ECO_PORTS_DIR)/before \
+	  > $(ECO_PORTS_DIR)/before.log 2>&1 & \
+	  $(PYTHON) tests/ports/run_signature.py --tree $(ECO_TREE) --out $(ECO_PORTS_DIR)/after > $(ECO_PORTS_DIR)/after.log 2>&1; \
+	  after=$$?; wait $$!; before=$$?; tail -n 3 $(ECO_PORTS_DIR)/before.log $(ECO_PORTS_DIR)/after.log; \
+	  [ $$before -eq 0 ] && [ $$after -eq 0 ] || { echo "eco-port-signature: a run did not finish"; exit 1; }
+	$(PYTHON) tests/ports/run_signature.py --compare $(ECO_PORTS_DIR)/before/signatures.json \
+	  $(ECO_PORTS_DIR)/after/signatures.json > $(ECO_PORTS_DIR)/compare.txt; status=$$?; tail -1 $(ECO_PORTS_DIR)/compare.txt; \
+	  exit $$status
 
 # A run of the held bench that fails only on a miss of tests/bench_misses.txt is
 # told apart from one with an unlisted failure; the reader must reject the

@@ -16,6 +16,8 @@ KINDS = {
     "add_net": ({"name"}, set()),
     "connect": ({"pin", "net"}, set()),
     "disconnect": ({"pin"}, set()),
+    "remove_instance": ({"name"}, set()),
+    "remove_net": ({"name"}, set()),
 }
 NEW_NAME = re.compile(r"[A-Za-z_][A-Za-z0-9_.]*$")
 
@@ -169,6 +171,35 @@ class Writer:
         self.edits.append(f"if {{[$eco_iterm getNet] eq \"NULL\"}} {{ {self.fail(tag, f'{pin} is on no net')} }}")
         self.edits.append("$eco_iterm disconnect")
         self.note(f"{tag}: {pin} disconnected")
+
+
+    def remove_instance(self, tag, change):
+        # Only a cell whose outputs load nothing by then may go, so that a
+        # list can never cut a net that a kept cell still reads.
+        name = change["name"]
+        if name in self.new_instances:
+            raise ChangeError(f"{tag}: {name} is added by this list")
+        self.need_instance(tag, name)
+        self.edits.append(f"set eco_instance [sta::sta_to_db_inst [get_cells {tcl_word(name)}]]")
+        self.edits.append("foreach eco_iterm [$eco_instance getITerms] {")
+        self.edits.append("  set eco_net [$eco_iterm getNet]")
+        self.edits.append("  if {$eco_net eq \"NULL\" || [$eco_net isSpecial] || ![$eco_iterm isOutputSignal]} { continue }")
+        self.edits.append("  if {[llength [$eco_net getITerms]] > 1 || [llength [$eco_net getBTerms]]} "
+                          f"{{ {self.fail(tag, f'{name} still drives a load on [$eco_net getName]')} }}")
+        self.edits.append("}")
+        self.edits.append("odb::dbInst_destroy $eco_instance")
+        self.note(f"{tag}: {name} removed")
+
+    def remove_net(self, tag, change):
+        name = change["name"]
+        if name in self.new_nets:
+            raise ChangeError(f"{tag}: {name} is added by this list")
+        self.need_net(tag, name)
+        self.edits.append(f"set eco_net [sta::sta_to_db_net [get_nets {tcl_word(name)}]]")
+        self.edits.append(f"if {{[llength [$eco_net getITerms]] || [llength [$eco_net getBTerms]]}} "
+                          f"{{ {self.fail(tag, f'net {name} still has pins')} }}")
+        self.edits.append("odb::dbNet_destroy $eco_net")
+        self.note(f"{tag}: net {name} removed")
 
 
 def read_changes(path):
