@@ -265,7 +265,21 @@ $(BUILD)/$(1)/eco_apply.done: $(BUILD)/$(1)/eco_apply.inputs
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call eco_apply_rules,$(level))))
+
+# The routed partition with the ECO's cells marked
+runs/$(PART)_eco.png: $(BUILD)/$(PART)/route.done flow/picture_eco.tcl flow/picture_mark.py
+	cd $(BUILD)/$(PART) && QT_QPA_PLATFORM=offscreen DEF=final.def MARKS=eco_marks.txt PNG=eco_full.png \
+	  WIDTH=$(RENDER_WIDTH_$(PART)) $(OPENROAD) -no_init -exit $(CURDIR)/flow/picture_eco.tcl > eco_picture.log 2>&1 \
+	  || { tail -20 eco_picture.log; exit 1; }
+	$(KLAYOUT) -zz -rd source=$(BUILD)/$(PART)/eco_full.png -rd marks=$(BUILD)/$(PART)/eco_marks.txt -rd target=$@ \
+	  -rd width=$(PICTURE_WIDTH_$(PART)) -r flow/picture_mark.py
 endif
+
+.PHONY: eco-picture
+
+eco-picture: eco-route
+	$(ECO_MAKE) runs/$(PART)_eco.png
+	cp $(ECO_TREE)/runs/$(PART)_eco.png runs/$(PART)_eco.png
 
 .PHONY: droute-part droute-top eco-part eco-top eco-selftest
 
@@ -785,7 +799,13 @@ ci-flow-stream:
 	$(MAKE) -j1 ci-flow
 	$(MAKE) -j2 ci-early-part ci-early-top
 
-ci-flow: route-part route-top flow-gate flow-gate-selftest check-floorplan equiv equiv-selftest eco-selftest
+ci-flow: route-part route-top flow-gate flow-gate-selftest check-floorplan equiv equiv-selftest eco-selftest eco-ci
+
+# Release 1.2's ECO through its routing, its flow gate, and its netlists
+# proved equal to the patched RTL
+.PHONY: eco-ci
+eco-ci: eco-route
+	$(ECO_MAKE) flow-gate equiv
 
 ci-early: ci-early-part ci-early-top
 
@@ -797,7 +817,8 @@ ci-early-top: $(BUILD)/$(TOP)/place.done
 
 # The whole sign-off, one level at a time, then the project's own scripts;
 # then the same for release 1.2's ECO of both levels
-signoff: signoff-part signoff-top own-checks eco-base-hash eco-signoff-part eco-signoff-top eco-own-checks
+signoff: signoff-part signoff-top own-checks eco-base-hash eco-selftests eco-signoff-part eco-signoff-top eco-own-checks \
+  eco-top-layout eco-port-signature eco-picture
 
 signoff-part: route-part handoff
 	$(SIGNOFF) run signoff/$(PART).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
@@ -834,6 +855,45 @@ eco-own-checks: eco-route
 # its final databases are in eco/base.sha256.
 eco-base-hash: route-part route-top
 	cd $(BUILD) && sha256sum -c $(CURDIR)/eco/base.sha256
+
+# The top's ECO leaves its layout as released: its final DEF must equal the
+# released one
+.PHONY: eco-top-layout
+eco-top-layout: eco-route
+	cmp $(BUILD)/$(TOP)/final.def $(ECO_TREE)/build/$(TOP)/final.def
+	@echo "eco-top-layout: the top's final DEF is the released one"
+
+# The hash check must reject a list with one hash changed, the layout
+# comparison a DEF with one cell moved, and the netlist
+# comparison must find the register behind a mutated gate and stop when the
+# SMT solver is missing.
+ECO_BAD := $(ECO_DIR)/selftest
+ECO_DIFF_ARGS = --base $(call SYNTH_NETLIST,$(PART)) --routed $(BUILD)/$(PART)/final.v \
+  --platform $(FLOW_HOME)/platforms/asap7 --changes $(ECO_BAD)/changes.toml --summary $(ECO_BAD)/summary.txt
+
+.PHONY: eco-selftests
+eco-selftests: route-part route-top
+	@rm -rf $(ECO_BAD) && mkdir -p $(ECO_BAD)
+	@sed '1s/^./0/' eco/base.sha256 > $(ECO_BAD)/base.sha256
+	@if (cd $(BUILD) && sha256sum --quiet -c $(abspath $(ECO_BAD))/base.sha256) > $(ECO_BAD)/hash.log 2>&1; then \
+	  echo "eco-base-hash passed a changed hash"; exit 1; fi
+	@echo "eco-base-hash rejects a changed hash as it must"
+	@sed '0,/ + PLACED ( \([0-9]*\) /s// + PLACED ( 1\1 /' $(BUILD)/$(TOP)/final.def > $(ECO_BAD)/moved.def
+	@if cmp -s $(BUILD)/$(TOP)/final.def $(ECO_BAD)/moved.def; then \
+	  echo "eco-top-layout passed a DEF with a cell moved"; exit 1; fi
+	@echo "eco-top-layout rejects a DEF with a cell moved as it must"
+	@sed '0,/ XOR2x2_ASAP7_75t_R /s// XNOR2x2_ASAP7_75t_R /' $(call SYNTH_NETLIST,$(PART)) > $(ECO_BAD)/mutant.v
+	@$(PYTHON) flow/eco_diff.py $(ECO_DIFF_ARGS) --patched $(ECO_BAD)/mutant.v > $(ECO_BAD)/mutant.log 2>&1 \
+	  || { echo "eco_diff failed on the mutant:"; tail -3 $(ECO_BAD)/mutant.log; exit 1; }
+	@grep -q "with a new next-state cone [1-9]" $(ECO_BAD)/summary.txt \
+	  || { echo "eco_diff found no changed register behind the mutated gate"; head -2 $(ECO_BAD)/summary.txt; exit 1; }
+	@echo "eco_diff finds the register behind a mutated gate: $$(head -1 $(ECO_BAD)/summary.txt)"
+	@if ECO_SOLVER=$(abspath $(ECO_BAD))/absent/z3 $(PYTHON) flow/eco_diff.py $(ECO_DIFF_ARGS) \
+	  --patched $(call SYNTH_NETLIST,$(PART)) > $(ECO_BAD)/no_solver.log 2>&1; then \
+	  echo "eco_diff passed without its solver"; exit 1; fi
+	@grep -m1 "cannot run" $(ECO_BAD)/no_solver.log || { echo "eco_diff failed for another reason:"; \
+	  tail -3 $(ECO_BAD)/no_solver.log; exit 1; }
+	@echo "eco_diff stops without its solver as it must"
 
 # Partition port signatures of the twelve released bench runs, of release
 # 1.1's RTL (from its commit) against the patched copy's

@@ -68,18 +68,118 @@ set rerouted {}
 set fillers_removed 0
 set edited [expr {$eco_list_count > 0 || $repair_needed}]
 
+# Cells with their masters and places, fill left out, and nets with their pins
+proc cell_snapshot {} {
+  set cells [dict create]
+  foreach inst [[block] getInsts] {
+    if {[is_filler $inst]} { continue }
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  return $cells
+}
+
+proc net_snapshot {} {
+  set nets [dict create]
+  foreach net [[block] getNets] {
+    dict set nets [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getId}]]
+  }
+  return $nets
+}
+
+# Setup repair by sizing the cells that the released database lacks, every
+# released cell held
+proc size_new_cells {released margin} {
+  set new_cells {}
+  foreach inst [[block] getInsts] {
+    if {![dict exists $released [$inst getName]] && ![is_filler $inst]} {
+      lappend new_cells [get_cells [$inst getName]]
+    }
+  }
+  set_dont_touch [get_cells *]
+  unset_dont_touch $new_cells
+  repair_timing -setup -setup_margin $margin -skip_buffering -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+  unset_dont_touch [get_cells *]
+  return [llength $new_cells]
+}
+
+# Only new and resized cells may move: the others are locked around the placer.
+proc legalize_changed {cells} {
+  set locked {}
+  foreach inst [[block] getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells $name]
+        && [lindex [dict get $cells $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Legalizes what changed since a snapshot, with the other cells locked, and
+# routes every net whose pins changed or moved since then anew; gives the nets
+proc route_changes {cells nets} {
+  global out routing_top_layer repairs
+  legalize_changed $cells
+  set touched [dict create]
+  foreach inst [[block] getInsts] {
+    set name [$inst getName]
+    if {[is_filler $inst]} { continue }
+    if {![dict exists $cells $name]
+        || [dict get $cells $name] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL"} { dict set touched [[$iterm getNet] getName] 1 }
+      }
+    }
+  }
+  foreach net [[block] getNets] {
+    set name [$net getName]
+    set pins [lsort [lmap iterm [$net getITerms] {$iterm getId}]]
+    if {![dict exists $nets $name] || [dict get $nets $name] ne $pins} {
+      dict set touched $name 1
+    }
+  }
+  set rerouted {}
+  foreach name [lsort [dict keys $touched]] {
+    set net [[block] findNet $name]
+    if {$net eq "NULL" || [$net isSpecial]} { continue }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    lappend rerouted $name
+  }
+  global_route -end_incremental
+
+  # An ECO route can stop on a pin without access (DRT-1231) on a net that the
+  # ECO did not touch; the record then says that every signal net was routed again.
+  if {[catch {detailed_route -top_routing_layer $routing_top_layer -output_drc $out/eco_apply.drc.rpt} message]} {
+    if {![string match *DRT-1231* $message]} {
+      error $message
+    }
+    puts "eco: $message; every signal net is routed again"
+    set rerouted {}
+    foreach net [[block] getNets] {
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        lappend rerouted [$net getName]
+      }
+    }
+    detailed_route -top_routing_layer $routing_top_layer -output_drc $out/eco_apply.drc.rpt
+    lappend repairs "routing: DRT-1231 on the incremental route, so every signal net was routed again"
+  }
+  return $rerouted
+}
+
 if {$edited} {
   # Cells and pins as released; fill is taken out and put back at the end
   foreach inst [[block] getInsts] {
-    if {[is_filler $inst]} {
-      incr fillers_removed
-      continue
-    }
-    dict set routed_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    if {[is_filler $inst]} { incr fillers_removed }
   }
-  foreach net [[block] getNets] {
-    dict set routed_nets [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getId}]]
-  }
+  set routed_cells [cell_snapshot]
+  set routed_nets [net_snapshot]
   remove_fillers
 
   global_route -start_incremental
@@ -115,22 +215,6 @@ if {$edited} {
     $inst setPlacementStatus PLACED
   }
 
-  # Only new and resized cells may move: the others are locked around the placer.
-  proc legalize_changed {routed_cells} {
-    set locked {}
-    foreach inst [[block] getInsts] {
-      set name [$inst getName]
-      if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $routed_cells $name]
-          && [lindex [dict get $routed_cells $name] 0] eq [[$inst getMaster] getName]} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-      }
-    }
-    detailed_placement
-    foreach inst $locked {
-      $inst setPlacementStatus PLACED
-    }
-  }
   legalize_changed $routed_cells
 
   # The new nets have no extraction yet: they get placement estimates, and
@@ -153,19 +237,9 @@ if {$edited} {
     lappend repairs "limits with the test inputs released ($released): repair_design, then [released_violations] left"
   }
   if {[llength [dict get $misses setup]]} {
-    set new_cells {}
-    foreach inst [[block] getInsts] {
-      if {![dict exists $routed_cells [$inst getName]] && ![is_filler $inst]} {
-        lappend new_cells [get_cells [$inst getName]]
-      }
-    }
-    set_dont_touch [get_cells *]
-    unset_dont_touch $new_cells
-    repair_timing -setup -setup_margin $eco_setup_margin_ps -skip_buffering -skip_pin_swap -skip_gate_cloning \
-      -skip_buffer_removal
-    unset_dont_touch [get_cells *]
+    set new_count [size_new_cells $routed_cells $eco_setup_margin_ps]
     lappend repairs "setup ([join [dict get $misses setup] {, }]) under the released $eco_setup_margin_ps ps: sizing of the\
-      [llength $new_cells] new cells alone, worst setup slack then [worst_slack_ps max] ps (placement estimates)"
+      $new_count new cells alone, worst setup slack then [worst_slack_ps max] ps (placement estimates)"
   }
   if {[llength [dict get $misses hold]]} {
     lassign [pad_hold_ends $route_hold_margin_ps BUFx2_ASAP7_75t_R $clock_setup_margin_ps] padded left
@@ -176,71 +250,41 @@ if {$edited} {
     }
   }
 
+  set rerouted [route_changes $routed_cells $routed_nets]
+
+  # The extracted route can read slower than the estimates. New cells on a
+  # path under the released slack are sized once more, on the extraction,
+  # and their nets routed again.
+  extract_for_timing $out/eco_routed.spef
+  set routed [eco_figures routed]
+  set routed_misses [eco_misses $routed $eco_setup_margin_ps]
+  if {[llength [dict get $routed_misses setup]]} {
+    set sized_cells [cell_snapshot]
+    set sized_nets [net_snapshot]
+    global_route -start_incremental
+    size_new_cells $routed_cells $eco_setup_margin_ps
+    lappend repairs "setup ([join [dict get $routed_misses setup] {, }]) under $eco_setup_margin_ps ps after the route:\
+      sizing of the new cells on the extraction, worst setup slack then [worst_slack_ps max] ps"
+    foreach name [route_changes $sized_cells $sized_nets] {
+      if {$name ni $rerouted} { lappend rerouted $name }
+    }
+  }
+
   # What the list and the repair changed
-  set changed_cells [dict create]
   set kept [dict create]
   foreach inst [[block] getInsts] {
+    if {[is_filler $inst]} { continue }
     set name [$inst getName]
     set master [[$inst getMaster] getName]
     dict set kept $name 1
     if {![dict exists $routed_cells $name]} {
       lappend added $inst
-      dict set changed_cells $name 1
     } elseif {[lindex [dict get $routed_cells $name] 0] ne $master} {
       lappend resized [list $name [lindex [dict get $routed_cells $name] 0] $master]
-      dict set changed_cells $name 1
     }
   }
   dict for {name data} $routed_cells {
     if {![dict exists $kept $name]} { lappend removed [list $name [lindex $data 0]] }
-  }
-
-  legalize_changed $routed_cells
-
-  # Wires of every net whose pins changed or moved are routed anew
-  set touched [dict create]
-  foreach inst [[block] getInsts] {
-    set name [$inst getName]
-    if {[dict exists $changed_cells $name]
-        || [lrange [dict get $routed_cells $name] 1 2] ne [list [$inst getLocation] [$inst getOrient]]} {
-      foreach iterm [$inst getITerms] {
-        if {[$iterm getNet] ne "NULL"} { dict set touched [[$iterm getNet] getName] 1 }
-      }
-    }
-  }
-  foreach net [[block] getNets] {
-    set name [$net getName]
-    set pins [lsort [lmap iterm [$net getITerms] {$iterm getId}]]
-    if {![dict exists $routed_nets $name] || [dict get $routed_nets $name] ne $pins} {
-      dict set touched $name 1
-    }
-  }
-  foreach name [lsort [dict keys $touched]] {
-    set net [[block] findNet $name]
-    if {$net eq "NULL" || [$net isSpecial]} { continue }
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    lappend rerouted $name
-  }
-  global_route -end_incremental
-
-  # An ECO route can stop on a pin without access (DRT-1231) on a net that the
-  # ECO did not touch; the record then says that every signal net was routed again.
-  if {[catch {detailed_route -top_routing_layer $routing_top_layer -output_drc $out/eco_apply.drc.rpt} message]} {
-    if {![string match *DRT-1231* $message]} {
-      error $message
-    }
-    puts "eco: $message; every signal net is routed again"
-    set rerouted {}
-    foreach net [[block] getNets] {
-      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        lappend rerouted [$net getName]
-      }
-    }
-    detailed_route -top_routing_layer $routing_top_layer -output_drc $out/eco_apply.drc.rpt
-    lappend repairs "routing: DRT-1231 on the incremental route, so every signal net was routed again"
   }
 
   filler_placement $filler_masters
@@ -291,9 +335,13 @@ set stages [list before $before]
 if {$eco_list_count > 0} {
   lappend stages listed $listed
 }
+if {[info exists routed]} {
+  lappend stages routed $routed
+}
 lappend stages after $after
 puts $record "\nFigures in ps: before (the released database, extracted), [expr {$eco_list_count > 0 ?
-  "listed (after the change list, its nets estimated), " : ""}]after (final.odb with final.spef)."
+  "listed (after the change list, its nets estimated), " : ""}][expr {[info exists routed] ?
+  "routed (after the first route, extracted), " : ""}]after (final.odb with final.spef)."
 puts $record "TNS is the sum of negative slack.\n"
 puts $record [format "%-10s %-6s %9s %9s %9s %9s %6s %6s %6s" scene when setup_wns setup_tns hold_wns hold_tns slew cap fanout]
 foreach scene $scenes {

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Design files of the patched copy for sign-off, with every path taken from the project's root.
+"""Design files of the patched copy for sign-off: each file that the patches changed is taken from the copy.
 
 eco_design.py TREE OUT_DIR
 """
@@ -10,13 +10,14 @@ from pathlib import Path
 
 
 def rebase(value, tree):
-    """A string that names a file of the copy gets the copy's folder in front."""
+    """A string that names a file which the patches changed gets the copy's folder in front."""
     if isinstance(value, dict):
         return {key: rebase(item, tree) for key, item in value.items()}
     if isinstance(value, list):
         return [rebase(item, tree) for item in value]
     if isinstance(value, str) and "/" in value and (tree / value).is_file():
-        return str(tree / value)
+        if not Path(value).is_file() or Path(value).read_bytes() != (tree / value).read_bytes():
+            return str(tree / value)
     return value
 
 

@@ -14,6 +14,7 @@ import argparse
 import ast
 import gzip
 import hashlib
+import os
 import random
 import re
 import subprocess
@@ -29,6 +30,7 @@ KIND_SUFFIX = re.compile(r"\$_[A-Z0-9_]+_$")
 # Random patterns that each cone is evaluated on, and the solver's time limit
 PATTERNS = 4096
 SOLVER_SECONDS = 900
+SOLVER = os.environ.get("ECO_SOLVER", "z3")
 NEW_CELL = "eco_cell_{}"
 NEW_READ_CELL = "eco_read_{}"
 NEW_READ_NET = "eco_read_net_{}"
@@ -348,9 +350,9 @@ def prove_equal(pairs, base, patched, functions, work, name="eco_diff"):
     query = Path(work) / f"{name}.smt2"
     query.write_text("\n".join(lines) + "\n")
     try:
-        result = subprocess.run(["z3", "-smt2", f"-T:{SOLVER_SECONDS}", str(query)], capture_output=True, text=True)
+        result = subprocess.run([SOLVER, "-smt2", f"-T:{SOLVER_SECONDS}", str(query)], capture_output=True, text=True)
     except OSError as error:
-        raise DiffError(f"the SMT solver z3 cannot run: {error}")
+        raise DiffError(f"the SMT solver {SOLVER} cannot run: {error}")
     answers = result.stdout.split()
     if result.returncode != 0 or len(answers) != len(pairs) or not set(answers) <= {"sat", "unsat"}:
         raise DiffError(f"the SMT solver gave no answer for every cone (exit {result.returncode}, "

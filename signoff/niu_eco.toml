@@ -9,12 +9,16 @@ synth = "build/eco/tree/build/synth/niu/netlist.v"
 def = "build/eco/tree/build/niu/final.def"
 gds = "build/eco/tree/build/niu/final.gds"
 
-# The released database as DEF, rebuilt from the same scripts (the hash of
-# its database is held to release 1.1's by make eco-base-hash). The top's
-# own netlist is not changed by the ECO.
+# The released netlist, rebuilt from the same scripts (the hash of its
+# database is held to release 1.1's by make eco-base-hash). The top's ECO
+# changes no cell or wire of its own, and sign-off does not take a start DEF
+# equal to the final one ("frozen.start is the final layout itself"), so the
+# start is the netlist. Pins, pin order, outline and placement are held by
+# make eco-top-layout, which requires the ECO's final DEF to equal the
+# released one byte for byte.
 [frozen]
-start = "build/niu/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "netlist"]
+start = "build/niu/final.v"
+keep = ["ports", "netlist", "clock_tree", "logic"]
 
 # Modes
 [[mode]]
