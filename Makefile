@@ -828,7 +828,8 @@ signoff-top: route-top handoff
 
 own-checks: flow-gate flow-gate-selftest eco-selftest check-floorplan equiv equiv-selftest scan-sim scan-sim-selftest \
   reset-sim reset-sim-selftest clock-report power ir slvt flat-timing flat-timing-selftest \
-  liberty-check liberty-check-selftest handoff-sdc-check handoff-sdc-check-selftest bench-misses-selftest
+  liberty-check liberty-check-selftest handoff-sdc-check handoff-sdc-check-selftest bench-misses-selftest \
+  clock-gate-count clock-gate-count-selftest
 
 # The ECO's own checks run in the patched copy on its final databases. The
 # floorplan check reads the placed DEF and the ECO self-test the routed one,
@@ -912,31 +913,90 @@ eco-port-signature: eco-tree
 	  $(ECO_PORTS_DIR)/after/signatures.json > $(ECO_PORTS_DIR)/compare.txt; status=$$?; tail -1 $(ECO_PORTS_DIR)/compare.txt; \
 	  exit $$status
 
-# A run of the held bench that fails only on a miss of tests/bench_misses.txt is
-# told apart from one with an unlisted failure; the reader must reject the
-# second case log, and a list naming no row of signoff/pending.
+# A run of the held bench that fails only on a listed miss is told apart from
+# one with an unlisted failure. The reader is tried on a case list and pending
+# rows of its own under tests/cases/: it must read the first case log as
+# listed, reject the second, and reject a list naming no pending row. With
+# the project's own list the first log is an unlisted failure.
+BENCH_CASES := --misses tests/cases/bench_misses.txt --pending tests/cases/bench_pending
+
 .PHONY: bench-misses-selftest
 bench-misses-selftest:
-	$(PYTHON) tools/run_bench.py --classify tests/cases/bench_listed.log; \
+	$(PYTHON) tools/run_bench.py --classify tests/cases/bench_listed.log $(BENCH_CASES); \
 	  [ $$? -eq 2 ] || { echo "bench-misses-selftest: the listed case was not read as listed"; exit 1; }
-	$(PYTHON) tools/run_bench.py --classify tests/cases/bench_unlisted.log; \
+	$(PYTHON) tools/run_bench.py --classify tests/cases/bench_unlisted.log $(BENCH_CASES); \
 	  [ $$? -eq 1 ] || { echo "bench-misses-selftest: an unlisted failure was not rejected"; exit 1; }
-	mkdir -p $(BUILD)/bench && sed 's/\tbench_clock_gate_count$$/\tno_such_row/' tests/bench_misses.txt > $(BUILD)/bench/misses_bad.txt
-	! $(PYTHON) tools/run_bench.py --classify tests/cases/bench_listed.log --misses $(BUILD)/bench/misses_bad.txt
+	mkdir -p $(BUILD)/bench && sed 's/\tcase_clock_gate_count$$/\tno_such_row/' tests/cases/bench_misses.txt > $(BUILD)/bench/misses_bad.txt
+	! cmp -s tests/cases/bench_misses.txt $(BUILD)/bench/misses_bad.txt
+	! $(PYTHON) tools/run_bench.py --classify tests/cases/bench_listed.log --misses $(BUILD)/bench/misses_bad.txt \
+	  --pending tests/cases/bench_pending
+	$(PYTHON) tools/run_bench.py --classify tests/cases/bench_listed.log; \
+	  [ $$? -eq 1 ] || { echo "bench-misses-selftest: the project's own list did not reject the case log"; exit 1; }
 	@echo "bench-misses-selftest: the reader rejects an unlisted failure and an unknown row as it must"
 
-# Partition port signatures over the twelve bench runs, of this RTL against
-# release 1.0's (taken from its commit), which must agree in every cycle.
-# PORTS_BEFORE names another commit to compare with.
+# The bench's expected clock-gate count is generated from the table in the
+# specification (section Clock gating); the committed include must agree
+# with a fresh one.
+GATES_DIR := $(BUILD)/clock_gates
+GATES_INCLUDE := tb/clock_gates.svh
+GATES_EXPECTED = $(shell sed -n 's/^localparam int CLOCK_GATES = \([0-9]*\);$$/\1/p' $(GATES_INCLUDE))
+
+.PHONY: clock-gate-count clock-gate-count-selftest
+
+clock-gate-count:
+	$(PYTHON) tests/bench/clock_gate_count.py --out $(GATES_DIR)/clock_gates.svh
+	@diff $(GATES_INCLUDE) $(GATES_DIR)/clock_gates.svh || \
+	  { echo "clock-gate-count: $(GATES_INCLUDE) differs from the specification's table"; exit 1; }
+	@echo "clock-gate-count: $(GATES_INCLUDE) agrees with the specification's table"
+
+# The idle run must fail on the count on a copy of the RTL with a spare gate
+# in the APB block, and on one whose configuration copy lost its gate. Both
+# are quick builds. The generator must reject a table whose unit total does
+# not add up.
+define gates_variant
+rm -rf $(GATES_DIR)/$(1) && mkdir -p $(GATES_DIR)/$(1) && cp -r rtl $(GATES_DIR)/$(1)/rtl
+endef
+
+define gates_expect_fail
+$(PYTHON) tools/run_bench.py --rtl $(GATES_DIR)/$(1)/rtl --build $(GATES_DIR)/$(1) --only idle --quick-build \
+  > $(GATES_DIR)/$(1)/run.txt 2>&1 && { echo "clock-gate-count-selftest: the idle run passed with $(2) gates"; exit 1; }; \
+grep "^BENCH FAIL @[0-9]* $(2) clock gates carry the probe, expected $(GATES_EXPECTED)$$" $(GATES_DIR)/$(1)/verilator_test_idle.log || \
+  { echo "clock-gate-count-selftest: no count failure with $(2) gates, see $(GATES_DIR)/$(1)"; exit 1; }
+endef
+
+clock-gate-count-selftest: clock-gate-count
+	@test -n "$(GATES_EXPECTED)" || { echo "clock-gate-count-selftest: no count in $(GATES_INCLUDE)"; exit 1; }
+	$(call gates_variant,more)
+	sed -i '/^endmodule/i\  clock_gate u_spare_gate (.clk(pclk), .enable(test_enable), .test_enable(test_enable), .gated_clk());' \
+	  $(GATES_DIR)/more/rtl/apb_regs.sv
+	! cmp -s rtl/apb_regs.sv $(GATES_DIR)/more/rtl/apb_regs.sv
+	$(call gates_expect_fail,more,$(shell echo $$(($(GATES_EXPECTED) + 1))))
+	$(call gates_variant,fewer)
+	sed -i '/clock_gate u_copy_gate (/,/);/c\  assign copy_clk = pclk;' $(GATES_DIR)/fewer/rtl/apb_regs.sv
+	! cmp -s rtl/apb_regs.sv $(GATES_DIR)/fewer/rtl/apb_regs.sv
+	$(call gates_expect_fail,fewer,$(shell echo $$(($(GATES_EXPECTED) - 1))))
+	sed '/^   \* - unit total$$/,+2s/- $(GATES_EXPECTED)$$/- $(shell echo $$(($(GATES_EXPECTED) + 1)))/' doc/specification.rst \
+	  > $(GATES_DIR)/bad_table.rst
+	! cmp -s doc/specification.rst $(GATES_DIR)/bad_table.rst
+	! $(PYTHON) tests/bench/clock_gate_count.py --spec $(GATES_DIR)/bad_table.rst --out $(GATES_DIR)/bad_table.svh
+	@echo "clock-gate-count-selftest: the bench rejects one gate more and one fewer, the generator a wrong total, as they must"
+
+# Partition port signatures over the bench runs, of this RTL against release
+# 1.0's (taken from its commit), which must agree in every cycle.
+# PORTS_BEFORE names another commit to compare with, and PORTS_BEFORE_GATES
+# its own count of clock gates (release 1.0 has 147), which the bench's
+# probe must find there.
 PORTS_DIR := $(BUILD)/ports
 PORTS_BEFORE ?= d529ae6
+PORTS_BEFORE_GATES ?= 147
 
 .PHONY: port-signature
 
 port-signature:
 	rm -rf $(PORTS_DIR)/before_tree && mkdir -p $(PORTS_DIR)/before_tree
 	git archive $(PORTS_BEFORE) rtl designs | tar -x -C $(PORTS_DIR)/before_tree
-	$(PYTHON) tests/ports/run_signature.py --tree $(PORTS_DIR)/before_tree --out $(PORTS_DIR)/before > $(PORTS_DIR)/before.log 2>&1 & \
+	$(PYTHON) tests/ports/run_signature.py --tree $(PORTS_DIR)/before_tree --out $(PORTS_DIR)/before \
+	  --clock-gates $(PORTS_BEFORE_GATES) > $(PORTS_DIR)/before.log 2>&1 & \
 	  $(PYTHON) tests/ports/run_signature.py --tree . --out $(PORTS_DIR)/after > $(PORTS_DIR)/after.log 2>&1; after=$$?; \
 	  wait $$!; before=$$?; tail -n 3 $(PORTS_DIR)/before.log $(PORTS_DIR)/after.log; \
 	  [ $$before -eq 0 ] && [ $$after -eq 0 ] || { echo "port-signature: a run did not finish"; exit 1; }

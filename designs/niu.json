@@ -75,7 +75,9 @@
       "tb/jtag_driver.sv",
       "tb/niu_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [],
     "seconds": 40,
     "plusargs": [

@@ -53,7 +53,9 @@
       "tb/jtag_driver.sv",
       "tb/niu_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [],
     "seconds": 40,
     "instance": "dut.u_part0",

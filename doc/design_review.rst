@@ -294,7 +294,14 @@ as such.
        written since the reset and the sweep is done, and drops it
        otherwise. The APB block replays again once it sees the reset,
        which a reset of the required 16 ``clk`` cycles guarantees.
-     - Missing. No run asserts ``rst_n`` while the ``RUN`` write crosses.
+     - ``reset_run_write`` run, which passes: ``rst_n`` of 16 and of 40
+       cycles at four points of the ``RUN`` write's crossing (before the
+       bridge takes it, broadcast but not applied, just written into the
+       partitions' copies, and with the readies out for one cycle). The
+       links stay closed until a new replay's ``RUN`` a full spacing later,
+       with ``EPOCH`` advanced and the traffic that follows in the new
+       epoch. On a copy of the RTL whose bridge takes every ``RUN`` write,
+       the run fails with the links open 23.8 ns after the cut.
    * - 29
      - A fixed 38.4 us rule for acknowledgments forbids cases that are safe,
        such as one ``rst_n`` a second with acknowledgments of 1 ms.

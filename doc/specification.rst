@@ -485,6 +485,13 @@ write use the new one, and those in between may use either. A hash mask is
 written in two halves, so software changes masks only while the links are
 closed, or accepts that stores in between are hashed with a mixed mask.
 
+Counted in ``clk`` edges, the crossing of a write is fixed. The bridge takes
+a command at the third edge after the APB block raises the request (two
+synchronizer stages, then its own register) and drives ``cfg_wr_valid`` from
+that edge. The partitions register it at the next edge and write their
+copies at the one after, so a ``RUN`` write raises the class readies at the
+sixth edge after its request.
+
 Closing a link with ``LINK_ENABLE`` takes effect at the next packet
 boundary. A packet whose first beat has been accepted keeps its ready
 until its last beat.
@@ -647,10 +654,12 @@ Clock gating
 ------------
 
 Gating follows the hierarchy. Each partition has one gate at its clock
-root, one per class and one per channel. A small group stays ungated (the
-link receiver's input stage, the wake-up logic, the configuration capture
-and the memory test collars). Every SRAM port clock is gated by that port's
-access enable in its wrapper, so a macro draws clock power only on access.
+root, one per class and one per channel, and each class queue's read data
+and the link's input data register have a gate of their own. A small group
+stays ungated (the link receiver's input control, the wake-up logic, the
+configuration capture and the memory test collars). Every SRAM port clock
+is gated by that port's access enable in its wrapper, so a macro draws
+clock power only on access.
 At the top, the configuration copy, each ledger bank and each output port's
 data register have a gate: a port's 256 data flops are clocked only in a
 cycle that loads a flit (release 1.1; they were enable-muxed flops on the
@@ -658,6 +667,60 @@ free-running clock before, two fifths of the top's ungated flops, and drew
 clock power on an idle unit). Clock gates, SRAMs and synchronizers sit behind the wrappers
 ``clock_gate``, ``sram_2p_128x64``, ``sram_2p_64x64`` and ``sync_2ff``, and
 each gate's test enable is driven by ``scan_en``.
+
+The RTL instantiates 149 gates through ``clock_gate``, counted below by
+level and unit. The testbench takes its expected count from the unit total
+of this table, and its ``idle`` run counts the gates that carry its probe.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 58 20
+
+   * - Level
+     - Unit
+     - Gates
+   * - partition
+     - root
+     - 1
+   * - partition
+     - classes, one each
+     - 3
+   * - partition
+     - channels, three for each class
+     - 9
+   * - partition
+     - queue read data, one for each class
+     - 3
+   * - partition
+     - link input data register
+     - 1
+   * - partition
+     - SRAM ports, write and read of nine SRAMs
+     - 18
+   * - partition total
+     - one partition
+     - 35
+   * - four partitions
+     - ``u_part0`` to ``u_part3``
+     - 140
+   * - top
+     - configuration copy in the APB block (``pclk``)
+     - 1
+   * - top
+     - ledger banks, one each
+     - 2
+   * - top
+     - ledger SRAM ports, write and read of two SRAMs
+     - 4
+   * - top
+     - port data registers, one for each port
+     - 2
+   * - top total
+     - the top's own units
+     - 9
+   * - unit total
+     - four partitions and the top
+     - 149
 
 The root gate opens from the ungated input register, one cycle ahead of the
 hash stage, so gating adds nothing to the latency of an idle store. It is
@@ -1232,9 +1295,10 @@ that the free count is back to 32 on both ports when traffic drains.
      - no traffic, with APB polling. Once the unit has drained, the
        project's own run checks for 64 cycles that every clock gate enable
        (partition root, class and channel) and every SRAM port enable stays
-       low, through a probe in the bench's clock-gate model. Sign-off's
-       bench supplies its own model, so there the probe reports itself as
-       not done.
+       low, through a probe in the bench's clock-gate model, and that the
+       probe is in as many gates as the table of section Clock gating counts.
+       Sign-off's bench supplies its own model, so there the probe reports
+       itself as not done.
    * - ``latency``
      - an idle store, with back-to-back beats and with gaps. Prints
        ``FIGURE idle_store_latency_cycles``, at most 8.
@@ -1274,6 +1338,27 @@ that the free count is back to 32 on both ports when traffic drains.
    * - ``mbist_fault``
      - the memory test with a stuck bit forced into every SRAM model: every
        fail flag must rise, and clear again
+   * - ``reset_run_write``
+     - ``rst_n`` of 16 and of 40 cycles while the replay's ``RUN`` write
+       crosses, at four points: the request raised but not yet taken by the
+       bridge, taken and broadcast but not yet applied, just written into
+       the partitions' copies, and written with the readies out for one
+       cycle. The links must stay closed until a new replay sends ``RUN`` at
+       least one ``RUN`` spacing after the cut one, with ``EPOCH`` advanced
+       by one, ``RUN`` and the replayed registers in every partition, and
+       the stores and replies that follow must carry the new epoch and be
+       acknowledged in it.
+
+The cuts of ``reset_run_write`` are placed from the ports alone. An uncut
+replay whose ``rst_n`` ends at a given phase of ``clk`` against ``pclk`` (they
+return to the same phase every 625 ``clk`` cycles) opens the links a fixed
+number of edges later, which the run measures twice and requires to agree.
+A replay released at that phase sends its ``RUN`` request six edges before
+that opening (see Configuration and status), and the cut falls one to four
+edges after the request. Only the last point shows at the ports, as readies
+that are up for one cycle. Sign-off takes at most twelve runs from the design
+description, so there this run is an extra bench, which counts for coverage
+and mutants but not at a release.
 
 Open points
 -----------

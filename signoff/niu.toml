@@ -8,6 +8,22 @@ synth = "build/synth/niu/netlist.v"
 def = "build/niu/final.def"
 gds = "build/niu/final.gds"
 
+# The bench's run beyond the twelve that the design description may list
+[[extra_bench]]
+top = "niu_tb"
+files = [
+  "tb/niu_ref_pkg.sv",
+  "tb/scoreboard_pkg.sv",
+  "tb/core_driver.sv",
+  "tb/router_model.sv",
+  "tb/mesh_model.sv",
+  "tb/apb_driver.sv",
+  "tb/jtag_driver.sv",
+  "tb/niu_tb.sv",
+]
+inc = ["tb"]
+plusargs = ["+test=reset_run_write"]
+
 # Modes
 [[mode]]
 name = "func"

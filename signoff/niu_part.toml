@@ -8,6 +8,33 @@ synth = "build/synth/niu_part/netlist.v"
 def = "build/niu_part/final.def"
 gds = "build/niu_part/final.gds"
 
+# The bench's run beyond the twelve that the design description may list
+[[extra_bench]]
+top = "niu_tb"
+files = [
+  "rtl/apb_regs.sv",
+  "rtl/cfg_bridge.sv",
+  "rtl/credit_tracker.sv",
+  "rtl/inj_arbiter.sv",
+  "rtl/jtag_tap.sv",
+  "rtl/ledger.sv",
+  "rtl/ledger_bank.sv",
+  "rtl/mbist_ctrl.sv",
+  "rtl/port_mux.sv",
+  "rtl/reset_sync.sv",
+  "rtl/niu.sv",
+  "tb/niu_ref_pkg.sv",
+  "tb/scoreboard_pkg.sv",
+  "tb/core_driver.sv",
+  "tb/router_model.sv",
+  "tb/mesh_model.sv",
+  "tb/apb_driver.sv",
+  "tb/jtag_driver.sv",
+  "tb/niu_tb.sv",
+]
+inc = ["tb"]
+plusargs = ["+test=reset_run_write"]
+
 # Modes
 [[mode]]
 name = "func"

@@ -490,7 +490,7 @@ module niu_tb;
   // Every clock gate and SRAM port enable must stay low on a drained unit with
   // no APB access. Only the bench's own clock-gate model carries the probe,
   // so with any other model the check is reported as not done.
-  localparam int CLOCK_GATES = 147;
+  `include "clock_gates.svh"
 
   task automatic quiet_gates(int count);
     longint samples_before;
@@ -598,6 +598,7 @@ module niu_tb;
     if ($value$plusargs("test=%s", name)) begin
       if (name == "reset") watchdog_cycles = 200000;
       if (name == "saturation") watchdog_cycles = 400000;
+      if (name == "reset_run_write") watchdog_cycles = 200000;
     end
     void'($value$plusargs("watchdog=%d", watchdog_cycles));
     wait (cycle >= longint'(watchdog_cycles));
@@ -1165,6 +1166,155 @@ module niu_tb;
     epoch_wrap(hot_tile);
     replay_cut_by_rst_n();
     reset_in_operation();
+    final_checks();
+  endtask
+
+  // The readies rise at the sixth clk edge after the APB block raises the
+  // replay's RUN request: two synchronizer stages, the bridge, the
+  // partition's capture, its copy and the ready register.
+  localparam int RUN_READY_EDGES = 6;
+
+  real last_open_ns = 0.0;
+
+  // clk cycles after which clk and pclk edges come back in the same phase
+  function automatic int phase_cycles();
+    int a;
+    int b;
+    int r;
+    a = int'(niu_ref_pkg::PCLK_NS * 1000.0);
+    b = 2 * int'(clk_period * 500.0);
+    while (b != 0) begin
+      r = a % b;
+      a = b;
+      b = r;
+    end
+    return int'(niu_ref_pkg::PCLK_NS * 1000.0) / a;
+  endfunction
+
+  function automatic bit any_ready();
+    for (int c = 0; c < 4; c++) if (cl_ready[c] !== 3'b000 || cl_fence_ready[c] !== 1'b0) return 1;
+    return 0;
+  endfunction
+
+  // rst_n that ends at the same phase of clk against pclk every time, once
+  // the RUN spacing since the last opening has passed. With no APB access
+  // during the replay, its RUN write then leaves the APB block at the same
+  // clk edge counted from the end of rst_n.
+  task automatic rst_n_at_phase(int low_cycles);
+    int period;
+    period = phase_cycles();
+    cycles(1);
+    while ($realtime < last_open_ns + niu_ref_pkg::EPOCH_HOLD * niu_ref_pkg::PCLK_NS) cycles(1);
+    while ((cycle + 1 + low_cycles) % period != 0) cycles(1);
+    assert_rst_n(low_cycles);
+  endtask
+
+  // the edge at which the readies of every link rise together
+  task automatic wait_open(string what, output longint opened);
+    int waited;
+    waited = 0;
+    while (!any_ready()) begin
+      cycles(1);
+      waited++;
+      if (waited > 20000) begin
+        fail($sformatf("readies never rose %s", what));
+        break;
+      end
+    end
+    opened = cycle;
+    last_open_ns = $realtime;
+    for (int c = 0; c < 4; c++)
+      if (cl_ready[c] !== 3'b111 || cl_fence_ready[c] !== 1'b1)
+        fail($sformatf("core %0d ready %b fence %b as the links open %s", c, cl_ready[c], cl_fence_ready[c], what));
+  endtask
+
+  // an uncut replay: clk edges from the end of rst_n to the readies
+  task automatic reference_replay(output longint delay);
+    longint opened;
+    rst_n_at_phase(20);
+    wait_open("after an uncut replay", opened);
+    delay = opened - release_cycle;
+    wait_run();
+  endtask
+
+  // rst_n while the replay's RUN write crosses, at the given clk edge after
+  // the APB block raised its request: 1, before the bridge takes it; 2, taken
+  // and broadcast but not applied; 3, just written into the partitions'
+  // copies; 4, written, with the readies out for one cycle. The RUN write
+  // was issued, so EPOCH advances, and the links stay closed until a new
+  // replay sends RUN a full RUN spacing later.
+  task automatic run_write_cut(int phase, int low_cycles, longint delay);
+    longint open_edge;
+    longint cut_edge;
+    longint opened;
+    real cut_ns;
+    logic [3:0] epoch_before;
+    logic [31:0] value;
+    int masks [2] = '{16, 31};
+    string what;
+    what = $sformatf("after an rst_n of %0d cycles at edge %0d of the RUN write", low_cycles, phase);
+    rst_n_at_phase(20);
+    open_edge = release_cycle + delay;
+    cut_edge = open_edge - RUN_READY_EDGES + phase;
+    while (cycle < cut_edge - 1) begin
+      cycles(1);
+      if (any_ready()) fail($sformatf("readies rose at cycle %0d, before the RUN write that opens them at %0d", cycle, open_edge));
+    end
+    niu_ref_pkg::run_written();
+    epoch_before = niu_ref_pkg::apb_epoch;
+    cut_ns = $realtime + clk_period;
+    fork
+      assert_rst_n(low_cycles);
+      repeat (low_cycles + 1) begin
+        @(negedge clk);
+        if (phase == 4 && cycle == open_edge) begin
+          for (int c = 0; c < 4; c++)
+            if (cl_ready[c] !== 3'b111)
+              fail($sformatf("core %0d ready %b at cycle %0d, where the RUN write just written opens it for one cycle", c, cl_ready[c], cycle));
+        end else if (any_ready()) begin
+          fail($sformatf("readies up at cycle %0d during rst_n at edge %0d of the RUN write", cycle, phase));
+        end
+      end
+    join
+
+    // links closed until the new replay's RUN
+    wait_open(what, opened);
+    if ($realtime - cut_ns < (niu_ref_pkg::EPOCH_HOLD - 1) * niu_ref_pkg::PCLK_NS)
+      fail($sformatf("links opened %0.1f ns after the cut RUN write, less than the RUN spacing, %s", $realtime - cut_ns, what));
+    $display("links open again %0.1f ns after rst_n at edge %0d of the RUN write (%0d cycles low)", $realtime - cut_ns, phase, low_cycles);
+    wait_run();
+    if (niu_ref_pkg::apb_epoch != epoch_before + 4'd1)
+      fail($sformatf("the model's EPOCH is %0d, expected %0d %s", niu_ref_pkg::apb_epoch, epoch_before + 4'd1, what));
+    check_partition_copies(what, 4);
+    foreach (masks[i]) begin
+      u_apb.read(12'(4 * masks[i]), value);
+      for (int p = 0; p < 4; p++)
+        u_apb.expect_read(register_address(p, masks[i]), value, 32'hFFFF_FFFF, $sformatf("partition %0d register %02x %s", p, masks[i], what));
+    end
+
+    // stores and replies carry the new epoch, and every store is acknowledged in it
+    for (int c = 0; c < 4; c++) begin
+      core_push(c, 0);
+      core_push(c, 1);
+    end
+    drain(20000);
+    for (int c = 0; c < 4; c++)
+      u_apb.expect_read(CORE_TOTAL + 12'(4 * c), 32'd0, 32'hFFFF, $sformatf("CORE_TOTAL[%0d] %s", c, what));
+    u_apb.expect_read(TOP_STATUS, 32'h3, 32'h7, $sformatf("TOP_STATUS %s", what));
+  endtask
+
+  task automatic run_reset_run_write();
+    longint delay;
+    longint again;
+    int low [2] = '{16, 40};
+    setup_config(16);
+    last_open_ns = $realtime;
+    reference_replay(delay);
+    reference_replay(again);
+    $display("readies rise %0d clk cycles after an rst_n that ends at the reference phase", delay);
+    if (again != delay) fail($sformatf("two uncut replays opened the links %0d and %0d cycles after rst_n", delay, again));
+    foreach (low[i])
+      for (int phase = 1; phase <= 4; phase++) run_write_cut(phase, low[i], delay);
     final_checks();
   endtask
 
@@ -1756,6 +1906,7 @@ module niu_tb;
       "credit": run_credit();
       "mbist": run_mbist();
       "mbist_fault": run_mbist_fault();
+      "reset_run_write": run_reset_run_write();
       default: fail($sformatf("unknown test %s", test));
     endcase
     $display("cycles %0d, packets %0d, flits %0d %0d", cycle, packets_done, port_flits[0], port_flits[1]);

@@ -22,13 +22,19 @@ def rtl_files(tree):
     return [str(tree / name) for name in design["files"]]
 
 
-def build(tree, out):
+def build(tree, out, clock_gates=None):
     out.mkdir(parents=True, exist_ok=True)
     files = rtl_files(tree) + [str(ROOT / name) for name in run_bench.BENCH_FILES + [run_bench.CELL_MODEL, SIGNATURE]]
+    includes = [ROOT / folder for folder in run_bench.BENCH_INCLUDES]
+    if clock_gates is not None:
+        # ahead of the committed include, which holds the count of this project's table
+        (out / "clock_gates.svh").write_text(f"// Written by tests/ports/run_signature.py for a tree of another release\n"
+                                             f"localparam int CLOCK_GATES = {clock_gates};\n")
+        includes.insert(0, out)
     # The RTL's own assertions are compiled in, so a run also checks them.
     command = ["verilator", "--binary", "--timing", "--assert", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MODDUP",
                "--top-module", run_bench.BENCH_TOP, "--Mdir", str(out / "verilator"), "-j", str(run_bench.THREADS),
-               "--build-jobs", str(run_bench.THREADS), "-o", "sim"] + files
+               "--build-jobs", str(run_bench.THREADS), "-o", "sim"] + [f"-I{folder}" for folder in includes] + files
     with open(out / "build.log", "w") as log:
         if subprocess.run(command, cwd=ROOT, stdout=log, stderr=subprocess.STDOUT).returncode != 0:
             sys.exit(f"build failed, see {out / 'build.log'}")
@@ -100,6 +106,8 @@ def main():
     parser.add_argument("--tree", help="checkout whose rtl/ and designs/niu.json are simulated")
     parser.add_argument("--out", help="build and result folder")
     parser.add_argument("--compare", nargs=2, metavar="JSON", help="compare two result files")
+    parser.add_argument("--clock-gates", type=int, help="the tree's own count of clock gates, where it is not the "
+                        "specification's (another release)")
     args = parser.parse_args()
     if args.compare:
         return compare(*args.compare)
@@ -107,7 +115,7 @@ def main():
         parser.error("--tree and --out, or --compare")
     out = Path(args.out).resolve()
     start = time.time()
-    simulator = build(Path(args.tree).resolve(), out)
+    simulator = build(Path(args.tree).resolve(), out, args.clock_gates)
     results = run_all(simulator, out)
     (out / "signatures.json").write_text(json.dumps(results, indent=1))
     print(f"{time.time() - start:.0f} s")

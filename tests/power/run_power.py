@@ -258,7 +258,7 @@ def build(args, work):
     command = ["verilator", "--binary", "--timing", "--trace-saif", "--trace-underscore", "-Wno-fatal", "-Wno-lint",
                "-Wno-style", "-Wno-MODDUP", "--timescale", "1ns/1ps", "--top-module", "power_tb",
                "--Mdir", str(work / "sim"), "-j", str(args.threads), "--build-jobs", str(args.threads),
-               "-MAKEFLAGS", "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1", "-o", "sim"] + files
+               "-MAKEFLAGS", "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1", "-o", "sim", f"-I{ROOT / 'tb'}"] + files
     seconds = run_logged(command, work / "build.log")
     print(f"gate-level build {seconds:.0f} s")
 
@@ -362,7 +362,7 @@ def run_of(level, stage, metrics_path):
     return {"name": matches[-1]["run"].removesuffix(f"_{stage}"), "netlist": matches[-1]["netlist"]}
 
 
-READ_FILES = set(BENCH_FILES) | {"Makefile", "flow/power.tcl", "flow/ir.tcl", "flow/power_views.tcl",
+READ_FILES = set(BENCH_FILES) | {"tb/clock_gates.svh", "Makefile", "flow/power.tcl", "flow/ir.tcl", "flow/power_views.tcl",
                                  "flow/timing.tcl", "runs/runs.csv"}
 
 
