@@ -28,6 +28,8 @@ BENCH_FILES = [
     "tb/jtag_driver.sv",
     "tb/niu_tb.sv",
 ]
+# The generated clock-gate count (tests/bench/clock_gate_count.py) is included from here
+BENCH_INCLUDES = ["tb"]
 RUNS = [
     "+test=workload",
     "+test=hot_tile",
@@ -41,6 +43,7 @@ RUNS = [
     "+test=credit",
     "+test=mbist",
     "+test=mbist_fault +sram_stuck_bit=5",
+    "+test=reset_run_write",
 ]
 
 # The kit's cells that the RTL instantiates: the clock gate and the reset
@@ -52,12 +55,17 @@ KIT_CELLS = ["platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v",
 CELL_MODEL = "tb/asap7_cells_sim.v"
 
 
-def rtl_files():
+def rtl_files(rtl=None):
+    """The RTL in the order of designs/niu.json, taken from the folder rtl if one is given."""
     design = ROOT / "designs" / "niu.json"
     if design.exists():
-        return json.loads(design.read_text())["files"]
-    rest = sorted(p for p in (ROOT / "rtl").glob("*.sv") if p.name != "niu_pkg.sv")
-    return ["rtl/niu_pkg.sv"] + [str(p.relative_to(ROOT)) for p in rest]
+        files = json.loads(design.read_text())["files"]
+    else:
+        rest = sorted(p for p in (ROOT / "rtl").glob("*.sv") if p.name != "niu_pkg.sv")
+        files = ["rtl/niu_pkg.sv"] + [str(p.relative_to(ROOT)) for p in rest]
+    if rtl is None:
+        return files
+    return [str(Path(rtl).resolve() / Path(name).relative_to("rtl")) for name in files]
 
 
 # Lines that probes compiled into the bench print at its end, after the
@@ -71,11 +79,16 @@ def cell_files(simulator):
     return [str(Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / cells) for cells in KIT_CELLS]
 
 
-def file_list(simulator, extra=()):
-    return rtl_files() + BENCH_FILES + list(extra) + cell_files(simulator)
+def file_list(simulator, extra=(), rtl=None):
+    return rtl_files(rtl) + BENCH_FILES + list(extra) + cell_files(simulator)
 
 
-def build_verilator(top=BENCH_TOP, files=None, build=None, parameters=()):
+# Without C++ optimization the bench builds in well under a minute instead of
+# several, and runs about ten times slower: enough for a short run.
+QUICK_BUILD = ["-MAKEFLAGS", "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0"]
+
+
+def build_verilator(top=BENCH_TOP, files=None, build=None, parameters=(), options=()):
     """Build a bench with Verilator into build/verilator; returns the command that runs it."""
     build = Path(build) if build else BUILD
     out = build / "verilator"
@@ -83,6 +96,7 @@ def build_verilator(top=BENCH_TOP, files=None, build=None, parameters=()):
     command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                "-Wno-MODDUP", "--top-module", top, "--Mdir", str(out), "-j", str(THREADS),
                "--build-jobs", str(THREADS), "-o", "sim"] + [f"-G{parameter}" for parameter in parameters]
+    command += [f"-I{folder}" for folder in BENCH_INCLUDES] + list(options)
     command += files if files is not None else file_list("verilator")
     with open(build / "verilator_build.log", "w") as log:
         result = subprocess.run(command, cwd=ROOT, stdout=log, stderr=subprocess.STDOUT)
@@ -96,7 +110,8 @@ def poppy_command(top, files, build):
     listing = Path(build) / "poppy_files.f"
     listing.parent.mkdir(parents=True, exist_ok=True)
     listing.write_text("\n".join(files) + "\n")
-    return ["poppy", "sim", "-f", str(listing), "--top", top, "--threads", "1", "--timescale", "1ns/1ps"]
+    includes = [word for folder in BENCH_INCLUDES for word in ("-I", folder)]
+    return ["poppy", "sim", "-f", str(listing)] + includes + ["--top", top, "--threads", "1", "--timescale", "1ns/1ps"]
 
 
 def run_logged(command, log_path):
@@ -105,8 +120,8 @@ def run_logged(command, log_path):
         return subprocess.run(command, cwd=ROOT, stdout=log, stderr=subprocess.STDOUT).returncode
 
 
-def run_poppy(plusargs, log_path, extra=()):
-    command = poppy_command(BENCH_TOP, file_list("poppy", extra), BUILD)
+def run_poppy(plusargs, log_path, extra=(), rtl=None):
+    command = poppy_command(BENCH_TOP, file_list("poppy", extra, rtl), BUILD)
     run_logged(command + plusargs.split() + [f"+period_ns={PERIOD_NS}"], log_path)
 
 
@@ -176,13 +191,16 @@ def main():
     parser.add_argument("--classify", metavar="LOG", help="only read a run's log: exit 0 on a pass, "
                         "2 on a failure of listed misses alone, 1 otherwise")
     parser.add_argument("--misses", default=str(MISSES), help="the list of misses, default tests/bench_misses.txt")
+    parser.add_argument("--pending", default=str(PENDING), help="the rows that the misses name, default signoff/pending")
+    parser.add_argument("--rtl", help="folder of the RTL files that designs/niu.json names, default rtl/")
+    parser.add_argument("--quick-build", action="store_true", help="build without C++ optimization, for a short run")
     args = parser.parse_args()
 
     global BUILD
     if args.build:
         BUILD = ROOT / args.build
 
-    misses = listed_misses(Path(args.misses))
+    misses = listed_misses(Path(args.misses), Path(args.pending))
     if args.classify:
         passed, _ = verdict(Path(args.classify))
         if passed:
@@ -199,7 +217,8 @@ def main():
     if args.simulator == "verilator":
         start = time.time()
         simulator = ([str(BUILD / "verilator" / "sim")] if args.no_build
-                     else build_verilator(files=file_list("verilator", args.extra)))
+                     else build_verilator(files=file_list("verilator", args.extra, args.rtl),
+                                          options=QUICK_BUILD if args.quick_build else ()))
         print(f"build {time.time() - start:.1f} s")
 
     total = 0.0
@@ -214,7 +233,7 @@ def main():
                 subprocess.run(simulator + plusargs.split() + [f"+period_ns={PERIOD_NS}"],
                                cwd=ROOT, stdout=log, stderr=subprocess.STDOUT)
         else:
-            run_poppy(plusargs, log_path, args.extra)
+            run_poppy(plusargs, log_path, args.extra, args.rtl)
         seconds = time.time() - start
         total += seconds
         passed, figures = verdict(log_path)
