@@ -200,7 +200,7 @@ ECO_DIR := $(BUILD)/eco
 ECO_TREE := $(ECO_DIR)/tree
 ECO_PATCHES := eco/rtl.patch $(wildcard eco/test.patch)
 ECO_MAKE = $(MAKE) -C $(ECO_TREE) ECO_BASE=$(abspath $(BUILD))
-ECO_APPLY_SCRIPTS := flow/eco_apply.tcl flow/eco_procs.tcl flow/eco_changes.py flow/clock_procs.tcl \
+ECO_APPLY_SCRIPTS := flow/eco_apply.tcl flow/eco_procs.tcl flow/eco_changes.py flow/eco_keep_out.py flow/clock_procs.tcl \
   flow/stage_report.tcl flow/route_procs.tcl
 repository_files = git ls-files --cached --others --exclude-standard
 
@@ -216,13 +216,15 @@ $(ECO_DIR)/tree.done: $(ECO_DIR)/tree.inputs
 	rm -rf $(ECO_DIR)/copy && mkdir -p $(ECO_DIR)/copy $(ECO_TREE)/build
 	$(repository_files) | rsync -a --files-from=- . $(ECO_DIR)/copy/
 	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_DIR)/copy < $$patch || exit 1; done
+	{ git rev-parse --short HEAD; git diff --quiet HEAD -- . || echo "with uncommitted changes"; \
+	  echo "and the patches of eco/"; } | tr '\n' ' ' > $(ECO_DIR)/copy/eco_source.txt
 	rsync -rlp --checksum --delete --exclude=/build/ $(ECO_DIR)/copy/ $(ECO_TREE)/
 	cp $< $@
 
 eco-tree: $(ECO_DIR)/tree.done
 
 eco-route: route-part route-top eco-tree
-	$(ECO_MAKE) route-part route-top
+	$(ECO_MAKE) route-part route-top $(foreach level,$(LEVELS),build/$(level)/eco_layout.txt)
 
 eco-handoff: eco-route
 	$(ECO_MAKE) handoff
@@ -233,6 +235,12 @@ eco-design: eco-tree
 
 ifdef ECO_BASE
 $(foreach level,$(LEVELS),$(eval NETLIST_BASE_$(level) := $(ECO_BASE)/synth/$(level)/netlist.v))
+
+# The partition's new wires stay clear of the top's M6 wires over its copies
+ECO_KEEP_OUT_$(PART) := $(BUILD)/$(PART)/eco_keep_out.tcl
+$(ECO_KEEP_OUT_$(PART)): $(ECO_BASE)/$(TOP)/final.def flow/eco_keep_out.py
+	@mkdir -p $(@D)
+	$(PYTHON) flow/eco_keep_out.py $< $(PART) M6 0 $@
 
 define eco_apply_rules
 $(BUILD)/$(1)/settings.tcl: $(ECO_BASE)/$(1)/settings.tcl
@@ -253,18 +261,26 @@ $(BUILD)/$(1)/eco_apply_changes.tcl: $(BUILD)/$(1)/eco_list.toml flow/eco_change
 	$(PYTHON) flow/eco_changes.py $$< $$@
 
 $(BUILD)/$(1)/eco_apply.inputs: $(BUILD)/$(1)/eco_apply_changes.tcl $(BUILD)/$(1)/settings.tcl \
-    $(BUILD)/$(1)/stage_settings.tcl FORCE
+    $(BUILD)/$(1)/stage_settings.tcl $(ECO_KEEP_OUT_$(1)) FORCE
 	@$(PYTHON) flow/stamp.py $$@ $(ECO_BASE)/$(1)/final.odb $(BUILD)/$(1)/eco_apply_changes.tcl $(BUILD)/$(1)/settings.tcl \
 	  $(BUILD)/$(1)/stage_settings.tcl $(SDC_$(1)) $(SHIFT_SDC_$(1)) $(COMMON_SCRIPTS) $(ECO_APPLY_SCRIPTS) \
-	  $(if $(BLOCK_VIEWS_$(1)),$(PART_VIEWS))
+	  $(if $(BLOCK_VIEWS_$(1)),$(PART_VIEWS)) $(ECO_KEEP_OUT_$(1))
+
+$(BUILD)/$(1)/eco_layout.txt: $(BUILD)/$(1)/route.done flow/eco_layout.py
+	$(PYTHON) flow/eco_layout.py $(ECO_BASE)/$(1)/final.def $(BUILD)/$(1)/final.def $$@
 
 $(BUILD)/$(1)/eco_apply.done: $(BUILD)/$(1)/eco_apply.inputs
-	export ECO_START=$(ECO_BASE)/$(1)/final.odb ECO_CHANGES_TCL=$(CURDIR)/$(BUILD)/$(1)/eco_apply_changes.tcl; \
+	export ECO_START=$(ECO_BASE)/$(1)/final.odb ECO_CHANGES_TCL=$(CURDIR)/$(BUILD)/$(1)/eco_apply_changes.tcl \
+	  $(if $(ECO_KEEP_OUT_$(1)),ECO_KEEP_OUT=$(CURDIR)/$(ECO_KEEP_OUT_$(1))); \
 	  $$(call run_stage,$(1),eco_apply,$(STAGE_CORNERS))
 	cp $$< $$@
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call eco_apply_rules,$(level))))
+
+# The clock report reads each level's clock settings, which the ECO's copy
+# makes only for it
+clock-report: $(BUILD)/$(PART)/clock_settings.tcl $(BUILD)/$(TOP)/clock_settings.tcl
 
 # The routed partition with the ECO's cells marked
 runs/$(PART)_eco.png: $(BUILD)/$(PART)/route.done flow/picture_eco.tcl flow/picture_mark.py

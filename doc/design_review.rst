@@ -7,13 +7,14 @@ the first review of the plan, 11 to 16 from the second, 17 to 24 from the
 runs of the built design, 25 to 33 from the review of the reset epoch
 change after RTL freeze, 34 to 40 from the review of the staging change
 of release 1.1 (room returned for a whole packet, three slots for stores
-and replies), 41 from the work on the hand-off constraints, and 42 to 45
+and replies), 41 from the work on the hand-off constraints, 42 to 45
 from the review of release 1.2's change (a ``PROMO_LIMIT`` write restarts
 ``PROMOTIONS``), made before the ECO was built. That review also built the
 patched module with a timer in a harness of its own and ran the example,
 a carry in flight at ``w-1``, writes of every other register, a gated
 root, a restart after saturation and ``rst_n`` followed by the replay,
-all as specified (the harness was not kept in the project or rerun). The
+all as specified (the harness was not kept in the project or rerun). Row
+46 was found while the checks of that change were written. The
 change reviews were read against the requirements and the changed sections
 only. For the staging change the review built the
 old and the new channel side by side in a formal harness of its own and
@@ -449,9 +450,9 @@ as such.
      - The cut stays by edge, as the draft's RTL has it. The specification
        and the RTL comment now say that a move counted at ``w+1`` or ``w+2``
        (at most one a class) was still decided under the old limit.
-     - review harness (not kept) with the RTL patch; the bench's
-       ``promotion_restart`` run checks the count against the moves seen at
-       the partition ports by edge
+     - review harness (not kept) with the RTL patch; the ``promotion``
+       run of the patched bench, which counts the moves by
+       edge from the headers at the router ports
    * - 43
      - The section on configuration said that a write reaches a partition's
        copy at the edge that registers ``cfg_wr_valid``. The copy changes
@@ -459,7 +460,8 @@ as such.
        one against the new count's rule.
      - minor
      - The section now says one edge after.
-     - ``promotion_restart`` run, which finds ``w`` from ``cfg_wr_valid``
+     - ``promotion`` run of the patched bench, which finds ``w`` from the
+       headers at the router ports
    * - 44
      - A top-level bench writes ``PROMO_LIMIT`` over APB while a partition
        promotes, and a promoted packet leaves between the start of the
@@ -469,7 +471,8 @@ as such.
      - The specification gives the APB bounds: moves that end before the
        access starts are not counted, moves that start after ``apb_pready``
        are, and a move in between may be either.
-     - ``promotion_restart`` run (the count after a write under traffic)
+     - ``promotion`` run of the patched bench (the count after a write
+       under traffic)
    * - 45
      - Loose wording: edge 101 of the example still reads the old count,
        the 0 from ``w+1`` needs ``cfg_rd_addr`` held at 0x22, and a lone
@@ -479,3 +482,15 @@ as such.
      - The example, the read condition and the ``presetn`` case are stated
        exactly.
      - none needed beyond the text
+   * - 46
+     - The promotion rules say that a moved packet's escape request can
+       rise from ``d+2``. A probe of release 1.1 on the partition ports,
+       made while writing release 1.2's checks, saw an acknowledgment's
+       escape request rise at ``d+1`` when its escape channel was empty,
+       through the channel's write bypass at the same edge. Stores were not
+       examined.
+     - minor
+     - Not changed in release 1.2. No check of the bench depends on the
+       edge, and the arbiter grants only a staged head. The rule's text
+       is open until the bypass case is measured for every class.
+     - none (the probe was not kept)

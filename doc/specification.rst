@@ -1317,9 +1317,19 @@ that the free count is back to 32 on both ports when traffic drains.
      - single packets per core at limit 1 with an exact ``PROMOTIONS``
        count, forced promotion with adaptive credits held and escape
        credits returned, then promotion under contention with the credit
-       balance
+       balance. Release 1.2's test patch (``eco/``) adds the restart:
+       ``PROMO_LIMIT`` lowered while one partition's acknowledgments are
+       promoted around the write, with adaptive credits held. A waiting
+       acknowledgment in another partition then moves at once, and its
+       header at the router port gives the applied edge ``w``. Every
+       partition must count exactly the moves with ``d+1`` after ``w``,
+       read in both windows, and the write is moved against the traffic
+       until a move starts at ``w`` itself. Then a write of the value
+       already held, and a lone ``presetn``, after which the counts carry on
    * - ``saturation``
      - one class promoted until ``PROMOTIONS`` reaches 65,535 and holds
+       (with release 1.2's test patch, then a write of the limit already
+       held, after which every partition reads 0 and counts again)
    * - ``fence``
      - fences under load with delayed acknowledgments, ledger counts read
        with acknowledgments held back, a fence whose partition goes idle

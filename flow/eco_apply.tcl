@@ -20,6 +20,27 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 set rules $platform/rcx_patterns.rules
 set_extraction_rules_file $rules
 
+# The top routes over a partition wherever the released abstract left M6
+# free. A partition's ECO keeps its new wires out of the top's shapes there,
+# which the change list's keep-out boxes give; they leave with the route.
+set eco_top_layer $routing_top_layer
+set keep_out_obstructions {}
+proc add_keep_out {} {
+  global keep_out_obstructions
+  if {![info exists ::env(ECO_KEEP_OUT)]} { return 0 }
+  source $::env(ECO_KEEP_OUT)
+  set layer [[ord::get_db_tech] findLayer $eco_keep_out_layer]
+  set die [[block] getDieArea]
+  foreach box $eco_keep_out {
+    lassign [lmap value $box {dbu $value}] x0 y0 x1 y1
+    if {$x1 <= [$die xMin] || $x0 >= [$die xMax] || $y1 <= [$die yMin] || $y0 >= [$die yMax]} { continue }
+    lappend keep_out_obstructions [odb::dbObstruction_create [block] $layer \
+      [expr {max($x0, [$die xMin])}] [expr {max($y0, [$die yMin])}] [expr {min($x1, [$die xMax])}] \
+      [expr {min($y1, [$die yMax])}]]
+  }
+  return [llength $keep_out_obstructions]
+}
+
 set scenes $corners
 foreach corner $corners {
   lappend scenes shift_$corner
@@ -122,7 +143,7 @@ proc legalize_changed {cells} {
 # Legalizes what changed since a snapshot, with the other cells locked, and
 # routes every net whose pins changed or moved since then anew; gives the nets
 proc route_changes {cells nets} {
-  global out routing_top_layer repairs
+  global out eco_top_layer repairs
   legalize_changed $cells
   set touched [dict create]
   foreach inst [[block] getInsts] {
@@ -155,7 +176,7 @@ proc route_changes {cells nets} {
 
   # An ECO route can stop on a pin without access (DRT-1231) on a net that the
   # ECO did not touch; the record then says that every signal net was routed again.
-  if {[catch {detailed_route -top_routing_layer $routing_top_layer -output_drc $out/eco_apply.drc.rpt} message]} {
+  if {[catch {detailed_route -top_routing_layer $eco_top_layer -output_drc $out/eco_apply.drc.rpt} message]} {
     if {![string match *DRT-1231* $message]} {
       error $message
     }
@@ -167,7 +188,7 @@ proc route_changes {cells nets} {
         lappend rerouted [$net getName]
       }
     }
-    detailed_route -top_routing_layer $routing_top_layer -output_drc $out/eco_apply.drc.rpt
+    detailed_route -top_routing_layer $eco_top_layer -output_drc $out/eco_apply.drc.rpt
     lappend repairs "routing: DRT-1231 on the incremental route, so every signal net was routed again"
   }
   return $rerouted
@@ -250,6 +271,7 @@ if {$edited} {
     }
   }
 
+  set keep_out_count [add_keep_out]
   set rerouted [route_changes $routed_cells $routed_nets]
 
   # The extracted route can read slower than the estimates. New cells on a
@@ -289,6 +311,9 @@ if {$edited} {
 
   filler_placement $filler_masters
   global_connect
+  foreach obstruction $keep_out_obstructions {
+    odb::dbObstruction_destroy $obstruction
+  }
 }
 
 check_placement -verbose
@@ -353,6 +378,9 @@ puts $record "\nSlew and capacitance violations with the test inputs released:\
   [join [lmap {when figures} $stages {string cat [dict get $figures test_inputs] " " $when}] {, }]"
 if {![dict get $after fanout_limit]} {
   puts $record "No fanout limit is set by the constraints or the libraries, so fanout counts no violation."
+}
+if {[info exists keep_out_count]} {
+  puts $record "\nThe new wires were kept out of $keep_out_count shapes of the top's wiring over the partition"
 }
 puts $record "\nFill taken out and put back: $fillers_removed cells"
 puts $record "Cells resized: [llength $resized]"

@@ -20,6 +20,23 @@ gds = "build/eco/tree/build/niu/final.gds"
 start = "build/niu/final.v"
 keep = ["ports", "netlist", "clock_tree", "logic"]
 
+# The bench's run beyond the twelve that the design description may list, from the
+# patched testbench
+[[extra_bench]]
+top = "niu_tb"
+files = [
+  "build/eco/tree/tb/niu_ref_pkg.sv",
+  "tb/scoreboard_pkg.sv",
+  "tb/core_driver.sv",
+  "tb/router_model.sv",
+  "tb/mesh_model.sv",
+  "tb/apb_driver.sv",
+  "tb/jtag_driver.sv",
+  "build/eco/tree/tb/niu_tb.sv",
+]
+inc = ["tb"]
+plusargs = ["+test=reset_run_write"]
+
 # Modes
 [[mode]]
 name = "func"

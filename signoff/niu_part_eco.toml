@@ -54,6 +54,34 @@ except = ["_36761_", "_36762_", "_36763_", "_36764_", "_36765_", "_36766_", "_36
   "_37685_", "_37686_", "_37687_", "_37688_", "_37689_", "_37690_", "_37691_", "_59876_", "rebuffer3782",
   "remap3490", "remap3507", "remap3517"]
 
+# The bench's run beyond the twelve that the design description may list, from the
+# patched testbench
+[[extra_bench]]
+top = "niu_tb"
+files = [
+  "rtl/apb_regs.sv",
+  "rtl/cfg_bridge.sv",
+  "rtl/credit_tracker.sv",
+  "rtl/inj_arbiter.sv",
+  "rtl/jtag_tap.sv",
+  "rtl/ledger.sv",
+  "rtl/ledger_bank.sv",
+  "rtl/mbist_ctrl.sv",
+  "rtl/port_mux.sv",
+  "rtl/reset_sync.sv",
+  "rtl/niu.sv",
+  "build/eco/tree/tb/niu_ref_pkg.sv",
+  "tb/scoreboard_pkg.sv",
+  "tb/core_driver.sv",
+  "tb/router_model.sv",
+  "tb/mesh_model.sv",
+  "tb/apb_driver.sv",
+  "tb/jtag_driver.sv",
+  "build/eco/tree/tb/niu_tb.sv",
+]
+inc = ["tb"]
+plusargs = ["+test=reset_run_write"]
+
 # Modes
 [[mode]]
 name = "func"

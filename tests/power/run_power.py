@@ -367,6 +367,14 @@ READ_FILES = set(BENCH_FILES) | {"tb/clock_gates.svh", "Makefile", "flow/power.t
 
 
 def git_state():
+    # A patched copy of the repository (the ECO's) has no git; it names its source.
+    source = ROOT / "eco_source.txt"
+    if not (ROOT / ".git").exists() and source.exists():
+        words = source.read_text().split()
+        if not words:
+            fail(f"{source} names no commit")
+        return {"commit": " ".join(words), "changed": []}
+
     def git(*words):
         result = subprocess.run(["git", "--no-optional-locks", *words], cwd=ROOT, capture_output=True, text=True)
         if result.returncode != 0:
