@@ -834,7 +834,7 @@ ci-early-top: $(BUILD)/$(TOP)/place.done
 # The whole sign-off, one level at a time, then the project's own scripts;
 # then the same for release 1.2's ECO of both levels
 signoff: signoff-part signoff-top own-checks eco-base-hash eco-selftests eco-signoff-part eco-signoff-top eco-own-checks \
-  eco-top-layout eco-port-signature eco-picture
+  eco-top-layout eco-lef-compare eco-port-signature eco-picture
 
 signoff-part: route-part handoff
 	$(SIGNOFF) run signoff/$(PART).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
@@ -872,6 +872,19 @@ eco-own-checks: eco-route
 # its final databases are in eco/base.sha256.
 eco-base-hash: route-part route-top
 	cd $(BUILD) && sha256sum -c $(CURDIR)/eco/base.sha256
+
+# Abstracts of the ECO against the released ones: size and pins must agree;
+# the obstructions are reported by layer
+.PHONY: eco-lef-compare
+eco-lef-compare: handoff eco-handoff
+	@for level in $(LEVELS); do \
+	  $(PYTHON) flow/lef_compare.py $(HANDOFF)/$$level/$$level.lef $(ECO_TREE)/build/handoff/$$level/$$level.lef \
+	    || exit 1; echo; done
+	@mkdir -p $(ECO_BAD) && sed '0,/^    PORT$$/{/^    PORT$$/{n;n;s/RECT  *\([0-9.]*\) /RECT 0.001 /}}' \
+	  $(HANDOFF)/$(PART)/$(PART).lef > $(ECO_BAD)/pin.lef
+	@if $(PYTHON) flow/lef_compare.py $(HANDOFF)/$(PART)/$(PART).lef $(ECO_BAD)/pin.lef > $(ECO_BAD)/pin.txt; then \
+	  echo "lef_compare passed an abstract with one pin shape moved"; exit 1; fi
+	@grep -m1 "DIFFERS pins" $(ECO_BAD)/pin.txt && echo "lef_compare rejects an abstract with one pin shape moved as it must"
 
 # The top's ECO leaves its layout as released: its final DEF must equal the
 # released one
