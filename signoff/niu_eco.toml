@@ -68,6 +68,8 @@ model = ["tb/models/fakeregfile_64x64.v"]
 
 [[macro]]
 name = "niu_part"
+# judged by the partition's own ECO run
+report = "build/signoff/niu_part_eco/report.json"
 lef = "build/eco/tree/build/niu_part/niu_part.lef"
 gds = "build/eco/tree/build/niu_part/final.gds"
 lib = { slow = "build/eco/tree/build/niu_part/niu_part_ss.lib", typical = "build/eco/tree/build/niu_part/niu_part_tt.lib", fast = "build/eco/tree/build/niu_part/niu_part_ff.lib" }
@@ -481,7 +483,8 @@ sources.VSS = [
 
 # ECO targets: the top takes the partition's new views and GDS and changes
 # nothing of its own unless its ECO stage repairs a miss, which the record
-# then lists.
+# then lists. Moved cells and rerouted nets are not measured from a netlist
+# start; make eco-top-layout requires the final DEF to equal the released one.
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -494,10 +497,3 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 0
