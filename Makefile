@@ -926,7 +926,10 @@ eco-selftests: route-part route-top
 	@echo "eco_diff stops without its solver as it must"
 
 # Partition port signatures of the twelve released bench runs, of release
-# 1.1's RTL (from its commit) against the patched copy's
+# 1.1's RTL (from its commit) against the patched copy's. The change lets a
+# PROMOTIONS read after a PROMO_LIMIT write return another count, so the
+# signatures are compared with the data of PROMOTIONS reads left out, and the
+# runs where the full signature differs are counted.
 ECO_PORTS_DIR := $(ECO_DIR)/ports
 RELEASE_1_1 := 7488ac9
 
@@ -939,7 +942,8 @@ eco-port-signature: eco-tree
 	  after=$$?; wait $$!; before=$$?; tail -n 3 $(ECO_PORTS_DIR)/before.log $(ECO_PORTS_DIR)/after.log; \
 	  [ $$before -eq 0 ] && [ $$after -eq 0 ] || { echo "eco-port-signature: a run did not finish"; exit 1; }
 	$(PYTHON) tests/ports/run_signature.py --compare $(ECO_PORTS_DIR)/before/signatures.json \
-	  $(ECO_PORTS_DIR)/after/signatures.json > $(ECO_PORTS_DIR)/compare.txt; status=$$?; tail -1 $(ECO_PORTS_DIR)/compare.txt; \
+	  $(ECO_PORTS_DIR)/after/signatures.json --masked > $(ECO_PORTS_DIR)/compare.txt; status=$$?; \
+	  grep -c "same but PROMOTIONS reads" $(ECO_PORTS_DIR)/compare.txt || true; tail -1 $(ECO_PORTS_DIR)/compare.txt; \
 	  exit $$status
 
 # A run of the held bench that fails only on a listed miss is told apart from

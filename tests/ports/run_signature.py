@@ -14,7 +14,7 @@ sys.path.insert(0, str(ROOT / "tools"))
 import run_bench  # noqa: E402
 
 SIGNATURE = "tests/ports/port_signature.sv"
-LINE = re.compile(r"^PORTSIG (\S+) edges (\d+) signature ([0-9a-f]{16})$")
+LINE = re.compile(r"^PORTSIG (\S+) edges (\d+) signature ([0-9a-f]{16}) masked ([0-9a-f]{16})$")
 
 
 def rtl_files(tree):
@@ -61,13 +61,13 @@ def run_all(simulator, out):
         lines = [LINE.match(line.strip()) for line in text if line.startswith("PORTSIG")]
         if not lines or None in lines:
             sys.exit(f"{name}: no signature, or an unparsed PORTSIG line, in {log_path}")
-        results[name] = {"passed": passed, "listed": listed, "ports": {m.group(1): [int(m.group(2)), m.group(3)] for m in lines}}
+        results[name] = {"passed": passed, "listed": listed, "ports": {m.group(1): [int(m.group(2)), m.group(3), m.group(4)] for m in lines}}
         state = "PASS" if passed else f"FAIL listed: {' '.join(listed)}" if listed else "FAIL"
         print(f"{name:28s} {state} {len(lines)} partitions")
     return results
 
 
-def compare(first, second):
+def compare(first, second, masked=False):
     a = json.loads(Path(first).read_text())
     b = json.loads(Path(second).read_text())
     differ = 0
@@ -92,10 +92,17 @@ def compare(first, second):
             differ += 1
             continue
         for part in sorted(a[run]["ports"]):
-            same = a[run]["ports"][part] == b[run]["ports"][part]
+            first_entry, second_entry = a[run]["ports"][part], b[run]["ports"][part]
+            if len(first_entry) != 3 or len(second_entry) != 3:
+                print(f"{run}: a result file without both signatures")
+                return 1
+            full = first_entry[:2] == second_entry[:2]
+            rest = first_entry[0] == second_entry[0] and first_entry[2] == second_entry[2]
+            same = rest if masked else full
             differ += not same
-            edges, signature = b[run]["ports"][part]
-            print(f"{run:28s} {part.split('.')[-2]:8s} {edges:8d} edges  {'same' if same else 'DIFFERENT'}  {signature}")
+            edges, signature, other = second_entry
+            state = "same" if full else "same but PROMOTIONS reads" if rest else "DIFFERENT"
+            print(f"{run:28s} {part.split('.')[-2]:8s} {edges:8d} edges  {state:26s} {signature} {other}")
     print(f"{listed} runs failing only on listed misses")
     print(f"{differ} differences")
     return 1 if differ else 0
@@ -106,11 +113,12 @@ def main():
     parser.add_argument("--tree", help="checkout whose rtl/ and designs/niu.json are simulated")
     parser.add_argument("--out", help="build and result folder")
     parser.add_argument("--compare", nargs=2, metavar="JSON", help="compare two result files")
+    parser.add_argument("--masked", action="store_true", help="compare with the data of PROMOTIONS reads left out")
     parser.add_argument("--clock-gates", type=int, help="the tree's own count of clock gates, where it is not the "
                         "specification's (another release)")
     args = parser.parse_args()
     if args.compare:
-        return compare(*args.compare)
+        return compare(*args.compare, masked=args.masked)
     if not args.tree or not args.out:
         parser.error("--tree and --out, or --compare")
     out = Path(args.out).resolve()
