@@ -325,6 +325,55 @@ one for the block (``niu``). A clean checkout builds them with
        ``niu_part_<mode>_<corner>.sdc``
      - the same for the block, ``niu_<mode>_<corner>.sdc``
 
+Release 1.2
+~~~~~~~~~~~
+
+Release 1.2 is an ECO of the partition on release 1.1's routed databases
+(``eco/``): a ``PROMO_LIMIT`` write now restarts ``PROMOTIONS``. ``make
+eco-handoff`` builds its views into ``build/eco/tree/build/handoff/``, in
+the same folders and names as above. The ports, the register map and the
+outline are those of release 1.1. An integrator takes again:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - View
+     - ``niu_part``
+     - ``niu``
+   * - GDS
+     - new: 477 cells added, 318 removed, 1,124 nets routed again or
+       changed
+     - new: the block's own layout is unchanged (its DEF equals release
+       1.1's), and the four partitions are merged in from the new GDS
+   * - Netlist
+     - new
+     - new, because it holds the partition's module; the top's module is
+       unchanged
+   * - Liberty
+     - new, by corner
+     - new, by corner, since the models hold the partition's
+   * - SPEF
+     - new
+     - unchanged (byte for byte in the build of this release)
+   * - SDC
+     - regenerate, same constraints
+     - regenerate, same constraints
+   * - LEF
+     - same size and pins, obstructions changed below M6 and on the
+       threshold implant layers, and on M6 where the ECO's wires avoid the
+       top's (see below)
+     - same size, pins and obstructions
+
+``make eco-lef-compare`` compares the abstracts. For the partition it finds
+the same size and the same 686 pins (names, directions, uses and shapes),
+and obstructions that differ on M2 to M6 and on the implant layers, because
+the new cells and wires change the merged shapes. The top's routing over
+the partition was left as released: the partition's new wires were kept out
+of every M6 shape of the top over its four places, and the top's ECO
+sign-off traces the merged GDS (``lvs``, ``routing``) with no short. A
+block that places the partition elsewhere must take its LEF again.
+
 Constraints
 ~~~~~~~~~~~
 

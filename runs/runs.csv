@@ -116,3 +116,5 @@ route_top_22_final,niu,synthesis of 736fb79,final,43.8,0.0,21.9,,0,20417,73.3,34
 route_top_23_global_route,niu,synthesis of 1993374,global_route,14.1,0.0,18.6,0,0,21475,73.5,340.740 x 222.210,staging_recovery.rst,228.8,0.0,0.0,5.1,0.0,,2876.4,
 route_top_23_detailed_route,niu,synthesis of 1993374,detailed_route,47.4,0.0,16.0,,0,21475,73.5,340.740 x 222.210,staging_recovery.rst,253.9,0.0,0.0,4.2,0.0,0,2876.4,
 route_top_23_final,niu,synthesis of 1993374,final,53.3,0.0,15.2,,0,21475,73.5,340.740 x 222.210,staging_recovery.rst,257.5,0.0,0.0,3.5,0.0,0,2876.4,510.0
+eco_part_1,niu_part,synthesis of 7488ac9 with eco/rtl.patch,final,18.1,0.0,46.5,,0,43272,68.2,74.682 x 173.880,eco_release_1_2.rst,77.9,0.0,0.0,13.8,0.0,0,6315.3,313.6
+eco_top_1,niu,synthesis of 7488ac9 with eco/rtl.patch,final,53.3,0.0,15.2,,0,21475,73.5,340.740 x 222.210,eco_release_1_2.rst,257.5,0.0,0.0,3.5,0.0,0,2876.4,510.0
