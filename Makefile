@@ -216,7 +216,7 @@ $(ECO_DIR)/tree.done: $(ECO_DIR)/tree.inputs
 	rm -rf $(ECO_DIR)/copy && mkdir -p $(ECO_DIR)/copy $(ECO_TREE)/build
 	$(repository_files) | rsync -a --files-from=- . $(ECO_DIR)/copy/
 	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_DIR)/copy < $$patch || exit 1; done
-	{ git rev-parse --short HEAD; git diff --quiet HEAD -- . || echo "with uncommitted changes"; \
+	{ git rev-parse --short HEAD; git diff --quiet HEAD -- . ':!runs' || echo "with uncommitted changes"; \
 	  echo "and the patches of eco/"; } | tr '\n' ' ' > $(ECO_DIR)/copy/eco_source.txt
 	rsync -rlp --checksum --delete --exclude=/build/ $(ECO_DIR)/copy/ $(ECO_TREE)/
 	cp $< $@

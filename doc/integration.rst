@@ -342,8 +342,8 @@ outline are those of release 1.1. An integrator takes again:
      - ``niu_part``
      - ``niu``
    * - GDS
-     - new: 477 cells added, 318 removed, 1,124 nets routed again or
-       changed
+     - new: 477 cells added, 318 removed, 1,124 nets routed again, added
+       or removed
      - new: the block's own layout is unchanged (its DEF equals release
        1.1's), and the four partitions are merged in from the new GDS
    * - Netlist
@@ -360,15 +360,18 @@ outline are those of release 1.1. An integrator takes again:
      - regenerate, same constraints
      - regenerate, same constraints
    * - LEF
-     - same size and pins, obstructions changed below M6 and on the
-       threshold implant layers, and on M6 where the ECO's wires avoid the
-       top's (see below)
-     - same size, pins and obstructions
+     - same size and pins; obstructions changed on M4, M6 and the
+       threshold implant layers (see below)
+     - same size, pins and obstructions (every layer)
 
-``make eco-lef-compare`` compares the abstracts. For the partition it finds
-the same size and the same 686 pins (names, directions, uses and shapes),
-and obstructions that differ on M2 to M6 and on the implant layers, because
-the new cells and wires change the merged shapes. The top's routing over
+``make eco-lef-compare`` compares the abstracts (run 6 of the release
+record). For the block it finds the same size, the same 1,817 pins and the
+same obstructions on every layer, so the block's LEF need not be taken
+again. For the partition it finds the same size and the same 686 pins
+(names, directions, uses and shapes); its obstructions on M1, M2, M3 and
+M5 are the same, and those on M4 (39 rectangles gone, 26 new), M6 (31
+gone, 40 new) and the implant layers differ, because the new cells and
+wires change the merged shapes. The top's routing over
 the partition was left as released: the partition's new wires were kept out
 of every M6 shape of the top over its four places, and the top's ECO
 sign-off traces the merged GDS (``lvs``, ``routing``) with no short. A

@@ -141,7 +141,38 @@ release 1.1's (``make eco-top-layout``).
 Sign-off
 --------
 
-RUN6_SIGNOFF
+Run 6 (``runs/signoff_release.rst``) signed off both ECO configurations
+from the clean clone, and ``signoff run --release`` passed on them::
+
+   SIGNOFF PASS niu_part_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS niu_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+   SIGNOFF PASS niu_part_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults   (--release)
+   SIGNOFF PASS niu_eco: 31 passed; not applicable: antenna, rebuilt, faults                 (--release)
+
+.. list-table:: ECO targets, bounded before the run from the change list
+   :header-rows: 1
+
+   * - Figure
+     - Bound
+     - ``niu_part_eco``
+   * - cells_added
+     - 477 to 588 (the cones and their read buffers, plus one hold buffer
+       a changed register)
+     - 477
+   * - cells_removed
+     - 318
+     - 318
+   * - cells_resized, cells_moved
+     - 0
+     - 0, 0
+   * - nets_rerouted
+     - at most 1,484 (742 nets change pins, and as many neighbours)
+     - 1,124
+
+The top's goals (no cell added, removed or resized) passed with 0, 0 and
+0. The ``promotion`` and ``saturation`` runs of the patched testbench,
+which hold the restart to the specification, passed in sign-off's bench
+and in its gate simulation of both netlists.
 
 Not checked
 -----------

@@ -463,3 +463,90 @@ folder of its own, and the ``record`` check compared every figure with the
    SIGNOFF PASS niu_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    PASS  record       17 of 17 items passed, 0 s     (niu)
    SIGNOFF PASS niu: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Run 6: commit 5c8e5dc (release 1.2)
+-----------------------------------
+
+Run 6 is the release run of release 1.2: release 1.1's base and the ECO of
+``eco/`` (``runs/eco_release_1_2.rst``). ``make signoff`` now builds and
+signs off the base, then the ECO of both levels, and runs the project's
+scripts on each. It passed from the clean clone in 9,725 s (162 minutes),
+with other jobs on the machine for its first 15 minutes and the release
+bars beside its last 50::
+
+   SIGNOFF PASS niu_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS niu: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   niu_part/final.odb: OK
+   niu/final.odb: OK
+   SIGNOFF PASS niu_part_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS niu_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+   ok   standard-cell idle/full 11.3% (limit 15%), with SRAMs 16.4%
+   ok   standard-cell one_core/full 38.7% (limit 40%), with SRAMs 36.8%
+   PASS: 36 chains of niu shift with their traced length and polarity
+   PASS: niu_ss within 4.0 ps of the block at every port and clock
+   PASS: 24 hand-off files give the flow's figures and constraints
+   eco-top-layout: the top's final DEF is the released one
+   0 differences
+   picture_mark: 477 cells marked in runs/niu_part_eco.png
+   make signoff rc 0 after 9725 s
+
+The lines from ``ok`` on are those of the ECO's own checks in the patched
+copy (the base's passed the same way). The base databases have release
+1.1's hashes, so the base's figures are run 5's. ``signoff run --release``
+on the ECO configurations, on the same databases: ``SIGNOFF PASS
+niu_part_eco: 30 passed`` (1,131 s) and ``SIGNOFF PASS niu_eco: 31
+passed`` (1,904 s), record included. They ran beside the last hour of the
+ECO's scripts, not beside another sign-off.
+
+.. list-table:: Run 6, sign-off figures of the ECO
+   :header-rows: 1
+
+   * - Figure
+     - ``niu_part_eco`` (``eco_part_1``)
+     - ``niu_eco`` (``eco_top_1``)
+   * - Setup slack, SS (func)
+     - +33.8 ps (release 1.1: +46.5)
+     - +47.2 ps (+47.2)
+   * - Hold slack, FF (every mode)
+     - +11.2 ps (+11.1)
+     - +3.7 ps (+3.7)
+   * - Cells added, removed, resized, moved (``[frozen]``)
+     - 477, 318, 0, 0
+     - 0, 0, 0 (moved not measured from a netlist start)
+   * - Nets routed again (goal at most 1,484)
+     - 1,124
+     - not measured; DEF equal to release 1.1's
+   * - Placed cells, utilization
+     - 43,272, 68.2%
+     - 21,475, 73.5%
+   * - Clock latency, skew (sign-off)
+     - 312.9 ps, 25.0 ps
+     - 514.7 ps, 18.0 ps
+   * - Power (sign-off, TT)
+     - 12.84 mW
+     - 61.31 mW
+   * - Mutants caught, all / control
+     - 90% / 95%
+     - 90% / 85%
+   * - Gate simulation (twelve runs, four starts, two netlists)
+     - 24 of 24
+     - 24 of 24
+
+The project's scripts on the ECO: flow gate, equivalence of the synthesized
+and final netlists with the patched RTL (eqcheck), scan shift through 8 and
+36 chains, the four-state reset runs, the clock report, power of the three
+workloads (61.32, 23.72 and 6.91 mW for the unit), IR at 1 and 1.25 times
+full load (partition 0.52%, top 1.32% at 1.25 times), SLVT share, flat
+timing (+33.7 ps setup at SS, +2.3 ps hold at FF), the Liberty check and
+the hand-off constraint check all passed, each with its self-test. The
+port signatures of the thirteen bench runs equal release 1.1's with the
+data of PROMOTIONS reads left out; the full signature differs in the
+``promotion`` and ``reset`` runs (8 partition copies), which read the count
+after a ``PROMO_LIMIT`` write. The floorplan check and the ECO stage's
+self-test were run on the base only (the ECO makes no placed or routed
+database of its own to read).
+
+Flat timing's FF hold fell from +3.5 to +2.3 ps, on a path inside the top
+(``u_arbiter.grant_vc_q`` to the ledger's scan input), which the ECO did
+not touch; the partitions' new Liberty moved the top's clock balance by a
+picosecond. It is the thinnest margin of the release.
