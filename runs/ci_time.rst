@@ -52,3 +52,10 @@ and the flow now includes the ECO stage and its self-test.
 A clean-clone run of ``.ci/run`` at b01ef55 (release 1.1, commit 7488ac9,
 with its records), with an empty ``HOME`` and nothing else running, passed
 in 644 s (10.7 minutes).
+
+A clean-clone run of ``.ci/run`` at 08944f0 (release 1.2, commit 5c8e5dc,
+with its records), with an empty ``HOME``, passed in 869 s (14.5 minutes),
+beside a four-thread build of the testbench. CI now also builds release
+1.2's ECO through its routing (patched synthesis, the netlist comparison
+with its SMT proofs, the ECO stage at both levels, GDS and views) and
+proves the ECO's netlists equal to the patched RTL.
