@@ -174,6 +174,15 @@ The top's goals (no cell added, removed or resized) passed with 0, 0 and
 which hold the restart to the specification, passed in sign-off's bench
 and in its gate simulation of both netlists.
 
+The project's runner on the patched copy (``python3 tools/run_bench.py`` in
+``build/eco/tree``, patched RTL and testbench, Verilator, four threads,
+after run 6 at 08944f0) passed every run::
+
+    test=promotion           PASS    0.5 s
+    test=saturation          PASS    4.5 s
+    test=reset_run_write     PASS    0.6 s
+    total 8.1 s, 0 failing, of them 0 only on listed misses
+
 Not checked
 -----------
 
