@@ -165,6 +165,40 @@ package niu_ref_pkg;
     return 0;
   endfunction
 
+  // PROMOTIONS counts the moves whose first edge d+1 comes after the edge w
+  // that applies the last PROMO_LIMIT write (or rst_n), and holds at 65,535.
+  localparam longint PROMOTIONS_MAX = 65535;
+
+  // A move's header reaches the router port four edges after d+1 when its
+  // escape request meets no other: request from d+2, grant, partition flit
+  // and port register. A packet that has already waited past a lowered limit
+  // drops its request at w+2, because the timer loads after w read the new
+  // limit, so its move starts at w+3. The bench takes w from such a packet's
+  // header and compares it with other moves' headers, so only their
+  // difference matters: d+1 - w = (header - its header) + 3.
+  localparam int MOVE_TO_PORT = 4;
+  localparam int LOWERED_LIMIT_MOVE = 3;
+
+  // escape packets of each partition when PROMO_LIMIT was last written
+  longint escape_at_restart [4] = '{default: 0};
+
+  function automatic bit move_counted(longint first_edge, longint write_edge);
+    return first_edge > write_edge;
+  endfunction
+
+  function automatic logic [15:0] promotions_reading(longint moves);
+    return (moves > PROMOTIONS_MAX) ? 16'hFFFF : 16'(moves);
+  endfunction
+
+  function automatic void restart_promotions(int part, longint escape_packets);
+    escape_at_restart[part] = escape_packets;
+  endfunction
+
+  // PROMOTIONS where every packet on an escape VC was moved there
+  function automatic logic [15:0] promotions_of_escapes(int part, longint escape_packets);
+    return promotions_reading(escape_packets - escape_at_restart[part]);
+  endfunction
+
   function automatic int core_total(int core);
     int total;
     total = 0;
