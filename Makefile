@@ -27,6 +27,7 @@ VIEW_CORNERS := ss tt ff
 STAGE_CORNERS := ss ff
 PART_LIBS := $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(PART)/$(PART)_$(corner).lib)
 PART_VIEWS := $(BUILD)/$(PART)/$(PART).lef $(PART_LIBS)
+PART_LATENCY := $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(PART)/$(PART)_$(corner).latency)
 BLOCK_VIEWS_$(PART) :=
 BLOCK_VIEWS_$(TOP) := $(abspath $(PART_VIEWS))
 PLAN_ARGS_$(TOP) := --partition-lef $(BUILD)/$(PART)/$(PART).lef
@@ -36,7 +37,7 @@ FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/floorplan_procs.tcl flow/taps.tcl f
 PLACE_SCRIPTS := flow/place.tcl flow/scan_stitch.tcl flow/report.tcl
 PICTURE_SCRIPTS := flow/picture.tcl flow/picture_scale.py
 
-.PHONY: floorplan-part floorplan-top place-part place-top abstract-part pictures check-floorplan FORCE
+.PHONY: boundary-slack hold-buffers floorplan-part floorplan-top place-part place-top abstract-part pictures check-floorplan FORCE
 .PHONY: cts-part cts-top groute-part groute-top route-part route-top views-part handoff clock-report
 .DELETE_ON_ERROR:
 
@@ -127,7 +128,7 @@ $(BUILD)/$(1)/stage_settings.tcl: flow/$(1).toml flow/stage_settings.py
 
 $(BUILD)/$(1)/cts.inputs: $(BUILD)/$(1)/place.done $(BUILD)/$(1)/clock_settings.tcl FORCE
 	@$(PYTHON) flow/stamp.py $$@ $(BUILD)/$(1)/place.done $(BUILD)/$(1)/clock_settings.tcl $(SDC_$(1)) $(SHIFT_SDC_$(1)) \
-	  $(COMMON_SCRIPTS) $(CTS_SCRIPTS) $(if $(BLOCK_VIEWS_$(1)),$(PART_VIEWS))
+	  $(COMMON_SCRIPTS) $(CTS_SCRIPTS) $(if $(BLOCK_VIEWS_$(1)),$(PART_VIEWS) $(PART_LATENCY))
 
 $(BUILD)/$(1)/cts.done: $(BUILD)/$(1)/cts.inputs
 	$$(call run_stage,$(1),cts,$(STAGE_CORNERS))
@@ -356,7 +357,7 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call views_rules,$(level))))
 
-$(PART_VIEWS): $(BUILD)/$(PART)/views.done
+$(PART_VIEWS) $(PART_LATENCY): $(BUILD)/$(PART)/views.done
 $(BUILD)/$(TOP)/$(TOP).lef $(TOP_LIBS): $(BUILD)/$(TOP)/views.done
 
 # Hand-off views of both levels. The top's netlist holds the partition's
@@ -657,6 +658,17 @@ clock-report: $(BUILD)/$(PART)/route.done $(BUILD)/$(TOP)/route.done $(BUILD)/$(
 	@sed -n '/^clock report/,$$p' $(BUILD)/$(PART)/clock_report.log
 	($(call run_stage,$(TOP),clock_report,$(STAGE_CORNERS)))
 	@sed -n '/^clock report/,$$p' $(BUILD)/$(TOP)/clock_report.log
+
+# Worst setup (SS) and hold (FF) of the paths across the partition boundary
+# at the top, by group, on the stage that STAGE names (the tree's by default)
+boundary-slack: $(BUILD)/$(TOP)/cts.done
+	($(call run_stage,$(TOP),boundary_slack,$(STAGE_CORNERS)))
+	@grep '^boundary' $(BUILD)/$(TOP)/boundary_slack.log
+
+# Hold buffers of each routed level, by the kind of path that they pad
+hold-buffers: $(BUILD)/$(PART)/route.done $(BUILD)/$(TOP)/route.done
+	$(foreach level,$(LEVELS),($(call run_stage,$(level),hold_buffers,$(STAGE_CORNERS))) && \
+	  grep '^hold buffers' $(BUILD)/$(level)/hold_buffers.log && ) true
 
 # The check holds each placed level to the floorplan and scan targets, and
 # must also reject the stored bad case and a copy of the placed partition

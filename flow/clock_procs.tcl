@@ -165,14 +165,42 @@ proc view_latency_ps {master corner side} {
   error "clock: no $side clock tree latency for $master at $corner"
 }
 
-# A hardened block's registers, as the top sees them: the clock pin's arrival
-# and the mean of the view's shortest and longest tree path, at one corner
+# Registers' mean clock arrival of a block from its clock pin, which its views
+# stage writes beside each corner's timing model
+proc view_register_latency_ps {corner} {
+  global block_libs
+  foreach path $block_libs {
+    if {![string match *_${corner}.lib $path]} { continue }
+    set handle [open [file rootname $path].latency]
+    set text [read $handle]
+    close $handle
+    if {[regexp {^clk (-?[0-9.]+)} $text -> value]} {
+      return $value
+    }
+    error "clock: unreadable latency beside $path: $text"
+  }
+  error "clock: no block view at $corner"
+}
+
+# A hardened block's registers, as the top sees them, at one corner: the clock
+# pin's arrival and either the registers' mean latency from the block's views
+# (balance point "registers") or the mean of the view's shortest and longest
+# tree path ("midpoint", releases 1.0 to 1.2)
 proc block_register_latency {inst clock corner} {
   set pin [get_pins "[string map {\\ {}} [$inst getName]]/clk"]
   lassign [arrival_ps $pin $clock $corner] early late
+  if {[info exists ::clock_balance_point] && $::clock_balance_point eq "registers"} {
+    return [expr {($early + $late) / 2 + [view_register_latency_ps $corner]}]
+  }
   set early [expr {$early + [view_latency_ps [[$inst getMaster] getName] $corner min]}]
   set late [expr {$late + [view_latency_ps [[$inst getMaster] getName] $corner max]}]
   return [expr {($early + $late) / 2}]
+}
+
+# Where the level's settings place the blocks' registers against its own, at one corner
+proc balance_offset_ps {corner} {
+  set name ::clock_balance_offset_${corner}_ps
+  return [expr {[info exists $name] ? [set $name] : 0}]
 }
 
 # Each block's clock pin is delayed, one buffer at a time, until its
@@ -186,7 +214,7 @@ proc balance_blocks {clock buffer_master} {
     if {![[$inst getMaster] isBlock] || [string match fakeregfile_* [[$inst getMaster] getName]]} { continue }
     set name [string map {\\ {}} [$inst getName]]
     set pads 0
-    set target [mean_latency $clock ss]
+    set target [expr {[mean_latency $clock ss] + [balance_offset_ps ss]}]
     set latency [block_register_latency $inst $clock ss]
     set before $latency
     while {$pads < 8} {
@@ -201,6 +229,28 @@ proc balance_blocks {clock buffer_master} {
       set previous $latency
       set latency [block_register_latency $inst $clock ss]
       set last_gain [expr {$latency - $previous}]
+    }
+    # A delay buffer moves the registers by 20 to 30 ps, so the last one is
+    # sized to bring them within a few ps of the target.
+    if {$pads > 0 && [info exists ::clock_trim_buffers]} {
+      set driver [[[[$inst findITerm clk] getNet] getFirstOutput] getInst]
+      set last [get_cells [string map {\\ {}} [$driver getName]]]
+      set best [[$driver getMaster] getName]
+      set best_error [expr {abs($target - $latency)}]
+      foreach master $::clock_trim_buffers {
+        replace_cell $last $master
+        detailed_placement
+        estimate_parasitics -placement
+        set trial [block_register_latency $inst $clock ss]
+        if {abs($target - $trial) < $best_error} {
+          set best $master
+          set best_error [expr {abs($target - $trial)}]
+        }
+      }
+      replace_cell $last $best
+      detailed_placement
+      estimate_parasitics -placement
+      set latency [block_register_latency $inst $clock ss]
     }
     puts [format "clock: %s registers %.1f -> %.1f ps at ss after %d delay buffers, the top's at %.1f" \
       $name $before $latency $pads $target]
@@ -224,4 +274,62 @@ proc input_port_buffers {} {
     }
   }
   return [list $nets $buffers]
+}
+
+# The delay buffers ahead of each block's clock pin are sized again on the
+# extracted wires. The tree stage balances on estimated wires, which put the
+# top's registers some 20 ps later than the routed tree has them, and at one
+# corner only: each buffer in turn takes the size that brings the worse of
+# the two corners closest to its target.
+proc block_balance_error {inst clock targets} {
+  set worst 0
+  dict for {corner target} $targets {
+    set worst [expr {max($worst, abs($target - [block_register_latency $inst $clock $corner]))}]
+  }
+  return $worst
+}
+
+proc trim_blocks {clock buffer_masters tolerance} {
+  set targets [dict create]
+  foreach corner {ss ff} {
+    dict set targets $corner [expr {[mean_latency $clock $corner] + [balance_offset_ps $corner]}]
+  }
+  set trimmed {}
+  foreach inst [[block] getInsts] {
+    if {![[$inst getMaster] isBlock] || [string match fakeregfile_* [[$inst getMaster] getName]]} { continue }
+    set name [string map {\\ {}} [$inst getName]]
+    set before [lmap corner {ss ff} {block_register_latency $inst $clock $corner}]
+
+    set chain {}
+    set driver [[$inst findITerm clk] getNet]
+    while {$driver ne "NULL" && [$driver getFirstOutput] ne "NULL"} {
+      set buffer [[$driver getFirstOutput] getInst]
+      if {![string match *_clk_delay* [$buffer getName]]} { break }
+      lappend chain $buffer
+      set driver [[$buffer findITerm A] getNet]
+    }
+
+    set error [block_balance_error $inst $clock $targets]
+    if {$error > $tolerance} {
+      foreach buffer $chain {
+        set cell [get_cells [string map {\\ {}} [$buffer getName]]]
+        set original [[$buffer getMaster] getName]
+        set best $original
+        foreach master $buffer_masters {
+          replace_cell $cell $master
+          set trial [block_balance_error $inst $clock $targets]
+          if {$trial < $error} {
+            set best $master
+            set error $trial
+          }
+        }
+        replace_cell $cell $best
+        if {$best ne $original} { lappend trimmed [$buffer getName] }
+      }
+    }
+    set after [lmap corner {ss ff} {block_register_latency $inst $clock $corner}]
+    puts [format "clock trim: %s registers %.1f / %.1f -> %.1f / %.1f ps at ss / ff, targets %.1f / %.1f, %d delay buffers" \
+      $name {*}$before {*}$after {*}[dict values $targets] [llength $chain]]
+  }
+  return $trimmed
 }

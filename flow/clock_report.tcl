@@ -18,6 +18,7 @@ set_propagated_clock [all_clocks]
 
 # Early and late arrival of a clock's rising edge at a pin, in ps
 puts "clock report: $level"
+set view_offsets [dict create]
 foreach clock [all_clocks] {
   set name [get_name $clock]
   set sources [get_full_name [get_property $clock sources]]
@@ -56,6 +57,13 @@ foreach clock [all_clocks] {
           puts [format "  %-5s %-3s %s tree by the view %6.1f to %6.1f ps, midpoint %6.1f, %+6.1f from the top's mean" \
             $name $corner [get_full_name $pin] $early $late [expr {($early + $late) / 2}] \
             [expr {($early + $late) / 2 - $mean}]]
+          if {$name eq "clk"} {
+            lassign [arrival_ps $pin $name $corner] early late
+            set registers [expr {($early + $late) / 2 + [view_register_latency_ps $corner] - $mean}]
+            dict set view_offsets [string map {\\ {}} [$inst getName]] $corner $registers
+            puts [format "  %-5s %-3s %s registers by the views %+6.1f ps from the top's mean" \
+              $name $corner [get_full_name $pin] $registers]
+          }
         }
       }
     }
@@ -197,6 +205,36 @@ foreach part_dir [lsort -unique $partition_dirs] {
       set part_mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
       puts [format "  clk   %-3s flat: %s registers %6d  mean %6.1f ps, %+6.1f from the top's mean" \
         $corner $instance [llength $values] $part_mean [expr {$part_mean - $top_mean}]]
+      dict set flat_offsets $instance $corner [expr {$part_mean - $top_mean}]
     }
   }
+}
+
+# The balance point: the views' figure and the flat top's must each lie within
+# the tolerance of the offset that the level's settings give
+if {[info exists clock_balance_blocks] && $clock_balance_blocks} {
+  if {![info exists flat_offsets] || ![dict size $view_offsets]} {
+    error "clock: no partition figures to judge the balance point by"
+  }
+  set misses 0
+  dict for {instance corners_seen} $flat_offsets {
+    dict for {corner flat} $corners_seen {
+      set target [balance_offset_ps $corner]
+      if {![dict exists $view_offsets $instance $corner]} {
+        error "clock: no view figure for $instance at $corner"
+      }
+      set view [dict get $view_offsets $instance $corner]
+      set state ok
+      if {abs($view - $target) > $clock_balance_tolerance_ps || abs($flat - $target) > $clock_balance_tolerance_ps} {
+        set state MISS
+        incr misses
+      }
+      puts [format "  balance %-4s %s %-3s settings %+6.1f, views %+6.1f, flat %+6.1f ps (tolerance %s)" \
+        $state $instance $corner $target $view $flat $clock_balance_tolerance_ps]
+    }
+  }
+  if {$misses} {
+    error "clock: $misses partition figures outside $clock_balance_tolerance_ps ps of the balance point"
+  }
+  puts "  balance: every partition within $clock_balance_tolerance_ps ps of the balance point at every corner"
 }

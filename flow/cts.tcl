@@ -78,6 +78,8 @@ source $flow_dir/timing.tcl
   estimate_parasitics -placement
 }
 
+write_stage 3_1_tree
+
 # Timing repair: setup first, then hold with the level's margin in both modes.
 # The shift scenes come after the last estimate and carry no wires until the
 # next one. The tree then looks about 120 ps shorter at FF in shift than in

@@ -171,6 +171,13 @@ foreach net [[block] getNets] {
 
 global_route -start_incremental
 
+# Partition clock pins against the top's registers, on extracted wires
+if {[info exists clock_balance_blocks] && $clock_balance_blocks} {
+  if {[llength [trim_blocks clk $clock_trim_buffers $clock_trim_tolerance_ps]]} {
+    set misses [eco_misses [eco_figures trimmed]]
+  }
+}
+
 # Change list
 source $out/eco_changes.tcl
 

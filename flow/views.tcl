@@ -56,3 +56,11 @@ set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
 write_timing_model -library_name ${level}_$corners -cell_name $level $out/${level}_$corners.lib
+
+# The model's tree paths end at the SRAM clock pins, tens of ps after the
+# registers, so the registers' mean clock arrival goes beside the model: the
+# top balances the partition's clock pin by it.
+source $flow_dir/clock_procs.tcl
+set handle [open $out/${level}_$corners.latency w]
+puts $handle [format "clk %.1f" [mean_latency clk $corners]]
+close $handle
