@@ -34,7 +34,7 @@ PLAN_ARGS_$(TOP) := --partition-lef $(BUILD)/$(PART)/$(PART).lef
 
 COMMON_SCRIPTS := flow/common.tcl flow/platform.tcl flow/timing.tcl
 FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/floorplan_procs.tcl flow/taps.tcl flow/scan_swap.tcl
-PLACE_SCRIPTS := flow/place.tcl flow/scan_stitch.tcl flow/report.tcl
+PLACE_SCRIPTS := flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl flow/report.tcl
 PICTURE_SCRIPTS := flow/picture.tcl flow/picture_scale.py
 
 .PHONY: boundary-slack hold-buffers floorplan-part floorplan-top place-part place-top abstract-part pictures check-floorplan FORCE
@@ -63,7 +63,7 @@ cd $(BUILD)/$(1) && FLOW_DIR=$(CURDIR)/flow LEVEL=$(1) OUT=$(CURDIR)/$(BUILD)/$(
   SHIFT_SDC=$(abspath $(SHIFT_SDC_$(1))) \
   SETTINGS_TCL=$(CURDIR)/$(BUILD)/$(1)/settings.tcl PLAN_TCL=$(CURDIR)/$(BUILD)/$(1)/plan.tcl \
   BLOCK_VIEWS="$(BLOCK_VIEWS_$(1))" CORNERS="$(3)" CLOCK_SETTINGS_TCL=$(CURDIR)/$(BUILD)/$(1)/clock_settings.tcl \
-  STAGE_SETTINGS_TCL=$(CURDIR)/$(BUILD)/$(1)/stage_settings.tcl \
+  STAGE_SETTINGS_TCL=$(CURDIR)/$(BUILD)/$(1)/stage_settings.tcl SPARE_SETTINGS_TCL=$(CURDIR)/$(BUILD)/$(1)/spare_settings.tcl \
   $(PNR) $(CURDIR)/flow/$(2).tcl > $(2)$(4).log 2>&1 || { tail -30 $(2)$(4).log; exit 1; }
 endef
 
@@ -83,8 +83,13 @@ $(BUILD)/$(1)/floorplan.done: $(BUILD)/$(1)/floorplan.inputs
 	$$(call run_stage,$(1),floorplan)
 	cp $$< $$@
 
-$(BUILD)/$(1)/place.inputs: $(BUILD)/$(1)/floorplan.done FORCE
-	@$(PYTHON) flow/stamp.py $$@ $(BUILD)/$(1)/floorplan.done $(SDC_$(1)) $(COMMON_SCRIPTS) $(PLACE_SCRIPTS)
+$(BUILD)/$(1)/spare_settings.tcl: flow/$(1).toml flow/stage_settings.py
+	@mkdir -p $$(@D)
+	@$(PYTHON) flow/stage_settings.py flow/$(1).toml $$@ spares
+
+$(BUILD)/$(1)/place.inputs: $(BUILD)/$(1)/floorplan.done $(BUILD)/$(1)/spare_settings.tcl FORCE
+	@$(PYTHON) flow/stamp.py $$@ $(BUILD)/$(1)/floorplan.done $(BUILD)/$(1)/spare_settings.tcl $(SDC_$(1)) \
+	  $(COMMON_SCRIPTS) $(PLACE_SCRIPTS)
 
 $(BUILD)/$(1)/place.done: $(BUILD)/$(1)/place.inputs
 	$$(call run_stage,$(1),place)
@@ -108,11 +113,12 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 # final database; then the GDS, the partition's views, pictures of the routed
 # levels and the hand-off. Each stage is stamped by its inputs as above.
 
-CTS_SCRIPTS := flow/cts.tcl flow/clock_procs.tcl flow/stage_report.tcl
-GROUTE_SCRIPTS := flow/groute.tcl flow/clock_procs.tcl flow/stage_report.tcl flow/route_procs.tcl
-ROUTE_SCRIPTS := flow/route.tcl flow/clock_procs.tcl flow/stage_report.tcl flow/route_procs.tcl
-ECO_SCRIPTS := flow/eco.tcl flow/eco_changes.py flow/clock_procs.tcl flow/stage_report.tcl flow/route_procs.tcl
-ROUTED_PICTURE_SCRIPTS := flow/picture_routed.tcl flow/picture_scale.py
+CTS_SCRIPTS := flow/cts.tcl flow/clock_procs.tcl flow/stage_report.tcl flow/spare_procs.tcl
+GROUTE_SCRIPTS := flow/groute.tcl flow/clock_procs.tcl flow/stage_report.tcl flow/route_procs.tcl flow/spare_procs.tcl
+ROUTE_SCRIPTS := flow/route.tcl flow/clock_procs.tcl flow/stage_report.tcl flow/route_procs.tcl flow/spare_procs.tcl
+ECO_SCRIPTS := flow/eco.tcl flow/eco_changes.py flow/clock_procs.tcl flow/stage_report.tcl flow/route_procs.tcl \
+  flow/spare_procs.tcl
+ROUTED_PICTURE_SCRIPTS := flow/picture_routed.tcl flow/picture_mark.py
 GDS_ALLOW_EMPTY := fakeregfile_.*
 BLOCK_GDS_$(PART) :=
 BLOCK_GDS_$(TOP) := $(BUILD)/$(PART)/final.gds
@@ -179,11 +185,11 @@ $(BUILD)/$(1)/routed_picture.inputs: $(BUILD)/$(1)/route.done FORCE
 	@$(PYTHON) flow/stamp.py $$@ $(BUILD)/$(1)/route.done $(ROUTED_PICTURE_SCRIPTS) Makefile
 
 runs/$(1)_routed.png: $(BUILD)/$(1)/routed_picture.inputs
-	cd $(BUILD)/$(1) && QT_QPA_PLATFORM=offscreen DEF=final.def PNG=routed_full.png WIDTH=$(RENDER_WIDTH_$(1)) \
-	  BLOCK_VIEWS="$(BLOCK_VIEWS_$(1))" $(OPENROAD) -no_init -exit $(CURDIR)/flow/picture_routed.tcl \
-	  > routed_picture.log 2>&1 || { tail -20 routed_picture.log; exit 1; }
-	$(KLAYOUT) -zz -rd source=$(BUILD)/$(1)/routed_full.png -rd target=$$@ -rd width=$(PICTURE_WIDTH_$(1)) \
-	  -r flow/picture_scale.py
+	cd $(BUILD)/$(1) && QT_QPA_PLATFORM=offscreen DEF=final.def PNG=routed_full.png MARKS=spare_marks.txt \
+	  WIDTH=$(RENDER_WIDTH_$(1)) BLOCK_VIEWS="$(BLOCK_VIEWS_$(1))" $(OPENROAD) -no_init -exit \
+	  $(CURDIR)/flow/picture_routed.tcl > routed_picture.log 2>&1 || { tail -20 routed_picture.log; exit 1; }
+	$(KLAYOUT) -zz -rd source=$(BUILD)/$(1)/routed_full.png -rd marks=$(BUILD)/$(1)/spare_marks.txt -rd target=$$@ \
+	  -rd width=$(PICTURE_WIDTH_$(1)) -r flow/picture_mark.py
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call route_rules,$(level))))
@@ -199,7 +205,7 @@ $(foreach level,$(LEVELS),$(eval $(call route_rules,$(level))))
 
 ECO_DIR := $(BUILD)/eco
 ECO_TREE := $(ECO_DIR)/tree
-ECO_PATCHES := eco/rtl.patch $(wildcard eco/test.patch)
+ECO_PATCHES := $(wildcard eco/rtl.patch eco/test.patch)
 ECO_MAKE = $(MAKE) -C $(ECO_TREE) ECO_BASE=$(abspath $(BUILD))
 ECO_APPLY_SCRIPTS := flow/eco_apply.tcl flow/eco_procs.tcl flow/eco_changes.py flow/eco_keep_out.py flow/clock_procs.tcl \
   flow/stage_report.tcl flow/route_procs.tcl
@@ -214,6 +220,7 @@ $(ECO_DIR)/tree.inputs: FORCE
 # Unchanged files keep their dates in the copy, so its make redoes only what
 # a changed file feeds.
 $(ECO_DIR)/tree.done: $(ECO_DIR)/tree.inputs
+	@[ -n "$(ECO_PATCHES)" ] || { echo "eco: eco/ holds no patch, so there is no change to build"; exit 1; }
 	rm -rf $(ECO_DIR)/copy && mkdir -p $(ECO_DIR)/copy $(ECO_TREE)/build
 	$(repository_files) | rsync -a --files-from=- . $(ECO_DIR)/copy/
 	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_DIR)/copy < $$patch || exit 1; done
@@ -687,6 +694,46 @@ check-floorplan: $(BUILD)/$(PART)/place.done $(BUILD)/$(TOP)/place.done
 	@sed '0,/fakeregfile.* FN ;/s/\(fakeregfile.*\) FN ;/\1 W ;/' $(BUILD)/$(PART)/2_4_place.def > $(BUILD)/check_turned.def
 	@$(call expect_reject,$(PART),$(BUILD)/check_turned.def,$(BUILD)/check_turned.log)
 
+# Spare cells in each level's final database against the list that the
+# placement stage wrote (flow/spare_check.py). The check must reject a copy
+# of the partition with one spare input left floating, a copy with one group
+# removed, and a DEF cut short.
+.PHONY: spare-check spare-check-selftest spare-notes
+SPARE_BAD := $(BUILD)/spare_selftest
+SPARE_CHECK_ARGS_$(TOP) := --lef $(BUILD)/$(PART)/$(PART).lef
+
+spare-check: $(BUILD)/$(PART)/route.done $(BUILD)/$(TOP)/route.done
+	$(PYTHON) flow/spare_check.py $(PART) $(BUILD)/$(PART)/final.def $(BUILD)/$(PART)/spares.txt
+	$(PYTHON) flow/spare_check.py $(TOP) $(BUILD)/$(TOP)/final.def $(BUILD)/$(TOP)/spares.txt $(SPARE_CHECK_ARGS_$(TOP))
+
+define expect_spare_miss
+if $(PYTHON) flow/spare_check.py $(PART) $(SPARE_BAD)/$(1).def $(BUILD)/$(PART)/spares.txt > $(SPARE_BAD)/$(1).log 2>&1; then \
+  echo "spare_check passed $(2)"; exit 1; \
+fi; \
+grep -m1 '$(3)' $(SPARE_BAD)/$(1).log || { echo "spare_check rejected $(2) for another reason:"; tail -5 $(SPARE_BAD)/$(1).log; exit 1; }; \
+echo "spare_check rejects $(2) as it must"
+endef
+
+spare-check-selftest: $(BUILD)/$(PART)/route.done
+	@rm -rf $(SPARE_BAD) && mkdir -p $(SPARE_BAD)
+	@sed '0,/ ( spare_1_nand2_0 A )/s///' $(BUILD)/$(PART)/final.def > $(SPARE_BAD)/floating.def
+	@! cmp -s $(BUILD)/$(PART)/final.def $(SPARE_BAD)/floating.def
+	@$(call expect_spare_miss,floating,a spare input left floating,^MISS inputs tied)
+	@sed -e '/^ *- spare_2_[a-z0-9_]* /d' -e 's/ ( spare_2_[a-z0-9_]* [A-Z0-9]* )//g' $(BUILD)/$(PART)/final.def \
+	  > $(SPARE_BAD)/group.def
+	@$(call expect_spare_miss,group,a group removed,^MISS spares present)
+	@head -c 20000 $(BUILD)/$(PART)/final.def > $(SPARE_BAD)/cut.def
+	@$(call expect_spare_miss,cut,a DEF cut short,^FAIL cannot read)
+
+# Integration notes of the spare groups, from the final databases
+spare-notes: $(BUILD)/$(PART)/route.done $(BUILD)/$(TOP)/route.done
+	$(PYTHON) flow/spare_notes.py $(PART) $(BUILD)/$(PART)/final.def $(BUILD)/$(PART)/spares.txt doc/spares_$(PART).rst \
+	  --source "the final database of $(PART) built at $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- flow \
+	  || echo ' with uncommitted flow changes')"
+	$(PYTHON) flow/spare_notes.py $(TOP) $(BUILD)/$(TOP)/final.def $(BUILD)/$(TOP)/spares.txt doc/spares_$(TOP).rst \
+	  $(SPARE_CHECK_ARGS_$(TOP)) --source "the final database of $(TOP) built at $$(git rev-parse --short HEAD)$$(git diff \
+	  --quiet HEAD -- flow || echo ' with uncommitted flow changes')"
+
 # ---------------------------------------------------------------------------
 # Final netlist of each level, for the gate-level checks and the equivalence
 # check (tools/equiv.mk): the routed netlist, written with the final database.
@@ -827,13 +874,8 @@ ci-flow-stream:
 	$(MAKE) -j1 ci-flow
 	$(MAKE) -j2 ci-early-part ci-early-top
 
-ci-flow: route-part route-top flow-gate flow-gate-selftest check-floorplan equiv equiv-selftest eco-selftest eco-ci
-
-# Release 1.2's ECO through its routing, its flow gate, and its netlists
-# proved equal to the patched RTL
-.PHONY: eco-ci
-eco-ci: eco-route
-	$(ECO_MAKE) flow-gate equiv
+ci-flow: route-part route-top flow-gate flow-gate-selftest check-floorplan spare-check spare-check-selftest equiv \
+  equiv-selftest eco-selftest eco-selftests
 
 ci-early: ci-early-part ci-early-top
 
@@ -843,10 +885,8 @@ ci-early-part: $(BUILD)/$(PART)/place.done
 ci-early-top: $(BUILD)/$(TOP)/place.done
 	$(SIGNOFF) run signoff/$(TOP).toml -j $(CI_EARLY_CORES) --early $(BUILD)/$(TOP)/2_4_place.def --out $(CHECKS)/$(TOP)_early
 
-# The whole sign-off, one level at a time, then the project's own scripts;
-# then the same for release 1.2's ECO of both levels
-signoff: signoff-part signoff-top own-checks eco-base-hash eco-selftests eco-signoff-part eco-signoff-top eco-own-checks \
-  eco-top-layout eco-lef-compare eco-port-signature eco-picture
+# The whole sign-off, one level at a time, then the project's own scripts
+signoff: signoff-part signoff-top own-checks
 
 signoff-part: route-part handoff
 	$(SIGNOFF) run signoff/$(PART).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
@@ -854,76 +894,45 @@ signoff-part: route-part handoff
 signoff-top: route-top handoff
 	$(SIGNOFF) run signoff/$(TOP).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
-own-checks: flow-gate flow-gate-selftest eco-selftest check-floorplan equiv equiv-selftest scan-sim scan-sim-selftest \
+own-checks: flow-gate flow-gate-selftest eco-selftest check-floorplan spare-check spare-check-selftest equiv equiv-selftest \
+  scan-sim scan-sim-selftest \
   reset-sim reset-sim-selftest clock-report power ir slvt flat-timing flat-timing-selftest \
   liberty-check liberty-check-selftest handoff-sdc-check handoff-sdc-check-selftest bench-misses-selftest \
   clock-gate-count clock-gate-count-selftest
 
-# The ECO's own checks run in the patched copy on its final databases. The
-# floorplan check reads the placed DEF and the ECO self-test the routed one,
-# which the ECO does not make; its [frozen] table holds the outline, pins and
-# placement to the released database instead.
-OWN_CHECKS_ECO := flow-gate flow-gate-selftest equiv equiv-selftest scan-sim scan-sim-selftest reset-sim \
-  reset-sim-selftest clock-report power ir slvt flat-timing flat-timing-selftest liberty-check liberty-check-selftest \
-  handoff-sdc-check handoff-sdc-check-selftest
+# The partition's abstract against release 1.2's, which is built from its own
+# commit (the ECO of release 1.1's layout): size and pins must agree, and the
+# obstructions are reported by layer. The comparison must also reject an
+# abstract with one pin shape moved.
+RELEASE_1_2 := 5c8e5dc
+RELEASE_1_2_DIR := $(BUILD)/release_1_2
+RELEASE_1_2_LEF := $(RELEASE_1_2_DIR)/tree/build/eco/tree/build/handoff/$(PART)/$(PART).lef
+LEF_BAD := $(CHECKS)/lef_compare
 
-.PHONY: own-checks-eco eco-signoff-part eco-signoff-top eco-own-checks eco-base-hash eco-port-signature
+.PHONY: lef-compare
+$(RELEASE_1_2_LEF):
+	rm -rf $(RELEASE_1_2_DIR) && mkdir -p $(RELEASE_1_2_DIR)
+	git clone -q --no-checkout . $(RELEASE_1_2_DIR)/tree && git -C $(RELEASE_1_2_DIR)/tree checkout -q $(RELEASE_1_2)
+	$(MAKE) -C $(RELEASE_1_2_DIR)/tree eco-handoff > $(RELEASE_1_2_DIR)/make.log 2>&1 \
+	  || { tail -20 $(RELEASE_1_2_DIR)/make.log; exit 1; }
 
-own-checks-eco: $(OWN_CHECKS_ECO)
-
-eco-signoff-part: eco-handoff eco-design
-	$(SIGNOFF) run signoff/$(PART)_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
-
-eco-signoff-top: eco-handoff eco-design
-	$(SIGNOFF) run signoff/$(TOP)_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
-
-eco-own-checks: eco-route
-	$(ECO_MAKE) own-checks-eco
-
-# Each level's base database must rebuild as release 1.1's did: the hashes of
-# its final databases are in eco/base.sha256.
-eco-base-hash: route-part route-top
-	cd $(BUILD) && sha256sum -c $(CURDIR)/eco/base.sha256
-
-# Abstracts of the ECO against the released ones: size and pins must agree;
-# the obstructions are reported by layer
-.PHONY: eco-lef-compare
-eco-lef-compare: handoff eco-handoff
-	@for level in $(LEVELS); do \
-	  $(PYTHON) flow/lef_compare.py $(HANDOFF)/$$level/$$level.lef $(ECO_TREE)/build/handoff/$$level/$$level.lef \
-	    || exit 1; echo; done
-	@mkdir -p $(ECO_BAD) && sed '0,/^    PORT$$/{/^    PORT$$/{n;n;s/RECT  *\([0-9.]*\) /RECT 0.001 /}}' \
-	  $(HANDOFF)/$(PART)/$(PART).lef > $(ECO_BAD)/pin.lef
-	@if $(PYTHON) flow/lef_compare.py $(HANDOFF)/$(PART)/$(PART).lef $(ECO_BAD)/pin.lef > $(ECO_BAD)/pin.txt; then \
+lef-compare: handoff $(RELEASE_1_2_LEF)
+	$(PYTHON) flow/lef_compare.py $(RELEASE_1_2_LEF) $(HANDOFF)/$(PART)/$(PART).lef
+	@mkdir -p $(LEF_BAD) && sed '0,/^    PORT$$/{/^    PORT$$/{n;n;s/RECT  *\([0-9.]*\) /RECT 0.001 /}}' \
+	  $(HANDOFF)/$(PART)/$(PART).lef > $(LEF_BAD)/pin.lef
+	@if $(PYTHON) flow/lef_compare.py $(HANDOFF)/$(PART)/$(PART).lef $(LEF_BAD)/pin.lef > $(LEF_BAD)/pin.txt; then \
 	  echo "lef_compare passed an abstract with one pin shape moved"; exit 1; fi
-	@grep -m1 "DIFFERS pins" $(ECO_BAD)/pin.txt && echo "lef_compare rejects an abstract with one pin shape moved as it must"
+	@grep -m1 "DIFFERS pins" $(LEF_BAD)/pin.txt && echo "lef_compare rejects an abstract with one pin shape moved as it must"
 
-# The top's ECO leaves its layout as released: its final DEF must equal the
-# released one
-.PHONY: eco-top-layout
-eco-top-layout: eco-route
-	cmp $(BUILD)/$(TOP)/final.def $(ECO_TREE)/build/$(TOP)/final.def
-	@echo "eco-top-layout: the top's final DEF is the released one"
-
-# The hash check must reject a list with one hash changed, the layout
-# comparison a DEF with one cell moved, and the netlist
-# comparison must find the register behind a mutated gate and stop when the
-# SMT solver is missing.
+# The netlist comparison must find the register behind a mutated gate and
+# stop when the SMT solver is missing.
 ECO_BAD := $(ECO_DIR)/selftest
 ECO_DIFF_ARGS = --base $(call SYNTH_NETLIST,$(PART)) --routed $(BUILD)/$(PART)/final.v \
   --platform $(FLOW_HOME)/platforms/asap7 --changes $(ECO_BAD)/changes.toml --summary $(ECO_BAD)/summary.txt
 
 .PHONY: eco-selftests
-eco-selftests: route-part route-top
+eco-selftests: route-part
 	@rm -rf $(ECO_BAD) && mkdir -p $(ECO_BAD)
-	@sed '1s/^./0/' eco/base.sha256 > $(ECO_BAD)/base.sha256
-	@if (cd $(BUILD) && sha256sum --quiet -c $(abspath $(ECO_BAD))/base.sha256) > $(ECO_BAD)/hash.log 2>&1; then \
-	  echo "eco-base-hash passed a changed hash"; exit 1; fi
-	@echo "eco-base-hash rejects a changed hash as it must"
-	@sed '0,/ + PLACED ( \([0-9]*\) /s// + PLACED ( 1\1 /' $(BUILD)/$(TOP)/final.def > $(ECO_BAD)/moved.def
-	@if cmp -s $(BUILD)/$(TOP)/final.def $(ECO_BAD)/moved.def; then \
-	  echo "eco-top-layout passed a DEF with a cell moved"; exit 1; fi
-	@echo "eco-top-layout rejects a DEF with a cell moved as it must"
 	@sed '0,/ XOR2x2_ASAP7_75t_R /s// XNOR2x2_ASAP7_75t_R /' $(call SYNTH_NETLIST,$(PART)) > $(ECO_BAD)/mutant.v
 	@$(PYTHON) flow/eco_diff.py $(ECO_DIFF_ARGS) --patched $(ECO_BAD)/mutant.v > $(ECO_BAD)/mutant.log 2>&1 \
 	  || { echo "eco_diff failed on the mutant:"; tail -3 $(ECO_BAD)/mutant.log; exit 1; }
@@ -936,27 +945,6 @@ eco-selftests: route-part route-top
 	@grep -m1 "cannot run" $(ECO_BAD)/no_solver.log || { echo "eco_diff failed for another reason:"; \
 	  tail -3 $(ECO_BAD)/no_solver.log; exit 1; }
 	@echo "eco_diff stops without its solver as it must"
-
-# Partition port signatures of the twelve released bench runs, of release
-# 1.1's RTL (from its commit) against the patched copy's. The change lets a
-# PROMOTIONS read after a PROMO_LIMIT write return another count, so the
-# signatures are compared with the data of PROMOTIONS reads left out, and the
-# runs where the full signature differs are counted.
-ECO_PORTS_DIR := $(ECO_DIR)/ports
-RELEASE_1_1 := 7488ac9
-
-eco-port-signature: eco-tree
-	rm -rf $(ECO_PORTS_DIR)/before_tree && mkdir -p $(ECO_PORTS_DIR)/before_tree
-	git archive $(RELEASE_1_1) rtl designs | tar -x -C $(ECO_PORTS_DIR)/before_tree
-	$(PYTHON) tests/ports/run_signature.py --tree $(ECO_PORTS_DIR)/before_tree --out $(ECO_PORTS_DIR)/before \
-	  > $(ECO_PORTS_DIR)/before.log 2>&1 & \
-	  $(PYTHON) tests/ports/run_signature.py --tree $(ECO_TREE) --out $(ECO_PORTS_DIR)/after > $(ECO_PORTS_DIR)/after.log 2>&1; \
-	  after=$$?; wait $$!; before=$$?; tail -n 3 $(ECO_PORTS_DIR)/before.log $(ECO_PORTS_DIR)/after.log; \
-	  [ $$before -eq 0 ] && [ $$after -eq 0 ] || { echo "eco-port-signature: a run did not finish"; exit 1; }
-	$(PYTHON) tests/ports/run_signature.py --compare $(ECO_PORTS_DIR)/before/signatures.json \
-	  $(ECO_PORTS_DIR)/after/signatures.json --masked > $(ECO_PORTS_DIR)/compare.txt; status=$$?; \
-	  grep -c "same but PROMOTIONS reads" $(ECO_PORTS_DIR)/compare.txt || true; tail -1 $(ECO_PORTS_DIR)/compare.txt; \
-	  exit $$status
 
 # A run of the held bench that fails only on a listed miss is told apart from
 # one with an unlisted failure. The reader is tried on a case list and pending

@@ -582,6 +582,93 @@ The memory test runs through the TAP with traffic stopped and drained (steps
 
 ``TOP_STATUS`` bits 3 and 4 show the same result on APB.
 
+Spare cells
+-----------
+
+Both levels carry groups of spare cells for later changes that touch only
+the metal layers. The placement stage puts them into sites left free after
+legal placement, near the registers: in the partition over all of its rows,
+and at the top only in the rows of the north band and the east region that
+hold registers, never in the strip under the partitions or in the channels.
+A new group is placed until every register has a cell of each kind within
+15 um (Manhattan, cell centre to cell centre), and one group serves at most
+100 registers, so the dense staging rows get more groups.
+
+Each group holds regular-VT cells, named ``spare_<group>_<kind>_<index>``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Count
+   * - ``nand2``
+     - ``NAND2x1_ASAP7_75t_R``
+     - 2
+   * - ``nor2``
+     - ``NOR2x1_ASAP7_75t_R``
+     - 2
+   * - ``inv``
+     - ``INVx1_ASAP7_75t_R``
+     - 2
+   * - ``buf4``
+     - ``BUFx4_ASAP7_75t_R``
+     - 1
+   * - ``aoi22``
+     - ``AOI22x1_ASAP7_75t_R``
+     - 1
+   * - ``oai22``
+     - ``OAI22x1_ASAP7_75t_R``
+     - 1
+   * - ``xor2``
+     - ``XOR2x2_ASAP7_75t_R``
+     - 1
+   * - ``flop``
+     - ``SDFHx1_ASAP7_75t_R``, the scan cell
+     - 1
+   * - ``tie``
+     - ``TIELOx1_ASAP7_75t_R``, named ``spare_<group>_tie``
+     - 1
+
+Every input of a group, the flop's ``CLK``, ``D``, ``SI`` and ``SE``
+included, is tied low by the group's tie cell on net
+``spare_<group>_low``, and every output is left open. The spare flops are
+on no scan chain and no clock net. The cells are fixed and held from
+sizing, buffering and removal in every later stage, and each stage up to
+the final database stops if one of them has moved or changed.
+
+To use a spare, its input pins are taken off the tie net and wired to the
+new logic, and its output to the loads. A spare flop taken into use needs
+a clock from a leaf of its domain, and it must be stitched into a chain
+(at the link given in the lists) or the chain counts change.
+``make spare-check`` holds each level's final database to the list that
+its placement wrote, and ``make spare-notes`` writes the groups with their
+places, the nearest chain link and the nearest clock leaf of each spare
+flop into the lists *Spare cells of niu_part* and *Spare cells of niu*
+in this folder.
+
+.. list-table:: Spares in the final databases of a489a91 with the spare groups added (not a sign-off run)
+   :header-rows: 1
+
+   * - Level
+     - Groups
+     - Cells
+     - Share of cells
+     - Largest distance from a register
+   * - ``niu_part``
+     - 103
+     - 1,236
+     - 2.81% of 43,952
+     - 11.56 um
+   * - ``niu``
+     - 60
+     - 720
+     - 3.33% of 21,631
+     - 11.56 um
+
+The share counts the cells of the final database without taps and fill.
+The lists' numbers name the same build.
+
 Not included
 ------------
 

@@ -733,14 +733,97 @@ Clock tree
 ~~~~~~~~~~
 
 The partition's tree is built to a mean register latency of 315 ps within
-10 ps at SS on estimated wires, with a skew bound of 30 ps. The top's tree
-balances the top's own registers to the latency that the partition views
-give. After the tree, the top pads each partition's clock pin with delay
-buffers until its registers, seen from the top at SS, reach the mean of the
-top's own registers (at most eight buffers a pin, and none for a shortfall
-under 5 ps). This matters most for the reservation loop, whose requests are
-launched behind the partitions' root gates, and for hold from partition
-outputs to the top's ports.
+10 ps at SS on estimated wires, with a skew bound of 30 ps. Where the delay
+buffers at its root overshoot the band, the last one is sized to land
+inside it.
+
+The top's tree balances the top's own registers. Each partition then sits
+at a fixed offset from them, the balance point:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Balance point
+     - SS (ps)
+     - FF (ps)
+   * - partition registers' mean arrival, after the top's registers' mean
+     - -30
+     - -16
+   * - tolerance, views and flat top alike
+     - 5
+     - 5
+
+The partition's views carry its registers' mean latency from the clock pin
+at each corner, beside the timing model (``niu_part_ss.latency`` and the
+others), because the model's own tree paths end at the SRAM clock pins, 60
+to 80 ps after the registers. After the tree, the top pads each partition's
+clock pin with delay buffers until the pin's arrival plus that latency meets
+the point at SS. In the ECO stage, on extracted wires, each of those
+buffers is sized again (BUFx4 to BUFx16f, strong cells only, so that the
+pin sees a sharp edge as the views assume) to bring the worse of SS and FF
+closest to the point. ``make clock-report`` fails when the figure by the
+views or by the flat top lies more than 5 ps from the point.
+
+The point is a deliberate offset from equal latency. We measured the
+boundary paths on the placed top with its tree (stage ``3_cts``) and on the
+routed top, once with the partitions' registers 30 ps ahead (the point of
+releases 1.0 to 1.2, reached by the views' tree midpoint) and once at equal
+latency. The worst slack of each group is below, setup at SS and hold at
+FF; the runs are recorded in ``runs/clock_balance.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Boundary paths
+     - -30 ps, tree
+     - equal, tree
+     - -30 ps, routed
+     - equal, routed
+   * - requests into the arbiter (setup)
+     - +75.6
+     - +72.3
+     - +65.1
+     - +103.6
+   * - flits into the port registers (setup)
+     - +149.4
+     - +133.4
+     - +68.7
+     - +101.5
+   * - grants into the partitions (setup)
+     - +70.1
+     - +89.4
+     - +67.8
+     - +88.8
+   * - any path into a partition (setup)
+     - +46.1
+     - +50.2
+     - +45.6
+     - +16.2
+   * - hold at the partition inputs
+     - +37.5
+     - +17.6
+     - +41.0
+     - +27.8
+   * - hold at the partition outputs
+     - +25.2
+     - +30.8
+     - +34.9
+     - +34.0
+   * - worst of all
+     - +25.2
+     - +17.6
+     - +34.9
+     - +16.2
+
+The core-link inputs run from the top's ports straight to the partition
+pins with a hold budget of 0. With the partitions' registers at the top's,
+hold repair puts about 780 buffers on those feedthroughs, and their setup
+falls to +16 ps. Moving the partitions 30 ps ahead gives the requests and
+flits less room and the grants more, and every group keeps more than 25 ps.
+So the point stays where the earlier releases had it, now stated and held
+by the partitions' own latency instead of the views' tree midpoint.
 
 The clock gates that drive the SRAM clock pins are taken off the clock
 before the tree is built and then joined, as ICGx4 cells, to the register
@@ -967,6 +1050,78 @@ of height, so that the top can route east and west over the partitions
 (the requirements reserve them for the mesh links). The top routes signals
 on M2 to M7, and M8 and M9 carry only power.
 
+Spare cells
+-----------
+
+Both levels carry spare cells for changes in metal only. They stand in
+groups, and every group holds the same cells, all regular-VT:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - Cell
+     - Count
+     - Use
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - any small function, with the inverters
+   * - ``INVx1``
+     - 2
+     - polarity, or a small delay
+   * - ``BUFx4``
+     - 1
+     - a load split or a long wire
+   * - ``AOI22x1``, ``OAI22x1``
+     - 1 each
+     - a mux or an and-or term
+   * - ``XOR2x2``
+     - 1
+     - a compare or a parity bit
+   * - ``SDFHx1``
+     - 1
+     - a new register, the scan flop of the design, so that it joins a chain in metal
+   * - ``TIELOx1``
+     - 1
+     - holds every input of the group low
+
+Spares are named ``spare_<group>_<kind>_<n>`` (``spare_12_nand2_1``,
+``spare_12_flop_0``) and their tie ``spare_<group>_tie``. Every input of a
+group, the flop's clock, data, scan input and scan enable included, is on
+the group's tie net (``spare_<group>_low``), and every output is left open.
+The flop therefore takes no clock and no scan position: the groups are
+placed after the scan chains are stitched, and the scan check leaves flops
+out whose clock comes from a tie cell. Spares are placed and ``LOCKED`` and
+marked dont_touch, with their tie nets, so that no repair, tree, placement
+or ECO step of the flow sizes, moves or removes one. Each stage checks that
+they are still as placed before it writes its database. They are not
+counted as synthesized cells, and their leakage is part of every power
+figure.
+
+Every register must have a cell of each kind within 15 um of wire
+(Manhattan distance between cell centres). The rule comes from an added
+wire's delay at SS. A 15 um wire on M2 or M3 carries about 2.6 fF (0.17
+fF/um) and 0.5 kOhm, so it adds about 17 ps behind an x1 spare gate
+(6.5 ps/fF at SS) and about 5 ps behind the ``BUFx4``, plus under 1 ps of
+its own. A change that takes a spare gate between two registers therefore
+spends about 40 ps of a path, within the setup margin that the levels keep
+at SS. The placement aims at 12 um, because a group's cells spread over the
+nearest free sites around its centre.
+
+The groups are placed after global placement and legalization, into sites
+that are still free, by ``flow/spares.tcl``, which finds rows, free sites
+and registers in the database. It takes the open registers from the south,
+centres a group on the mean of those within 12 um of the first one, and
+lets it serve the nearest registers in reach up to a cap (200 in the
+partition, 100 in the top), so that dense staging rows get more groups.
+In the partition the groups spread over all its rows. In the top they stand
+only in rows that hold registers, within the span of those registers, which
+keeps them in the north band and the east region and out of the south
+strip and the channels, where only port buffers stand. The east region is
+64 um wide for them. The groups and their places are listed in the
+integration notes, section Spare cells, with each spare flop's nearest scan
+chain link and clock leaf.
+
 Power grid and IR drop
 ----------------------
 
@@ -1070,7 +1225,13 @@ typical only, take 10%. Clock uncertainty is 30 ps for setup and 8 ps for
 hold. Placed timing at SS, with scan flops, clock gates, OCV and
 uncertainty, must come within about 5% of the period before routing starts.
 A partition closes hold with at least 10 ps of margin, because flat timing
-reads hold inside a block a few picoseconds worse than the block alone.
+reads hold inside a block a few picoseconds worse than the block alone. The
+top repairs hold after routing with a margin of 10 ps, and sign-off and
+flat timing must each show at least +5 ps of hold at FF in every mode. Its
+thinnest paths are scan links between top registers, where a hold buffer
+costs no functional setup. Release 1.1 repaired to 3 ps and read +3.7 ps
+in sign-off and +2.3 ps flat, on the scan link from the arbiter's grant
+register to the ledger's scan input.
 
 At the top ports, in ``func`` and ``mbist``, the budgets are 380 ps in and
 out on the core links, 475 ps on the router flit outputs, 430 ps on the

@@ -1,42 +1,24 @@
-Release 1.2 ECO
-===============
+Functional ECO
+==============
 
-Release 1.2 changes one behaviour of release 1.1: any write of
-``PROMO_LIMIT`` restarts ``PROMOTIONS`` at 0 in every partition (see the
-specification, section Promotion count). Under contention the count
-saturates within milliseconds, and until now only ``rst_n``, with the drain
-procedure in operation, started it again, so software could not use it to
-tune the limit in a running system.
+This folder holds the next functional change to a released base, as two
+patches: ``rtl.patch`` for ``rtl/`` and, where the change needs new checks,
+``test.patch`` for ``tb/``. It is empty between changes.
 
-The change is made as an ECO on release 1.1's routed databases. ``rtl/``,
-``tb/`` and the flow's scripts stay as release 1.1 built them, so ``make
-route-part route-top`` still rebuilds release 1.1's final databases
-(``make eco-base-hash`` holds them to the hashes in ``base.sha256``, taken
-from a clean build of commit 7488ac9).
+Release 1.2's patches (the ``PROMOTIONS`` restart on a ``PROMO_LIMIT``
+write) are in commit 5c8e5dc, where they were signed off as an ECO on
+release 1.1's layout, with their own sign-off configurations and the ECO
+record ``runs/eco_release_1_2.rst``. From release 2.0 on, that change is
+part of ``rtl/`` and ``tb/``, and the base holds spare cells (see the
+integration notes, section Spare cells).
 
-Patches
--------
-
-.. list-table::
-   :header-rows: 1
-
-   * - File
-     - What it changes
-   * - ``rtl.patch``
-     - ``rtl/part_config.sv``: a ``PROMO_LIMIT`` write clears every stage of
-       the promotion count (per-class bytes, carries, the delayed low bytes,
-       both partial sums and the status register) at the edge that applies
-       the new limit.
-   * - ``test.patch``
-     - The testbench's reference model and the checks of the new behaviour
-       (``tb/``).
-
-How it is built
----------------
+How a change is built
+---------------------
 
 ``make eco-route`` copies the repository into ``build/eco/tree``, applies
-both patches there, and runs the copy's own make with ``ECO_BASE`` naming
-the base build folder. In the copy:
+the patches there, and runs the copy's own make with ``ECO_BASE`` naming
+the base build folder. It stops at once when this folder holds no patch.
+In the copy:
 
 1. Synthesis runs on the patched RTL with the same script.
 2. ``flow/eco_diff.py`` compares the base and patched synthesis netlists
@@ -48,27 +30,17 @@ the base build folder. In the copy:
    (``eco_cell_N``, ``eco_net_N``). Routed gates left without loads are
    removed. The list (``eco_list.toml``) is turned into Tcl by
    ``flow/eco_changes.py``, which checks every name before the first edit.
-3. ``flow/eco_apply.tcl`` reads the released ``final.odb``, takes the fill
+3. ``flow/eco_apply.tcl`` reads the base's ``final.odb``, takes the fill
    out, applies the list, places each new cell at the mean of what it
    connects to and legalizes with every other cell locked, routes the
    changed nets incrementally, puts the fill back and writes the final
    database. Its record is ``eco.rpt``.
 4. GDS, views, hand-off and the project's checks run in the copy as for the
-   base. The top takes the ECO'd partition's views and GDS. Its own
-   netlist is unchanged, because the top's synthesis netlists compare equal.
+   base.
 
-The base has no spare cells, so the ECO adds cells to the base layers
-(front end and metal). Spare cells are a job for the next base.
+Step 3 still adds new cells. A change in metal only takes the spare cells
+of the nearest group instead, which the change list must then name.
 
-Sign-off
---------
-
-``signoff/niu_part_eco.toml`` and ``signoff/niu_eco.toml`` include the same
-locked limits. Their ``files.synth`` is the patched synthesis netlist, so
-the equivalence checks prove the ECO'd layout equal to the patched RTL.
-Their ``[frozen]`` tables start from release 1.1's final databases (as DEF)
-and keep the ports, pins, pin order, outline, placement and clock tree,
-and at the top the netlist as well. Their goals bound the cells added,
-removed, resized and moved, and the nets routed again, from the change
-list's cone sizes. ``make signoff`` signs off the base and then the ECO of
-both levels.
+``make eco-selftest`` and ``make eco-selftests`` try the ECO stage on bad
+change lists and ``flow/eco_diff.py`` on a mutated netlist and without its
+solver; both need no patch.

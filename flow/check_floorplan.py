@@ -387,7 +387,8 @@ def check_scan(check, level, design, lef, settings, targets):
                 if master["pins"].get(pin, {}).get("direction") == "OUTPUT":
                     drivers[net] = (owner, pin)
 
-    flops = {name for name, c in components.items() if c["master"].startswith("SDFH")}
+    # Spare flops are tied off and never stitched
+    flops = {name for name, c in components.items() if c["master"].startswith("SDFH") and not name.startswith("spare_")}
 
     def reached(net, want):
         """Flop SI pins or scan_out ports on a net or behind its buffers and inverters."""

@@ -5,6 +5,7 @@ source $flow_dir/common.tcl
 source $flow_dir/platform.tcl
 source $flow_dir/clock_procs.tcl
 source $flow_dir/stage_report.tcl
+source $flow_dir/spare_procs.tcl
 source $::env(SETTINGS_TCL)
 source $::env(CLOCK_SETTINGS_TCL)
 
@@ -66,6 +67,28 @@ if {$clock_insertion_delay_ps > 0} {
     estimate_parasitics -placement
     set latency [mean_latency clk ss]
   }
+  # The last delay buffer is sized to land inside the band, since one buffer
+  # moves the tree by 20 to 30 ps.
+  if {$pads > 0 && $latency > $clock_insertion_delay_ps + $clock_insertion_tolerance_ps} {
+    set last ""
+    foreach iterm [[[[block] findBTerm clk] getNet] getITerms] {
+      if {[string match clk_delay* [[$iterm getInst] getName]]} { set last [[$iterm getInst] getName] }
+    }
+    set best [[[[block] findInst $last] getMaster] getName]
+    set best_error [expr {abs($latency - $clock_insertion_delay_ps)}]
+    foreach master $clock_trim_buffers {
+      replace_cell [get_cells $last] $master
+      set trial [mean_latency clk ss]
+      if {abs($trial - $clock_insertion_delay_ps) < $best_error} {
+        set best $master
+        set best_error [expr {abs($trial - $clock_insertion_delay_ps)}]
+      }
+    }
+    replace_cell [get_cells $last] $best
+    detailed_placement
+    estimate_parasitics -placement
+    set latency [mean_latency clk ss]
+  }
   puts [format "clock: mean latency %.1f ps at ss after %d delay buffers, target %s +- %s ps" \
     $latency $pads $clock_insertion_delay_ps $clock_insertion_tolerance_ps]
   if {$latency > $clock_insertion_delay_ps + $clock_insertion_tolerance_ps} {
@@ -104,6 +127,7 @@ repair_timing -hold -hold_margin $clock_hold_margin_ps
 repair_test_inputs
 detailed_placement
 check_placement -verbose
+check_spares cts
 write_stage 3_cts
 
 estimate_parasitics -placement

@@ -5,6 +5,7 @@ source $flow_dir/common.tcl
 source $flow_dir/platform.tcl
 source $flow_dir/clock_procs.tcl
 source $flow_dir/stage_report.tcl
+source $flow_dir/spare_procs.tcl
 source $flow_dir/route_procs.tcl
 source $::env(SETTINGS_TCL)
 source $::env(STAGE_SETTINGS_TCL)
@@ -341,6 +342,7 @@ set markers [count_markers $out/final.drc.rpt]
 set wiring_faults [check_wiring]
 
 # The database and the DEF go out before extraction, which drops the router's patches.
+check_spares eco
 write_db $out/final.odb
 write_def $out/final.def
 write_verilog $out/final.v

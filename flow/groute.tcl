@@ -5,6 +5,7 @@ source $flow_dir/common.tcl
 source $flow_dir/platform.tcl
 source $flow_dir/clock_procs.tcl
 source $flow_dir/stage_report.tcl
+source $flow_dir/spare_procs.tcl
 source $flow_dir/route_procs.tcl
 source $::env(SETTINGS_TCL)
 source $::env(STAGE_SETTINGS_TCL)
@@ -30,6 +31,7 @@ check_placement -verbose
 # Routed again without leave to overflow: the router stops where no track is left.
 global_route -congestion_report_file $out/4_groute.congestion.rpt
 estimate_parasitics -global_routing
+check_spares groute
 write_stage 4_groute
 set routable [check_routability -report_file $out/4_groute.routability.rpt]
 report_stage 4_groute [dict create overflow 0 routable $routable \

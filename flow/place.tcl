@@ -37,6 +37,9 @@ write_stage 2_3_repair
 # Legal placement
 detailed_placement
 improve_placement
+
+# Spare groups in the sites left free, after the stitch so that no chain takes them
+source $flow_dir/spares.tcl
 check_placement -verbose
 write_stage 2_4_place
 

@@ -5,6 +5,7 @@ source $flow_dir/common.tcl
 source $flow_dir/platform.tcl
 source $flow_dir/clock_procs.tcl
 source $flow_dir/stage_report.tcl
+source $flow_dir/spare_procs.tcl
 source $flow_dir/route_procs.tcl
 source $::env(SETTINGS_TCL)
 source $::env(STAGE_SETTINGS_TCL)
@@ -39,4 +40,5 @@ repair_routed_timing -setup_margin $clock_setup_margin_ps -hold_margin $route_ho
   -route_args [list -top_routing_layer $routing_top_layer]
 
 # The routed database, without fill, for the ECO stage
+check_spares route
 write_stage 5_route

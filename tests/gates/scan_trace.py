@@ -9,6 +9,8 @@ BUFFER = re.compile(r"^(BUF|HB)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 CLOCK_GATE = re.compile(r"^ICG")
 SEQUENTIAL = re.compile(r"^(DFF|DLL|DHL|SDF|ASYNC)")
+SPARE = re.compile(r"^spare_\d+_")
+TIE = re.compile(r"^TIE")
 MEMORY_OUTPUTS = {"fakeregfile_128x64": {"rdata_out"}, "fakeregfile_64x64": {"rdata_out"}}
 
 
@@ -121,7 +123,15 @@ class Level:
         return self.find(bits[position])
 
     def scan_flops(self):
-        return [name for name, (master, _) in self.module.instances.items() if SCAN_FLOP.match(master)]
+        return [name for name, (master, _) in self.module.instances.items()
+                if SCAN_FLOP.match(master) and not self.is_spare(name)]
+
+    def is_spare(self, instance):
+        """A spare flop of the layout: named as one, with its clock tied off."""
+        if not SPARE.match(instance):
+            return False
+        driver = self.driver.get(self.pin_net(instance, "CLK"))
+        return driver is not None and driver[0] != "port" and bool(TIE.match(base_name(self.master(driver[0]))))
 
     def other_sequentials(self):
         return sorted(name for name, (master, _) in self.module.instances.items()
