@@ -786,7 +786,7 @@ SIM_DIR := $(BUILD)/sim
 GATE_THREADS := 3
 GATE_SIM := $(PYTHON) tools/gate_sim.py --threads $(GATE_THREADS)
 
-.PHONY: scan-sim scan-sim-selftest reset-sim reset-sim-selftest
+.PHONY: scan-sim scan-sim-selftest reset-sim reset-sim-selftest reset-sim-random reset-sim-random-selftest
 
 # Runs a check with its report kept beside the logs
 define gate_check
@@ -820,6 +820,23 @@ reset-sim-selftest: $(FINAL_NETLIST_$(PART)) $(FINAL_NETLIST_$(TOP))
 	  --work $(SIM_DIR)/$(PART)/reset --simulator "$(GATE_SIM)" --self-test,$(SIM_DIR)/$(PART)/reset_selftest.txt)
 	@$(call gate_check,$(PYTHON) tests/reset/run_reset.py --level $(TOP) --netlist $(FINAL_NETLIST_$(TOP)) \
 	  --block $(FINAL_NETLIST_$(PART)) --work $(SIM_DIR)/$(TOP)/reset --simulator "$(GATE_SIM)" --self-test,$(SIM_DIR)/$(TOP)/reset_selftest.txt)
+
+# Each reset order at the top from random two-state starts, as silicon would
+# start: both power-up orders (rst_n and presetn released together, and
+# presetn 1 us later) must end as a power-up from every start, and the others
+# are reported. Start n is the same state in every order.
+RANDOM_STARTS := 8
+
+reset-sim-random: $(FINAL_NETLIST_$(PART)) $(FINAL_NETLIST_$(TOP))
+	@$(call gate_check,$(PYTHON) tests/reset/run_reset.py --level $(TOP) --netlist $(FINAL_NETLIST_$(TOP)) \
+	  --block $(FINAL_NETLIST_$(PART)) --work $(SIM_DIR)/$(TOP)/reset --simulator "$(GATE_SIM)" \
+	  --random-starts $(RANDOM_STARTS),$(SIM_DIR)/$(TOP)/reset_random.txt)
+
+# The same starts with no reset at all must not all read as a power-up
+reset-sim-random-selftest: $(FINAL_NETLIST_$(PART)) $(FINAL_NETLIST_$(TOP))
+	@$(call gate_check,$(PYTHON) tests/reset/run_reset.py --level $(TOP) --netlist $(FINAL_NETLIST_$(TOP)) \
+	  --block $(FINAL_NETLIST_$(PART)) --work $(SIM_DIR)/$(TOP)/reset --simulator "$(GATE_SIM)" \
+	  --random-starts $(RANDOM_STARTS) --self-test,$(SIM_DIR)/$(TOP)/reset_random_selftest.txt)
 
 # ---------------------------------------------------------------------------
 # Continuous integration and the whole sign-off. CI runs the testbench and
@@ -898,7 +915,7 @@ own-checks: flow-gate flow-gate-selftest eco-selftest check-floorplan spare-chec
   scan-sim scan-sim-selftest \
   reset-sim reset-sim-selftest clock-report power ir slvt flat-timing flat-timing-selftest \
   liberty-check liberty-check-selftest handoff-sdc-check handoff-sdc-check-selftest bench-misses-selftest \
-  clock-gate-count clock-gate-count-selftest
+  clock-gate-count clock-gate-count-selftest escape-edge-selftest
 
 # The partition's abstract against release 1.2's, which is built from its own
 # commit (the ECO of release 1.1's layout): size and pins must agree, and the
@@ -967,6 +984,19 @@ bench-misses-selftest:
 	  [ $$? -eq 1 ] || { echo "bench-misses-selftest: the project's own list did not reject the case log"; exit 1; }
 	@echo "bench-misses-selftest: the reader rejects an unlisted failure and an unknown row as it must"
 
+# The promotion run's escape request check must fail when every edge it
+# wants is one later, on a quick build of the bench.
+EDGE_DIR := $(BUILD)/escape_edge
+
+.PHONY: escape-edge-selftest
+escape-edge-selftest:
+	$(PYTHON) tools/run_bench.py --build $(EDGE_DIR) --only promotion --quick-build
+	$(EDGE_DIR)/verilator/sim +test=promotion +escape_edge_offset=1 > $(EDGE_DIR)/offset.log 2>&1 || true
+	! grep -q "^BENCH PASS" $(EDGE_DIR)/offset.log
+	grep "^BENCH FAIL @[0-9]* core 0 class 0 spacing -1 packet 0: escape request at d+1, wanted d+2 " $(EDGE_DIR)/offset.log || \
+	  { echo "escape-edge-selftest: no escape request failure with the edges one later, see $(EDGE_DIR)/offset.log"; exit 1; }
+	@echo "escape-edge-selftest: the check fails with the edges one later and passes with its own"
+
 # The bench's expected clock-gate count is generated from the table in the
 # specification (section Clock gating); the committed include must agree
 # with a fresh one.
@@ -1015,21 +1045,24 @@ clock-gate-count-selftest: clock-gate-count
 	@echo "clock-gate-count-selftest: the bench rejects one gate more and one fewer, the generator a wrong total, as they must"
 
 # Partition port signatures over the bench runs, of this RTL against release
-# 1.0's (taken from its commit), which must agree in every cycle.
-# PORTS_BEFORE names another commit to compare with, and PORTS_BEFORE_GATES
-# its own count of clock gates (release 1.0 has 147), which the bench's
-# probe must find there.
+# 1.2's (the RTL of its commit with the ECO's patch applied), which must agree
+# in every cycle. PORTS_BEFORE names another commit to compare with,
+# PORTS_BEFORE_PATCH a patch applied on it or none, and PORTS_BEFORE_GATES
+# its own count of clock gates where that differs from the specification's
+# table (release 1.0 has 147), which the bench's probe must find there.
 PORTS_DIR := $(BUILD)/ports
-PORTS_BEFORE ?= d529ae6
-PORTS_BEFORE_GATES ?= 147
+PORTS_BEFORE ?= 5c8e5dc
+PORTS_BEFORE_PATCH ?= eco/rtl.patch
+PORTS_BEFORE_GATES ?=
 
 .PHONY: port-signature
 
 port-signature:
 	rm -rf $(PORTS_DIR)/before_tree && mkdir -p $(PORTS_DIR)/before_tree
 	git archive $(PORTS_BEFORE) rtl designs | tar -x -C $(PORTS_DIR)/before_tree
+	$(if $(PORTS_BEFORE_PATCH),patch -s -p1 -d $(PORTS_DIR)/before_tree < $(PORTS_BEFORE_PATCH))
 	$(PYTHON) tests/ports/run_signature.py --tree $(PORTS_DIR)/before_tree --out $(PORTS_DIR)/before \
-	  --clock-gates $(PORTS_BEFORE_GATES) > $(PORTS_DIR)/before.log 2>&1 & \
+	  $(if $(PORTS_BEFORE_GATES),--clock-gates $(PORTS_BEFORE_GATES)) > $(PORTS_DIR)/before.log 2>&1 & \
 	  $(PYTHON) tests/ports/run_signature.py --tree . --out $(PORTS_DIR)/after > $(PORTS_DIR)/after.log 2>&1; after=$$?; \
 	  wait $$!; before=$$?; tail -n 3 $(PORTS_DIR)/before.log $(PORTS_DIR)/after.log; \
 	  [ $$before -eq 0 ] && [ $$after -eq 0 ] || { echo "port-signature: a run did not finish"; exit 1; }

@@ -255,10 +255,13 @@ as such.
        late acknowledgment of an old store matches, clears a new store's
        count and a fence completes with that store in flight.
      - serious
-     - ``EPOCH``, its used flag and the ``RUN`` spacing counter are kept
-       through a lone ``presetn``. They are reset only when ``presetn`` is
-       asserted while the ``clk`` domain is seen in reset through a
-       synchronizer with no reset of its own.
+     - ``EPOCH`` and its used flag are kept through a lone ``presetn``.
+       They are reset only when ``presetn`` is asserted while the ``clk``
+       domain is seen in reset through a synchronizer with no reset of its
+       own. The ``RUN`` spacing counter is kept through both lone resets
+       too, because the ``RUN`` write after a reset may wait only for what
+       is left of the 512 cycles since the previous one (release 2.0
+       states this rule as the reason, design review R3).
      - ``reset`` run, lone ``presetn`` case (``epoch_kept_through_presetn``):
        old acknowledgments held across a lone ``presetn`` and an ``rst_n``
        are discarded, and a fence waits for the new store
@@ -488,9 +491,27 @@ as such.
        made while writing release 1.2's checks, saw an acknowledgment's
        escape request rise at ``d+1`` when its escape channel was empty,
        through the channel's write bypass at the same edge. Stores were not
-       examined.
+       examined. Measured since on ``inj_req`` for every class, by a probe
+       bound into the bench (not kept in the project), the request rises
+       at ``d+1`` into an empty escape channel for stores, replies and
+       acknowledgments alike. The example also dropped the store's request
+       one edge late (edge 5 for a store staged at 3 under limit 1, where
+       the RTL drops it at 4).
      - minor
-     - Not changed in release 1.2. No check of the bench depends on the
-       edge, and the arbiter grants only a staged head. The rule's text
-       is open until the bypass case is measured for every class.
-     - none (the probe was not kept)
+     - No RTL change, because the earlier edge breaks no rule. The header
+       is staged in slot 0 and the rest of the packet is inside the
+       partition, so a grant at ``d+2`` finds its data flits in time. The
+       room was reserved at ``d``, the grant still needs ``U[c] + S >= L``
+       and the channel keeps its order. The specification now gives the
+       edge per class, empty and not empty at ``d``, with the example
+       dropped at 4 and requesting at 5 (or 6 behind a last flit), and the
+       interface rules say the same. The restart check's header offset had
+       assumed ``d+2`` and took ``w`` one edge early. Its counts were right,
+       because only differences enter them, and it now takes ``w`` at the
+       edge that applies the write.
+     - ``promotion`` run: lone packets and pairs of every class on every
+       core, with no shared credit, take each moved packet's escape
+       request from its header at the router port and check ``d+1`` when
+       empty, ``d+2`` behind a last flit and ``d+3`` behind an
+       acknowledgment granted at ``d``. ``make escape-edge-selftest`` sees
+       the check fail with every wanted edge one later.

@@ -106,19 +106,26 @@ asynchronously. Each has its own synchronizer inside the block.
   flits up to the tail. The destination tile discards such a packet and does
   not acknowledge it. The block cannot do this itself, because it has
   dropped the data.
-* At power-up all three resets are asserted together. ``rst_n`` and
-  ``presetn`` may end in either order. A lone ``rst_n`` or a lone
-  ``presetn`` from the unknown power-up state leaves the other domain
-  unknown, and the gate-level reset simulation shows the effect at the
-  outputs (the class and fence readies unknown after a lone ``rst_n``, and
-  ``apb_pready`` after a lone ``presetn``).
+* At power-up ``rst_n`` and ``presetn`` must be asserted together and
+  overlap for at least 3 ``pclk`` cycles (15 ns), with ``trst_n`` asserted
+  too. They may end in either order. The block has no power-on input, so
+  any other order from the unknown power-up state leaves part of it
+  unknown. After a lone ``rst_n`` the APB block keeps its power-up
+  contents, which the replay then sends to the partitions (random
+  configuration, links that never open, ``apb_pready`` without an access).
+  After a lone ``presetn`` the ``clk`` domain keeps its own, which can
+  close links, set the ledger error or send stray flits to the router. The
+  three resets one after another bring the block up, but with a random
+  ``EPOCH``. The specification's section
+  Resets gives the simulated cases.
 * A lone ``presetn`` may be applied at any time, but at least 8 ``pclk``
   cycles clear of both edges of ``rst_n``. It returns the APB registers to
-  their reset values and keeps ``EPOCH``. ``presetn`` and ``rst_n`` closer
-  than that count as asserted together, which is a power-up of the block:
-  ``EPOCH`` returns to 0, so no acknowledgment of the block's stores may
-  still be in the mesh. At power-up they must overlap for at least 3
-  ``pclk`` cycles (15 ns), so that the block sees them together.
+  their reset values and keeps ``EPOCH``. The next ``RUN`` write then
+  waits until 512 ``pclk`` cycles (2.56 us) after the ``presetn``, so links
+  that an ``rst_n`` closes soon after it reopen up to that much later.
+  ``presetn`` and ``rst_n`` closer than 8 cycles count as asserted
+  together, which is a power-up of the block: ``EPOCH`` returns to 0, so no
+  acknowledgment of the block's stores may still be in the mesh.
 * ``trst_n`` should be held low whenever the TAP is not in use. Every TAP
   output is masked while its synchronizer holds the TAP in reset, so a TAP
   that was never reset cannot start a memory test.

@@ -229,7 +229,11 @@ Rules:
   ``d``, the packet is sent as granted, is not moved and is not counted.
 * After the drop at edge ``d``, ``inj_req`` of that adaptive VC reads 0 at
   ``d`` and also at ``d+1``, and stays 0 while the packet moves. The moved
-  packet's escape request can rise from ``d+2``.
+  packet's escape request rises at ``d+1`` if the escape channel is empty at
+  ``d``. Otherwise it rises one edge after the last flit ahead of it shifts
+  out. For a store or reply that is ``d+2``. For an acknowledgment it is
+  ``d+2`` when the acknowledgment ahead of it had its grant loaded at
+  ``d-1``, and else three edges after that grant.
 * The promotion fires only when the escape channel of the class has room for
   the whole packet and nothing is loaded into it at that edge. The room is
   reserved at the drop, and the class queue does not load that escape
@@ -432,8 +436,9 @@ The configuration registers are written through APB and broadcast on
      - 0
      - Written to 1 by the configuration bridge as the last step of the
        replay, at least 512 ``pclk`` cycles after the previous ``RUN``
-       write, and taken only once ``EPOCH`` has been written since the
-       reset and the ledger sweep is done. Read-only on APB.
+       write and after any lone ``presetn``, and taken only once ``EPOCH``
+       has been written since the reset and the ledger sweep is done.
+       Read-only on APB.
    * - 0x10 + 2k
      - ``HASH_MASK_LO[k]``
      - ``[31:0]``
@@ -574,7 +579,9 @@ Resets
 
 ``rst_n``, ``presetn`` and ``trst_n`` are active low and asynchronous at the
 ports, each with its own synchronizer. ``rst_n`` must be held low for at
-least 16 ``clk`` cycles.
+least 16 ``clk`` cycles. At power-up ``rst_n`` and ``presetn`` must be low
+together for at least 3 ``pclk`` cycles (see the specification, section
+Resets).
 
 .. list-table::
    :header-rows: 1
@@ -591,13 +598,14 @@ least 16 ``clk`` cycles.
        has advanced by one if the links were opened since its last advance
        (at power-up, when ``presetn`` is also asserted, it is 0). The
        ``RUN`` write waits until 512 ``pclk`` cycles have passed since the
-       previous one. APB accesses wait during the reset and the replay.
+       previous one. APB accesses wait
+       during the reset and the replay.
    * - ``presetn``
      - Resets the APB registers to their reset values and the bridge,
        except ``EPOCH``, its used flag and the ``RUN`` spacing counter,
-       which are kept. The ``clk`` domain keeps running with its copies,
-       which are overwritten by the next write or replay. A replay that
-       was running starts again.
+       which are kept. The ``clk`` domain keeps running
+       with its copies, which are overwritten by the next write or replay.
+       A replay that was running starts again.
    * - ``trst_n``
      - Resets the TAP to Test-Logic-Reset and drops any MBIST request. A
        test that is running finishes.

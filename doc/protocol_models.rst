@@ -390,10 +390,13 @@ Rules decided for the specification
 1. Mask. The top ignores ``inj_req[v]`` of a partition for the two decisions
    after it granted that VC (edges ``g+1`` and ``g+2``), for every class.
 2. Promotion request. After the drop at edge ``d``, ``inj_req`` of that
-   adaptive VC reads 0 at ``d`` and ``d+1``. A moved packet raises the escape
-   request from ``d+2``. Without the second cycle the request loaded at
-   ``d+1`` (from the staging before the move) would be granted for an empty
-   channel.
+   adaptive VC reads 0 at ``d`` and ``d+1``. Without the second cycle the
+   request loaded at ``d+1`` (from the staging before the move) would be
+   granted for an empty channel. The moved packet's escape request follows
+   the rule of every staged header: at ``d+1`` when the escape channel was
+   empty at ``d``, else one edge after the last flit ahead of it leaves
+   (the specification, section Staging and promotion, gives the edges by
+   class; the rule read ``d+2`` until release 2.0).
 3. Promotion timing. The timer fires only when the escape channel of its
    class is empty and no packet is loaded into it at the same edge. From the
    drop until the move, the class queue does not load that escape channel.

@@ -218,15 +218,49 @@ counted, the escape room is given back and the timer restarts for the next
 head. Either way the adaptive request reads 0 at ``d`` and ``d+1``, and
 stays 0 while the packet moves, because the request register loaded at
 ``d+1`` would otherwise copy the staging from before the move and the
-arbiter could grant an empty channel. A moved packet raises the escape
-request from ``d+2`` when it is the escape channel's head. While the escape
-channel has no room, the timer holds at the limit and the adaptive request
-stays up.
+arbiter could grant an empty channel. While the escape channel has no
+room, the timer holds at the limit and the adaptive request stays up.
+
+The moved packet's escape request follows the rule of every staged header.
+The header of a whole packet written into an empty channel requests at the
+edge that writes it, and any other header one edge after the last flit ahead
+of it shifts out. The edge therefore depends on what the escape channel
+holds at ``d``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 24 56
+
+   * - Class
+     - Escape channel empty at ``d``
+     - Escape channel not empty at ``d``
+   * - store, reply
+     - ``d+1``
+     - ``d+2``. The channel can only hold the last flit of a packet whose
+       header has shifted out, because the move needs room for three
+       flits, and that flit shifts out at ``d+1``.
+   * - acknowledgment
+     - ``d+1``
+     - ``d+2`` if the last acknowledgment ahead had its grant loaded at
+       ``d-1``, and otherwise ``g+3``, where ``g`` (``d`` or later) loads
+       that acknowledgment's grant. Up to four acknowledgments can wait
+       ahead in the five slots.
+
+An escape request at ``d+1`` is safe for the same reasons as a bypassed
+packet's. The header is in slot 0 from ``d+1``, the rest of the packet is
+written at ``d+2`` and ``d+3``, and a grant loaded at ``d+2``, the earliest,
+puts the data flits on the flit bus at ``d+4`` and ``d+5`` as for any other
+packet. The grant still needs the escape credit of section Credit
+reservation and arbitration.
 
 For example, with ``PROMO_LIMIT`` at 1, a store staged at edge 3 whose
-request is refused for lack of shared credit has its request dropped at
-edge 5 (``d``), moves at edges 6 to 8 and requests the escape VC from
-edge 7, provided the escape channel had room for three flits at edge 5.
+request is refused for lack of shared credit reaches the limit at edge 4
+and has its request dropped there (``d``), provided the escape channel had
+room for three flits at edge 3. It moves at edges 5 to 7 and requests the
+escape VC from edge 5 if the escape channel was empty at edge 4. If the
+last flit of an escape store granted at edge 1 was still there, that flit
+shifts out at edge 5 as the moved header is written into slot 0, and the
+request rises at edge 6.
 
 Promotion count
 ~~~~~~~~~~~~~~~
@@ -528,12 +562,14 @@ have been tested.
    overwritten by an older one. A status read waits until the ``clk``
    domain is out of reset. ``pclk`` must run while ``rst_n`` is used.
 ``presetn`` alone
-   The APB registers return to their reset values (``EPOCH`` to 0) and the
-   bridge is reset. A running ``clk`` domain keeps its copies, which the
-   next write or replay overwrites, so until then an APB read of a
-   configuration register can differ from the value in use. A ``clk``
-   domain that is out of reset but not running gets its replay as usual.
-   A crossing that was cut is handled as described above.
+   The APB registers return to their reset values, except ``EPOCH``, its
+   used flag and the ``RUN`` spacing counter (see the rules below), and the
+   bridge is reset. A running
+   ``clk`` domain keeps its copies, which the next write or replay
+   overwrites, so until then an APB read of a configuration register can
+   differ from the value in use. A ``clk`` domain that is out of reset but
+   not running gets its replay as usual. A crossing that was cut is handled
+   as described above.
 ``trst_n`` alone
    The TAP goes to Test-Logic-Reset with ``IDCODE`` selected, and any MBIST
    request is dropped. A test that is running finishes.
@@ -561,12 +597,30 @@ The following rules are settled for resets that meet traffic.
 * ``EPOCH`` is 4 bits and kept in the APB domain. It advances by one at
   the assertion of ``rst_n``, but only if the replay has issued a ``RUN``
   write since the last advance, because no store can have carried an epoch
-  before that write. The replay's ``RUN`` writes are at least
-  ``EPOCH_HOLD_CYCLES`` = 512 ``pclk`` cycles apart (2.56 us), counted by a
-  saturating counter that starts full at power-up. ``EPOCH``, its used flag
-  and the counter survive a lone ``presetn``. They are reset only when
-  ``presetn`` is asserted while the ``clk`` domain is seen in reset through
-  a synchronizer that has no reset of its own, which is the power-up case.
+  before that write. ``EPOCH`` and its used flag survive a lone
+  ``presetn``. They are reset only when ``presetn`` is asserted while the
+  ``clk`` domain is seen in reset through a synchronizer that has no reset
+  of its own, which is the power-up case.
+* The replay's ``RUN`` writes are at least ``EPOCH_HOLD_CYCLES`` = 512
+  ``pclk`` cycles apart (2.56 us), counted by a saturating counter of the
+  cycles since the last ``RUN`` write. After an ``rst_n`` the ``RUN`` write
+  waits for the replay, the sweep and whatever is left of the 512 cycles
+  since the previous ``RUN`` write, and for nothing else, so that a reset
+  in operation reopens the links without a fixed wait. This holds after a
+  lone ``presetn`` as well, whose replay (of a ``clk`` domain that is out of
+  reset but not running) also ends in a ``RUN`` write. Each reset treats
+  the counter as follows.
+
+  * At power-up it is set full, and the first ``RUN`` write does not wait.
+    No earlier ``RUN`` write matters then, since ``EPOCH`` restarts at 0
+    and no acknowledgment of the block's stores may be in the mesh.
+  * A lone ``rst_n`` or a lone ``presetn`` leaves it counting. Set full,
+    it could let the ``RUN`` writes before and after the reset come closer
+    than 512 cycles, which the epoch's reuse bound below needs. Cleared as
+    if ``RUN`` had just been written, it would keep the spacing but hold
+    the links closed for up to 2.56 us after the reset, which the rule
+    above forbids. So the counter survives both, and the rule that needs
+    it is the wait rule above.
 * The ledger accepts an acknowledgment event only when its epoch equals the
   ledger's own copy and the sweep and replay are done. A fence covers the
   stores accepted since the last ``rst_n``.
@@ -592,16 +646,71 @@ The following rules are settled for resets that meet traffic.
   admitted to a ledger bank queue only while the queue is below the pause
   level (see Ledger and fences).
 
-At power-up all three resets are asserted together. A lone ``rst_n`` or a
-lone ``presetn`` from the unknown power-up state leaves the other domain
-unknown, and that state crosses. In the gate-level reset simulation the
-class and fence readies stay unknown after a lone ``rst_n``, and
-``apb_pready`` after a lone ``presetn``. When ``presetn`` and ``rst_n`` are applied
-together they may end in either order, because the replay follows whenever the ``clk``
-domain is out of reset but not running. ``EPOCH`` reads 0 afterwards, since
-the APB block was itself in reset when ``rst_n`` began. MBIST is followed
-by ``rst_n``, which also clears the SRAM fail flags, so the test result is
-read before the reset.
+MBIST is followed by ``rst_n``, which also clears the SRAM fail flags, so
+the test result is read before the reset.
+
+Power-up
+~~~~~~~~
+
+At power-up ``rst_n`` and ``presetn`` must be asserted together, both low
+at the same time for at least 3 ``pclk`` cycles, and ``trst_n`` with them.
+The overlap lets the APB block see the ``clk`` domain in reset through its
+synchronizer while its own reset is held, which returns ``EPOCH`` and its
+used flag to 0 and sets the ``RUN`` spacing counter full. The two may end
+in either order, because the replay follows whenever the ``clk`` domain is
+out of reset but not running. ``EPOCH`` reads 0 afterwards.
+
+The block has no power-on input, so it cannot tell a power-up from a reset
+in operation, and the rules above make a lone ``presetn`` keep ``EPOCH``
+and a later ``rst_n`` advance it. From an unknown state, any other order
+therefore leaves part of the block unknown, and it is outside these rules. The table gives what the
+gate-level reset simulation of the synthesized netlists shows for each
+order, in four states (``make reset-sim``) and from eight random two-state
+starts, which stand for silicon (``make reset-sim-random``). A start counts
+as a power-up when every class and fence ready is up within 1.28 us of the
+release (half a ``RUN`` spacing), no flit and no ``apb_pready`` came
+unasked, and ``RUN``, ``EPOCH``, ``TOP_STATUS`` and the configuration in the
+APB block and in a partition read as after power-up.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 36 42
+
+   * - Order from an unknown state
+     - Four states
+     - Two states, eight random starts
+   * - ``rst_n`` and ``presetn`` together, released at once or
+       ``presetn`` 1 us later
+     - every control output known, readies up at the end
+     - all eight as a power-up, readies up 634 ns (635 ns) after the last
+       release
+   * - ``rst_n`` alone
+     - class and fence readies unknown (16,736 samples), because the APB
+       block was never reset
+     - two as a power-up and one with a random ``EPOCH`` and the readies
+       up late. In five the APB block's random configuration is replayed
+       into the partitions and the readies of closed links never rise,
+       and in two of them ``apb_pready`` pulses without an access
+   * - ``presetn`` alone
+     - ``apb_pready`` unknown (393 samples), because the ``clk`` domain was
+       never reset
+     - readies up 2,579 ns after the release (one ``RUN`` spacing after
+       the ``presetn``) in seven, five of them with a random ``EPOCH``. In
+       one the ``clk`` domain's random state closes two links and sets the
+       ledger error
+   * - ``trst_n``, ``presetn``, ``rst_n`` in turn
+     - every control output known, readies up at the end (the window is
+       one ``RUN`` spacing longer), ``EPOCH`` unknown
+     - readies up 2,564 ns after the release (one ``RUN`` spacing after
+       the ``presetn``) and configuration as after power-up in all eight,
+       with ``EPOCH`` at its random start value, or one more where the
+       random used flag was set (six not 0)
+
+Note that a reset synchronizer whose two stages do not both start at 1
+holds its own domain in reset for an edge or two at power-up. In the
+random starts this happened in the ``pclk`` domain in three of eight and
+in the ``clk`` domain in three, and it is why some lone orders came up
+right. Silicon cannot count on it.
 
 Where requests meet
 -------------------
@@ -1117,8 +1226,9 @@ partition, 100 in the top), so that dense staging rows get more groups.
 In the partition the groups spread over all its rows. In the top they stand
 only in rows that hold registers, within the span of those registers, which
 keeps them in the north band and the east region and out of the south
-strip and the channels, where only port buffers stand. The east region is
-64 um wide for them. The groups and their places are listed in the
+strip and the channels, where only port buffers stand. A cell that finds
+no free site within 15 um of its group's centre is placed there and
+legalized with the rest, inside the centre's region. The groups and their places are listed in the
 integration notes, section Spare cells, with each spare flop's nearest scan
 chain link and clock leaf.
 
@@ -1486,7 +1596,11 @@ that the free count is back to 32 on both ports when traffic drains.
        partition must count exactly the moves with ``d+1`` after ``w``,
        read in both windows, and the write is moved against the traffic
        until a move starts at ``w`` itself. Then a write of the value
-       already held, and a lone ``presetn``, after which the counts carry on
+       already held, and a lone ``presetn``, after which the counts carry on.
+       Before the restart, with no shared credit left, lone packets and
+       pairs of every class on every core check the edge at which each
+       moved packet's escape request rises, with the escape channel empty
+       and not empty at ``d``, from its header at the router port
    * - ``saturation``
      - one class promoted until ``PROMOTIONS`` reaches 65,535 and holds
        (with release 1.2's test patch, then a write of the limit already

@@ -142,7 +142,7 @@ proc take_gap {width cx cy reach} {
         set x [expr {min(max($cx - $width / 2, $lo), $hi - $width)}]
         set x [expr {$lo + (($x - $lo) / $::site_width) * $::site_width}]
         set cost [expr {abs($x + $width / 2 - $cx) + $dy}]
-        if {$cost < $best_cost} {
+        if {$cost < $best_cost && $cost <= $reach} {
           set best_cost $cost
           set best [list $y $index $x $orient]
         }
@@ -173,14 +173,30 @@ foreach kind $kinds {
 }
 set tie_master [[ord::get_db] findMaster $spares_tie]
 
+# Where no free site lies within reach, nor within the rule's limit (the
+# east end of the top's band is packed around the APB pins), the cell goes
+# at the centre and the legalizer makes room for it once every group is
+# placed.
+set crowded {}
 proc place_cell {master name cx cy} {
-  global spares_search
+  global spares_search spares_limit crowded rows site_width
   set spot [take_gap [$master getWidth] $cx $cy [dbu $spares_search]]
   if {![llength $spot]} {
-    error "spares: no free site for $name within $spares_search um of [um $cx] [um $cy]"
+    set spot [take_gap [$master getWidth] $cx $cy [dbu $spares_limit]]
+  }
+  set inst [odb::dbInst_create [block] $master $name]
+  if {![llength $spot]} {
+    set y [row_floor $cy]
+    if {![dict exists $rows $y]} { error "spares: no row under [um $cx] [um $cy] for $name" }
+    lassign [lindex [dict get $rows $y] 0] row_lo row_hi orient
+    set x [expr {$row_lo + (($cx - [$master getWidth] / 2 - $row_lo) / $site_width) * $site_width}]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    lappend crowded $inst
+    return $inst
   }
   lassign $spot x y orient
-  set inst [odb::dbInst_create [block] $master $name]
   $inst setOrient $orient
   $inst setLocation $x $y
   $inst setPlacementStatus LOCKED
@@ -340,6 +356,28 @@ while {[llength $open]} {
   set open [lsort -integer -index 1 [lsort -integer -index 2 $kept]]
   lappend spare_cells {*}$cells
   lappend group_places [list $group $cx $cy [llength $served]]
+}
+
+if {[llength $crowded]} {
+  # The legalizer keeps cells that belong to no group out of a region, so a
+  # cell placed inside one joins the region's group first
+  foreach inst $crowded {
+    lassign [spare_center $inst] x y
+    foreach region_group [[block] getGroups] {
+      set region [$region_group getRegion]
+      if {$region eq "NULL"} { continue }
+      foreach box [$region getBoundaries] {
+        if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+          $region_group addInst $inst
+        }
+      }
+    }
+  }
+  detailed_placement
+  foreach inst $crowded {
+    $inst setPlacementStatus LOCKED
+  }
+  puts "spares: [llength $crowded] cells found no free site within $spares_limit um and were legalized in place"
 }
 
 # Spare list for the later stages and the check

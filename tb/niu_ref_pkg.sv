@@ -169,14 +169,48 @@ package niu_ref_pkg;
   // that applies the last PROMO_LIMIT write (or rst_n), and holds at 65,535.
   localparam longint PROMOTIONS_MAX = 65535;
 
-  // A move's header reaches the router port four edges after d+1 when its
-  // escape request meets no other: request from d+2, grant, partition flit
-  // and port register. A packet that has already waited past a lowered limit
-  // drops its request at w+2, because the timer loads after w read the new
-  // limit, so its move starts at w+3. The bench takes w from such a packet's
-  // header and compares it with other moves' headers, so only their
-  // difference matters: d+1 - w = (header - its header) + 3.
-  localparam int MOVE_TO_PORT = 4;
+  // A packet accepted at edge a with back-to-back beats is staged at a+3.
+  // With no shared credit its request is dropped at d = a+3+PROMO_LIMIT
+  // (limit 0 acts as 1) unless the move before it or the escape room holds
+  // it back. A later move waits for the one before it to end and, for a
+  // three-flit packet, for the escape room that the header before it gives
+  // back when it shifts out. The escape request rises at d+1 when the escape
+  // channel is empty at d, and otherwise one edge after the last flit ahead
+  // of the packet shifts out. A request that meets no other has its grant
+  // loaded at the next edge and its header at the router port at the third.
+  localparam int ACCEPT_TO_STAGE = 3;
+  localparam int REQUEST_TO_PORT = 3;
+
+  function automatic void move_edges(int class_id, int limit, longint accepts [$], ref longint drops [$],
+                                     ref longint requests [$]);
+    int length;
+    longint drop;
+    longint last_out;
+    length = packet_length(class_id);
+    drops.delete();
+    requests.delete();
+    foreach (accepts[i]) begin
+      drop = accepts[i] + ACCEPT_TO_STAGE + (limit > 1 ? limit : 1);
+      last_out = 0;
+      if (i > 0) begin
+        longint grant;
+        grant = requests[i - 1] + 1;
+        if (drop < drops[i - 1] + length + 1) drop = drops[i - 1] + length + 1;
+        if (length > 1 && drop < grant + 3) drop = grant + 3;
+        last_out = grant + 1 + length;
+      end
+      drops.push_back(drop);
+      requests.push_back(last_out <= drop ? drop + 1 : last_out + 1);
+    end
+  endfunction
+
+  // The restart's moves all enter an empty escape channel, so each header
+  // reaches the router port three edges after d+1. A packet that has already
+  // waited past a lowered limit drops its request at w+2, because the timer
+  // loads after w read the new limit, so its move starts at w+3. The bench
+  // takes w from such a packet's header and compares it with other moves'
+  // headers: d+1 - w = (header - its header) + 3.
+  localparam int MOVE_TO_PORT = REQUEST_TO_PORT;
   localparam int LOWERED_LIMIT_MOVE = 3;
 
   // escape packets of each partition when PROMO_LIMIT was last written

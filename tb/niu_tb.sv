@@ -1626,6 +1626,80 @@ module niu_tb;
       fail($sformatf("port 1 keeps %0d flits of shared credit", niu_ref_pkg::shared_free(u_router1.free_count, escape)));
   endtask
 
+  // Escape request edges of moved packets, taken from their headers at the
+  // router ports while no shared credit is left. A lone packet meets an empty
+  // escape channel. The second of a pair finds the last flit of the first
+  // there, leaving at its d+1 (stores and replies back to back,
+  // acknowledgments accepted 3 edges apart), or the first acknowledgment,
+  // granted at its d (back to back or 2 apart). Spacing -1 sends one packet
+  // and 0 a pair back to back.
+  localparam int EDGE_LIMIT = 1;
+
+  task automatic escape_edge_case(int c, int class_id, int spacing, int offset);
+    longint accepts [$];
+    longint drops [$];
+    longint requests [$];
+    longint heads [$];
+    string seen;
+
+    escape_heads.delete();
+    watch_escapes = 1;
+    core_push(c, class_id);
+    if (spacing == 0) core_push(c, class_id);
+    while (core_busy(c)) cycles(1);
+    if (spacing > 0) begin
+      longint first;
+      foreach (expected[tag]) if (expected[tag].core == c) first = expected[tag].accept_cycle;
+      while (cycle < first + spacing - 2) cycles(1);
+      @(posedge clk);
+      core_push(c, class_id);
+      while (core_busy(c)) cycles(1);
+    end
+    foreach (expected[tag]) if (expected[tag].core == c) accepts.push_back(expected[tag].accept_cycle);
+    accepts.sort();
+    wait_delivered(2000, "after a move of known spacing");
+    cycles(10);
+    watch_escapes = 0;
+    foreach (escape_heads[i]) if (escape_heads[i].part == c) heads.push_back(escape_heads[i].head_edge);
+
+    if (accepts.size() != (spacing < 0 ? 1 : 2) || heads.size() != accepts.size()) begin
+      fail($sformatf("core %0d class %0d spacing %0d: %0d packets accepted and %0d headers on the escape VC", c, class_id,
+                     spacing, accepts.size(), heads.size()));
+      return;
+    end
+    if (spacing > 0 && accepts[1] - accepts[0] != spacing)
+      fail($sformatf("core %0d class %0d: second packet accepted %0d edges after the first, wanted %0d", c, class_id,
+                     accepts[1] - accepts[0], spacing));
+    niu_ref_pkg::move_edges(class_id, EDGE_LIMIT, accepts, drops, requests);
+    seen = "";
+    foreach (heads[i]) begin
+      longint request;
+      request = heads[i] - niu_ref_pkg::REQUEST_TO_PORT;
+      seen = {seen, $sformatf(" d+%0d", request - drops[i])};
+      if (request != requests[i] + offset)
+        fail($sformatf("core %0d class %0d spacing %0d packet %0d: escape request at d+%0d, wanted d+%0d (d = accept + %0d)", c,
+                       class_id, spacing, i, request - drops[i], requests[i] + offset - drops[i], drops[i] - accepts[i]));
+    end
+    $display("escape request after a move: core %0d class %0d spacing %0d:%s", c, class_id, spacing, seen);
+  endtask
+
+  // The self-test moves every wanted edge by +escape_edge_offset, and the check must then fail.
+  task automatic escape_request_edges();
+    int offset;
+    offset = 0;
+    void'($value$plusargs("escape_edge_offset=%d", offset));
+    all_traffic(0, 0, 0, 0, 0, 0);
+    config_write(2, EDGE_LIMIT);
+    for (int c = 0; c < 4; c++) begin
+      for (int class_id = 0; class_id < 3; class_id++) begin
+        escape_edge_case(c, class_id, -1, offset);
+        escape_edge_case(c, class_id, class_id == 2 ? 3 : 0, offset);
+      end
+      escape_edge_case(c, 2, 0, offset);
+      escape_edge_case(c, 2, 2, offset);
+    end
+  endtask
+
   localparam int RESTART_OLD_LIMIT = 48;
   localparam int RESTART_WRITE_CYCLE = 60;
   localparam int RESTART_STREAM = 3;
@@ -1733,6 +1807,7 @@ module niu_tb;
     setup_config(RESTART_OLD_LIMIT);
     set_credit_delay(0, 1);
     hold_shared_credit();
+    escape_request_edges();
 
     meetings = '{default: 0};
     offset = 12;

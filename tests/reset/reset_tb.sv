@@ -92,26 +92,29 @@ module reset_tb;
     return text;
   endfunction
 
-  // Each check loop covers the same span after the release
+  // Each check loop covers the same span after the release, unless told
+  // otherwise
   localparam real SETTLE_NS = 2000.0;
+  localparam real RUN_SPACING_NS = 512 * PCLK_PERIOD;
+  localparam real LATE_PRESETN_NS = 1000.0;
 
-  task automatic watch_clk_domain();
-    repeat (int'(SETTLE_NS / CLK_PERIOD)) begin
+  task automatic watch_clk_domain(input real span = SETTLE_NS);
+    repeat (int'(span / CLK_PERIOD)) begin
       @(negedge clk);
       check_clk_domain();
     end
   endtask
 
 `ifdef RESET_LEVEL_TOP
-  task automatic watch_pclk_domain();
-    repeat (int'(SETTLE_NS / PCLK_PERIOD)) begin
+  task automatic watch_pclk_domain(input real span = SETTLE_NS);
+    repeat (int'(span / PCLK_PERIOD)) begin
       @(negedge pclk);
       check_pclk_domain();
     end
   endtask
 
-  task automatic watch_tck_domain();
-    repeat (int'(SETTLE_NS / TCK_PERIOD)) begin
+  task automatic watch_tck_domain(input real span = SETTLE_NS);
+    repeat (int'(span / TCK_PERIOD)) begin
       @(posedge tck);
       check_tck_domain();
     end
@@ -421,7 +424,8 @@ module reset_tb;
   logic [7:0]  tile_value = 8'd0;
 
   task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
-                            output logic [31:0] rdata, output logic error, output bit done);
+                            output logic [31:0] rdata, output logic error, output bit done,
+                            input int wait_cycles = APB_WAIT);
     int waited;
     @(negedge pclk);
     apb_paddr = address;
@@ -433,7 +437,7 @@ module reset_tb;
     apb_penable = 1'b1;
     done = 0;
     waited = 0;
-    while (!done && waited < APB_WAIT) begin
+    while (!done && waited < wait_cycles) begin
       @(negedge pclk);
       if (apb_pready === 1'b1) begin
         done = 1;
@@ -813,7 +817,99 @@ module reset_tb;
 `endif
   endtask
 
+  // With +report_state, what the outputs and registers show once the resets
+  // are released, for runs from a random start: when every link's class
+  // readies first read 111 (the replay's RUN write), stray flits and
+  // apb_pready without an access, then the readies and six APB reads at the
+  // end. The run is not judged on it.
+  localparam real REPORT_NS = 8000.0;
+  localparam int REPORT_APB_WAIT = 600;
+
+  bit  report_wanted;
+  bit  report_on;
+  real report_start_ns;
+  real open_ns = -1.0;
+  int  stray_flits;
+  int  idle_pready;
+
+  task automatic start_report();
+    report_start_ns = $realtime;
+    report_on = report_wanted;
+  endtask
+
+`ifdef RESET_LEVEL_TOP
+  // A synchronizer whose two stages do not both start at 1 holds its domain
+  // in reset for an edge or two by itself. Seen from a random start, before
+  // the first reset pin falls. The probe names netlist instances, so only
+  // the report runs compile it.
+`ifdef RESET_REPORT
+  wire pclk_sync_n = dut.\u_pclk_reset.u_test_select .Y;
+  wire clk_sync_n = dut.\u_clk_reset.u_test_select .Y;
+`else
+  wire pclk_sync_n = 1'b1;
+  wire clk_sync_n = 1'b1;
+`endif
+  bit  pins_idle = 1;
+  bit  pclk_own_reset;
+  bit  clk_own_reset;
+
+  always @(negedge pclk) if (pins_idle && pclk_sync_n === 1'b0) pclk_own_reset = 1;
+  always @(negedge clk) if (pins_idle && clk_sync_n === 1'b0) clk_own_reset = 1;
+
+  always @(negedge clk) begin
+    if (report_on) begin
+      if (open_ns < 0 && {cl0_ready, cl1_ready, cl2_ready, cl3_ready} === 12'hFFF) begin
+        open_ns = $realtime - report_start_ns;
+      end
+      if (rt0_flit_valid !== 1'b0 || rt1_flit_valid !== 1'b0) begin
+        stray_flits++;
+      end
+    end
+  end
+
+  always @(negedge pclk) begin
+    if (report_on && apb_psel !== 1'b1 && apb_pready !== 1'b0) begin
+      idle_pready++;
+    end
+  end
+
+  function automatic string report_read(bit done, logic [31:0] value, int width);
+    return done ? $sformatf("%0h", value & ((64'd1 << width) - 1)) : "none";
+  endfunction
+
+  // RUN, EPOCH, TOP_STATUS, TILE_ID, PROMO_LIMIT and partition 0's copy of it
+  localparam logic [11:0] REPORT_ADDRESSES [6] = '{12'h010, 12'h00C, 12'h200, 12'h000, 12'h008, 12'h408};
+  localparam int REPORT_WIDTHS [6] = '{1, 4, 3, 8, 8, 8};
+
+  task automatic report_state();
+    logic [31:0] value;
+    logic error;
+    bit done;
+    string text;
+    if (!report_wanted) return;
+    if ($realtime < report_start_ns + REPORT_NS) begin
+      #(report_start_ns + REPORT_NS - $realtime);
+    end
+    @(negedge clk);
+    $display("REPORT own_reset=%b%b ready=%b,%b,%b,%b fence=%b%b%b%b open_ns=%0d stray_flits=%0d idle_pready=%0d",
+             pclk_own_reset, clk_own_reset, cl0_ready, cl1_ready, cl2_ready, cl3_ready,
+             cl0_fence_ready, cl1_fence_ready, cl2_fence_ready, cl3_fence_ready,
+             open_ns < 0 ? -1 : int'(open_ns), stray_flits, idle_pready);
+    report_on = 0;
+    text = "REPORT registers";
+    foreach (REPORT_ADDRESSES[i]) begin
+      apb_access(0, REPORT_ADDRESSES[i], 32'd0, value, error, done, REPORT_APB_WAIT);
+      text = {text, " ", report_read(done, value, REPORT_WIDTHS[i])};
+    end
+    $display("%s", text);
+  endtask
+`else
+  task automatic report_state();
+  endtask
+`endif
+
   initial begin
+    report_wanted = $test$plusargs("report_state");
     if (!$value$plusargs("reset=%s", reset_name)) begin
       $fatal(1, "no +reset= given");
     end
@@ -823,6 +919,9 @@ module reset_tb;
 
     // clocks run on unknown state first
     #(4 * TCK_PERIOD);
+`ifdef RESET_LEVEL_TOP
+    pins_idle = 0;
+`endif
 
     case (reset_name)
       "running-rst_n": run_from_running("rst_n");
@@ -832,11 +931,13 @@ module reset_tb;
 `endif
       "rst_n": begin
         pulse_rst_n();
+        start_report();
         watch_clk_domain();
       end
 `ifdef RESET_LEVEL_TOP
       "presetn": begin
         pulse_presetn();
+        start_report();
         watch_pclk_domain();
       end
       "trst_n": begin
@@ -849,29 +950,52 @@ module reset_tb;
           pulse_rst_n();
           pulse_presetn();
         join
+        start_report();
         fork
           watch_clk_domain();
           watch_pclk_domain();
         join
       end
-      // the three resets one after another, never two at once
+      // the same with presetn held 1 us past rst_n, which is still a power-up
+      "power-up-late": begin
+        fork
+          pulse_rst_n();
+          begin
+            presetn = 1'b0;
+            #(LATE_PRESETN_NS);
+            @(posedge pclk);
+            #(PCLK_PERIOD / 4) presetn = 1'b1;
+          end
+        join
+        start_report();
+        fork
+          watch_clk_domain();
+          watch_pclk_domain();
+        join
+      end
+      // The three resets one after another, never two at once. The watch
+      // runs a RUN spacing longer, so that a replay's RUN write that waits
+      // on the spacing counter is seen.
       "sequence": begin
         pulse_trst_n();
         pulse_presetn();
         pulse_rst_n();
+        start_report();
         fork
-          watch_clk_domain();
-          watch_pclk_domain();
-          watch_tck_domain();
+          watch_clk_domain(SETTLE_NS + RUN_SPACING_NS);
+          watch_pclk_domain(SETTLE_NS + RUN_SPACING_NS);
+          watch_tck_domain(SETTLE_NS + RUN_SPACING_NS);
         join
       end
 `endif
       // no reset at all: the check must fail on the unknown state
       "none": begin
+        start_report();
         watch_clk_domain();
       end
       default: $fatal(1, "unknown reset %s", reset_name);
     endcase
+    report_state();
 
     foreach (checked[name]) begin
       $display("OUTPUT %s: %0d bits, %s, last %s", name, checked[name],
