@@ -37,7 +37,7 @@ FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/floorplan_procs.tcl flow/taps.tcl f
 PLACE_SCRIPTS := flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl flow/report.tcl
 PICTURE_SCRIPTS := flow/picture.tcl flow/picture_scale.py
 
-.PHONY: boundary-slack hold-buffers floorplan-part floorplan-top place-part place-top abstract-part pictures check-floorplan FORCE
+.PHONY: boundary-slack hold-buffers clock-report-selftest floorplan-part floorplan-top place-part place-top abstract-part pictures check-floorplan FORCE
 .PHONY: cts-part cts-top groute-part groute-top route-part route-top views-part handoff clock-report
 .DELETE_ON_ERROR:
 
@@ -62,7 +62,8 @@ cd $(BUILD)/$(1) && FLOW_DIR=$(CURDIR)/flow LEVEL=$(1) OUT=$(CURDIR)/$(BUILD)/$(
   NETLIST=$(abspath $(NETLIST_$(1))) SDC=$(abspath $(SDC_$(1))) VIEW_SDC=$(abspath $(VIEW_SDC_$(1))) \
   SHIFT_SDC=$(abspath $(SHIFT_SDC_$(1))) \
   SETTINGS_TCL=$(CURDIR)/$(BUILD)/$(1)/settings.tcl PLAN_TCL=$(CURDIR)/$(BUILD)/$(1)/plan.tcl \
-  BLOCK_VIEWS="$(BLOCK_VIEWS_$(1))" CORNERS="$(3)" CLOCK_SETTINGS_TCL=$(CURDIR)/$(BUILD)/$(1)/clock_settings.tcl \
+  BLOCK_VIEWS="$(BLOCK_VIEWS_$(1))" CORNERS="$(3)" \
+  CLOCK_SETTINGS_TCL=$(or $(CLOCK_SETTINGS_OVERRIDE),$(CURDIR)/$(BUILD)/$(1)/clock_settings.tcl) \
   STAGE_SETTINGS_TCL=$(CURDIR)/$(BUILD)/$(1)/stage_settings.tcl SPARE_SETTINGS_TCL=$(CURDIR)/$(BUILD)/$(1)/spare_settings.tcl \
   $(PNR) $(CURDIR)/flow/$(2).tcl > $(2)$(4).log 2>&1 || { tail -30 $(2)$(4).log; exit 1; }
 endef
@@ -381,7 +382,7 @@ HANDOFF_MODES := func shift mbist views
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_SDC_FILES = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(1)_$(mode)_$(corner).sdc))
 HANDOFF_FILES_$(PART) := $(PART).gds $(PART).lef $(foreach corner,$(VIEW_CORNERS),$(PART)_$(corner).lib) \
-  $(PART).v $(PART).spef $(call HANDOFF_SDC_FILES,$(PART))
+  $(foreach corner,$(VIEW_CORNERS),$(PART)_$(corner).latency) $(PART).v $(PART).spef $(call HANDOFF_SDC_FILES,$(PART))
 HANDOFF_FILES_$(TOP) := $(TOP).gds $(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(TOP)_$(corner).lib) \
   $(TOP).v $(TOP).spef $(call HANDOFF_SDC_FILES,$(TOP))
 HANDOFF_OPENROAD := $(OPENROAD) -no_init -no_splash -exit
@@ -409,6 +410,9 @@ $(HANDOFF)/$(1)/%.lef: $(BUILD)/$(1)/%.lef
 	@mkdir -p $$(@D)
 	cp $$< $$@
 $(HANDOFF)/$(1)/%.lib: $(BUILD)/$(1)/%.lib
+	@mkdir -p $$(@D)
+	cp $$< $$@
+$(HANDOFF)/$(1)/%.latency: $(BUILD)/$(1)/%.latency
 	@mkdir -p $$(@D)
 	cp $$< $$@
 endef
@@ -666,6 +670,20 @@ clock-report: $(BUILD)/$(PART)/route.done $(BUILD)/$(TOP)/route.done $(BUILD)/$(
 	($(call run_stage,$(TOP),clock_report,$(STAGE_CORNERS)))
 	@sed -n '/^clock report/,$$p' $(BUILD)/$(TOP)/clock_report.log
 
+# The balance check must reject the routed top against settings that place
+# the partitions 10 ps off the point it was built to
+CLOCK_BAD := $(BUILD)/checks/clock_balance
+clock-report-selftest: CLOCK_SETTINGS_OVERRIDE := $(CURDIR)/$(CLOCK_BAD)/clock_settings.tcl
+clock-report-selftest: $(BUILD)/$(PART)/route.done $(BUILD)/$(TOP)/route.done $(BUILD)/$(PART)/views.done
+	@mkdir -p $(CLOCK_BAD)
+	@sed -e 's/^set clock_balance_offset_ss_ps .*/set clock_balance_offset_ss_ps -20/' \
+	  -e 's/^set clock_balance_offset_ff_ps .*/set clock_balance_offset_ff_ps -6/' \
+	  $(BUILD)/$(TOP)/clock_settings.tcl > $(CLOCK_BAD)/clock_settings.tcl
+	@if ($(call run_stage,$(TOP),clock_report,$(STAGE_CORNERS),_selftest)) > /dev/null 2>&1; then \
+	  echo "clock report passed settings 10 ps off the balance point"; exit 1; fi
+	@grep -m1 "partition figures outside" $(BUILD)/$(TOP)/clock_report_selftest.log \
+	  && echo "clock report rejects settings 10 ps off the balance point as it must"
+
 # Worst setup (SS) and hold (FF) of the paths across the partition boundary
 # at the top, by group, on the stage that STAGE names (the tree's by default)
 boundary-slack: $(BUILD)/$(TOP)/cts.done
@@ -913,7 +931,7 @@ signoff-top: route-top handoff
 
 own-checks: flow-gate flow-gate-selftest eco-selftest check-floorplan spare-check spare-check-selftest equiv equiv-selftest \
   scan-sim scan-sim-selftest \
-  reset-sim reset-sim-selftest clock-report power ir slvt flat-timing flat-timing-selftest \
+  reset-sim reset-sim-selftest clock-report clock-report-selftest power ir slvt flat-timing flat-timing-selftest \
   liberty-check liberty-check-selftest handoff-sdc-check handoff-sdc-check-selftest bench-misses-selftest \
   clock-gate-count clock-gate-count-selftest escape-edge-selftest
 

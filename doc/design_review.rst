@@ -14,7 +14,11 @@ patched module with a timer in a harness of its own and ran the example,
 a carry in flight at ``w-1``, writes of every other register, a gated
 root, a restart after saturation and ``rst_n`` followed by the replay,
 all as specified (the harness was not kept in the project or rerun). Row
-46 was found while the checks of that change were written. The
+46 was found while the checks of that change were written. Rows 47 to 49
+come from the review of the release 2.0 plan (R1 to R3), and 50 to 66
+from an independent review of the release 2.0 sections of the
+specification, the interface description and the integration notes,
+made before the base was laid out again. The
 change reviews were read against the requirements and the changed sections
 only. For the staging change the review built the
 old and the new channel side by side in a formal harness of its own and
@@ -515,3 +519,184 @@ as such.
        empty, ``d+2`` behind a last flit and ``d+3`` behind an
        acknowledgment granted at ``d``. ``make escape-edge-selftest`` sees
        the check fail with every wanted edge one later.
+   * - 47
+     - R1. A spare flop without scan could not be used without breaking full
+       scan. A later metal-only change adds one register per class in each
+       partition, 12 registers in the chip, and a plain flop cannot join any
+       of the 36 chains in metal.
+     - serious
+     - The spare flop is ``SDFHx1``, the design's scan flop, with clock,
+       data, scan input and scan enable tied, placed and held like every
+       spare. The integration notes list each spare flop's nearest chain link
+       and clock leaf.
+     - ``make spare-check`` (every spare tied, unloaded, out of the chains
+       and the tree, with its self-test) and ``make scan-sim``, which shifts
+       all 36 chains with the spares in place
+   * - 48
+     - R2. A 20 um grid over the top's band, strip and channels needed about
+       93 groups (3.3% of the top) against a 1% share, and in the partition a
+       uniform grid gave the staging rows one group per 300 flops against one
+       per 60 elsewhere.
+     - minor
+     - The top's groups stand only in rows that hold registers, within their
+       span; the rule is 15 um of wire from every register; a group serves at
+       most 200 registers in the partition and 100 in the top, so the staging
+       rows get more groups. Each level's share is stated as the rule gives
+       it.
+     - ``make spare-check``, which measures the largest distance by cell kind
+       and prints the share by level
+   * - 49
+     - R3. With the ports frozen and no power-on input, a lone ``presetn``
+       and then a lone ``rst_n`` at power-up look like operation: the epoch
+       is kept and then advanced from an unknown value, and a lone ``rst_n``
+       replays unknown APB registers.
+     - minor
+     - The specification and the integration notes require ``rst_n`` and
+       ``presetn`` low together at power-up. The ``RUN`` spacing counter
+       survives both lone resets, because a ``RUN`` write after a reset may
+       wait only for what is left of its spacing; the specification gives
+       that rule as the reason. The other orders stay listed misses.
+     - ``make reset-sim`` (the required order passes, the others are listed
+       in ``tests/reset/pending``) and ``make reset-sim-random`` (eight
+       random two-state starts an order)
+   * - 50
+     - The sections said both that a lone ``presetn`` leaves the ``RUN``
+       spacing counter counting and that the next ``RUN`` write waits 512
+       cycles after it; the simulated waits came from a draft that cleared
+       it. A bench from either text fails against the other.
+     - serious
+     - One behaviour everywhere: the counter survives a lone ``presetn``
+       (release 1.2's behaviour, which keeps the partitions' port timing).
+       The integration bullet and the interface row say so, and the
+       simulation table was rerun on the release RTL.
+     - ``reset`` run (``epoch_kept_through_presetn``), the partition port
+       signatures against release 1.2, ``make reset-sim-random``
+   * - 51
+     - A ``presetn`` of 4 cycles in the middle of a 10 us ``rst_n`` is clear
+       of both edges, which the notes allowed, but the block takes it for a
+       power-up: ``EPOCH`` returns to 0 while acknowledgments of recent
+       epochs may be in the mesh.
+     - serious
+     - The integration notes forbid a lone ``presetn`` while ``rst_n`` is low
+       and say that one there or within 8 cycles of an edge may be taken as a
+       power-up, to be used only at power-up.
+     - none: an integration rule
+   * - 52
+     - The clock tree section gave both the new balance (the registers'
+       latency from the views) and the old one (the views' tree midpoint),
+       and its only figure by the views was the midpoint, 36 ps from the
+       stated point.
+     - serious
+     - The midpoint paragraph is gone; the clock report prints each
+       partition's figure by the views (pin arrival plus the registers'
+       latency) and by the flat top, and fails when either is more than 5 ps
+       from the point.
+     - ``make clock-report`` and ``make clock-report-selftest``
+   * - 53
+     - The text said that moving the partitions 30 ps ahead gives the
+       requests and flits less room and the grants more, the opposite of what
+       an earlier launch does; the routed columns did not follow the offset.
+     - serious
+     - Corrected: paths out of the partitions gain, grants lose. The routed
+       columns also carry each run's own repair and routing, which the text
+       now says.
+     - the run record *Clock balance of the partitions at the top*, ``make
+       boundary-slack``
+   * - 54
+     - The integration notes capped a group at 100 registers at both levels,
+       the specification at 200 in the partition.
+     - minor
+     - One rule, in both: 200 in the partition, 100 in the top.
+     - ``make spare-check`` prints the groups by level
+   * - 55
+     - Nothing stated held the 15 um rule: a cell legalized where no site was
+       free could land beyond it, and the metric was undefined.
+     - serious
+     - The metric is the distance from a register's centre to the nearest
+       spare of each kind; ``make spare-check`` measures it on the final
+       database and fails above 15 um.
+     - ``make spare-check`` and its self-test
+   * - 56
+     - "About 40 ps within the setup margin" had no stated margin behind it,
+       and a spare gate between two registers adds two wires and the gate.
+     - minor
+     - The rule now bounds the wire alone (about 34 ps for two wires behind
+       x1 gates), and every metal change is timed again.
+     - none: a design rule
+   * - 57
+     - Using a spare flop: stitching it changes the chain's length,
+       ``SDFHx1`` has only ``QN``, it has no enable or reset, the nearest
+       leaf may sit under another class's gate, and a short scan link is a
+       hold risk.
+     - minor
+     - The integration notes state each of these.
+     - none: guidance for a later change
+   * - 58
+     - The spare check would stop a real metal change, since a used spare
+       leaves its tie net, and used spares are recorded nowhere.
+     - minor
+     - Open: a metal change must write the spare list again; the notes say
+       so. No tool does it yet.
+     - none
+   * - 59
+     - Spares had not been through sign-off: one tie drives 25 pins, and 163
+       flops have a tied clock.
+     - minor
+     - The partition passed a whole sign-off with its spares before the
+       release run (structure, equivalence, constrained, electrical), and
+       neither Liberty nor the constraints limit fanout.
+     - whole sign-off of both levels in the release run
+   * - 60
+     - With the partitions 30 ps ahead it was not stated from which registers
+       the core-link budgets count; counted from the partitions', the hold
+       argument for the offset would fail.
+     - minor
+     - The specification says that the top's port budgets count from the
+       top's own registers, also for the core links that run through to the
+       partitions.
+     - sign-off ``sdc`` and ``clocks`` at the top
+   * - 61
+     - The interface said APB accesses wait during the reset and the replay,
+       where the specification lets a write update the APB copy at once and a
+       status read wait only for the reset.
+     - minor
+     - The interface row now says what the specification does.
+     - none beyond the text
+   * - 62
+     - The interface and the notes advanced ``EPOCH`` when the links had been
+       opened, the specification when ``RUN`` had been written; they differ
+       for an ``rst_n`` between the ``RUN`` write and ``LINK_ENABLE``.
+     - minor
+     - Every section says: when the replay wrote ``RUN`` since the last
+       advance.
+     - ``reset`` run
+   * - 63
+     - The notes said ``presetn`` and ``rst_n`` closer than 8 cycles return
+       ``EPOCH`` to 0; without an overlap the block does not see them
+       together.
+     - minor
+     - They may be taken as a power-up, so they must be avoided.
+     - none beyond the text
+   * - 64
+     - The reuse bound said "16 more values" where 15 others are used, and
+       the 16th advance was ambiguous.
+     - minor
+     - "15 other values" and "the 16th advance counting the one at that
+       ``rst_n``".
+     - none beyond the text
+   * - 65
+     - Row 46's rule spoke of a whole packet written into an empty channel,
+       which a moved packet is not, and of an edge where the request may
+       already read 1; "the acknowledgment ahead" should be the last one.
+     - minor
+     - Reworded: a header written into an empty channel with the rest of its
+       packet in the partition reads 1 from that edge; "after edge d"; the
+       last acknowledgment ahead.
+     - ``promotion`` run's escape-edge check
+   * - 66
+     - Editorial: run records cited by file name, a list without a blank line
+       in the notes, a table naming an unreproducible build, the SRAM pins'
+       offset given as 60 to 80 ps against 68.9 to 86.0.
+     - editorial
+     - Citations by title; the lists and tables name the release run.
+     - none beyond the text

@@ -115,17 +115,18 @@ asynchronously. Each has its own synchronizer inside the block.
   configuration, links that never open, ``apb_pready`` without an access).
   After a lone ``presetn`` the ``clk`` domain keeps its own, which can
   close links, set the ledger error or send stray flits to the router. The
-  three resets one after another bring the block up, but with a random
-  ``EPOCH``. The specification's section
-  Resets gives the simulated cases.
+  three resets one after another leave ``EPOCH`` and the ``RUN`` spacing
+  counter at their power-up contents. The specification's section Resets
+  (Power-up) gives the simulated cases.
 * A lone ``presetn`` may be applied at any time, but at least 8 ``pclk``
-  cycles clear of both edges of ``rst_n``. It returns the APB registers to
-  their reset values and keeps ``EPOCH``. The next ``RUN`` write then
-  waits until 512 ``pclk`` cycles (2.56 us) after the ``presetn``, so links
-  that an ``rst_n`` closes soon after it reopen up to that much later.
-  ``presetn`` and ``rst_n`` closer than 8 cycles count as asserted
-  together, which is a power-up of the block: ``EPOCH`` returns to 0, so no
-  acknowledgment of the block's stores may still be in the mesh.
+  cycles clear of both edges of ``rst_n`` and never while ``rst_n`` is low.
+  It returns the APB registers to their reset values and keeps ``EPOCH``,
+  its used flag and the ``RUN`` spacing counter, so the next ``RUN`` write
+  waits only for what is left of the 512 ``pclk`` cycles since the
+  previous one. A ``presetn`` asserted while ``rst_n`` is low, or within 8
+  cycles of one of its edges, may be taken as a power-up of the block:
+  ``EPOCH`` then returns to 0, so no acknowledgment of the block's stores
+  may still be in the mesh. Use it only at power-up.
 * ``trst_n`` should be held low whenever the TAP is not in use. Every TAP
   output is masked while its synchronizer holds the TAP in reset, so a TAP
   that was never reset cannot start a memory test.
@@ -166,13 +167,13 @@ acknowledgments and replies from being lost.
 
 The reset epoch in every store header lets the block discard
 acknowledgments of stores sent before a reset. It is 4 bits, advances at an
-``rst_n`` only if the links were opened since the last advance, and the
-replay opens the links at most once in 512 ``pclk`` cycles. So an epoch
-value comes back no sooner than 7,680 ``pclk`` cycles (38.4 us at
-200 MHz) after the ``rst_n`` that ended its use, and only after 16 more
+``rst_n`` only if the replay has written ``RUN`` since the last advance,
+and the replay writes ``RUN`` at most once in 512 ``pclk`` cycles. So an
+epoch value comes back no sooner than 7,680 ``pclk`` cycles (38.4 us at
+200 MHz) after the ``rst_n`` that ended its use, and only after 15 other
 values. Every acknowledgment must therefore arrive within 7,680 ``pclk``
 cycles of the ``rst_n`` that follows its store, or before the 16th advance
-of ``EPOCH`` after that ``rst_n``, whichever is later. The chip must also
+of ``EPOCH`` counting the advance at that ``rst_n``, whichever is later. The chip must also
 not hold a store to a tile in reset for longer than that. Software can
 confirm the drain before step 3 by waiting until every ``CORE_TOTAL`` reads
 zero, with a time-out, because a store lost to a reset elsewhere is never
@@ -646,8 +647,17 @@ the final database stops if one of them has moved or changed.
 
 To use a spare, its input pins are taken off the tie net and wired to the
 new logic, and its output to the loads. A spare flop taken into use needs
-a clock from a leaf of its domain, and it must be stitched into a chain
-(at the link given in the lists) or the chain counts change.
+a clock from a leaf of its domain, under the clock gate of the logic it
+joins (the lists give the nearest leaf, whose gate must be checked), and
+it is stitched into a chain at the link given in the lists, so that the
+block stays full scan. That chain grows by one, which the scan patterns
+and the scan-shift simulation must take. ``SDFHx1`` has only an inverted
+output (``QN``), so a chain link through it inverts the data after it, and
+functional use may take a spare inverter. It has no enable or reset, which
+a spare ``AOI22`` or ``OAI22`` and a ``NAND2`` of the group can add. A
+short new scan link is a hold risk at FF and is timed like any other
+change. A metal change that uses spares must also write the spare list
+again, because ``make spare-check`` holds every listed spare to its tie.
 ``make spare-check`` holds each level's final database to the list that
 its placement wrote, and ``make spare-notes`` writes the groups with their
 places, the nearest chain link and the nearest clock leaf of each spare

@@ -229,11 +229,11 @@ Rules:
   ``d``, the packet is sent as granted, is not moved and is not counted.
 * After the drop at edge ``d``, ``inj_req`` of that adaptive VC reads 0 at
   ``d`` and also at ``d+1``, and stays 0 while the packet moves. The moved
-  packet's escape request rises at ``d+1`` if the escape channel is empty at
-  ``d``. Otherwise it rises one edge after the last flit ahead of it shifts
-  out. For a store or reply that is ``d+2``. For an acknowledgment it is
-  ``d+2`` when the acknowledgment ahead of it had its grant loaded at
-  ``d-1``, and else three edges after that grant.
+  packet's escape request reads 1 from ``d+1`` if the escape channel is
+  empty after edge ``d``. Otherwise it reads 1 from one edge after the last
+  flit ahead of it shifts out. For a store or reply that is ``d+2``. For an
+  acknowledgment it is ``d+2`` when the last acknowledgment ahead of it had
+  its grant loaded at ``d-1``, and else three edges after that grant.
 * The promotion fires only when the escape channel of the class has room for
   the whole packet and nothing is loaded into it at that edge. The room is
   reserved at the drop, and the class queue does not load that escape
@@ -595,11 +595,12 @@ Resets).
        state must be reset with it. After it ends the bridge replays every
        configuration register, the ledger sweeps both banks to zero (128
        cycles), and only then does ``RUN`` let the readies rise. ``EPOCH``
-       has advanced by one if the links were opened since its last advance
-       (at power-up, when ``presetn`` is also asserted, it is 0). The
-       ``RUN`` write waits until 512 ``pclk`` cycles have passed since the
-       previous one. APB accesses wait
-       during the reset and the replay.
+       has advanced by one if the replay wrote ``RUN`` since its last
+       advance (at power-up, when ``presetn`` is also asserted, it is 0).
+       The ``RUN`` write waits until 512 ``pclk`` cycles have passed since
+       the previous one. An APB write updates the APB copy at once and its
+       crossing waits; a status read waits until the ``clk`` domain is out
+       of reset.
    * - ``presetn``
      - Resets the APB registers to their reset values and the bridge,
        except ``EPOCH``, its used flag and the ``RUN`` spacing counter,

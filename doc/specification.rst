@@ -222,10 +222,10 @@ arbiter could grant an empty channel. While the escape channel has no
 room, the timer holds at the limit and the adaptive request stays up.
 
 The moved packet's escape request follows the rule of every staged header.
-The header of a whole packet written into an empty channel requests at the
-edge that writes it, and any other header one edge after the last flit ahead
-of it shifts out. The edge therefore depends on what the escape channel
-holds at ``d``.
+A header written into an empty channel while the rest of its packet is in
+the partition reads 1 on its request from the edge that writes it, and any
+other header one edge after the last flit ahead of it shifts out. The edge
+therefore depends on what the escape channel holds after edge ``d``.
 
 .. list-table::
    :header-rows: 1
@@ -626,15 +626,15 @@ The following rules are settled for resets that meet traffic.
   stores accepted since the last ``rst_n``.
 * An epoch value that was used returns no sooner than 15 counter periods
   (7,680 ``pclk`` cycles, 38.4 us) after the ``rst_n`` that ended its use,
-  and only after 16 more values have been used. Take value v in use until
+  and only after 15 other values have been used. Take value v in use until
   ``rst_n`` at time a. Every value is used before the next is created, the
   ``RUN`` write of v+1 comes after a, and the ``RUN`` write of v+16 comes
   at least 15 x 512 ``pclk`` cycles after that of v+1. An acknowledgment of
   v arriving before the ``RUN`` write of v+1 is discarded because ``RUN``
   is 0, and a later one meets a different epoch until v returns. So every
   acknowledgment must arrive within 7,680 ``pclk`` cycles of the ``rst_n``
-  that follows its store, or before the 16th advance of ``EPOCH`` after
-  it, whichever is later. Software can see the advances in ``EPOCH``.
+  that follows its store, or before the 16th advance of ``EPOCH`` counting
+  the advance at that ``rst_n``, whichever is later. Software can see the advances in ``EPOCH``.
 * The configuration bridge broadcasts a ``RUN`` write only once ``EPOCH``
   has been written since the ``clk``-domain reset and the ledger sweep is
   done. A ``RUN`` command still held from before a short ``rst_n`` is
@@ -664,9 +664,10 @@ The block has no power-on input, so it cannot tell a power-up from a reset
 in operation, and the rules above make a lone ``presetn`` keep ``EPOCH``
 and a later ``rst_n`` advance it. From an unknown state, any other order
 therefore leaves part of the block unknown, and it is outside these rules. The table gives what the
-gate-level reset simulation of the synthesized netlists shows for each
+gate-level reset simulation shows for each
 order, in four states (``make reset-sim``) and from eight random two-state
-starts, which stand for silicon (``make reset-sim-random``). A start counts
+starts, which stand for silicon (``make reset-sim-random``), both on the
+routed netlists of the release 2.0 layout before its release run. A start counts
 as a power-up when every class and fence ready is up within 1.28 us of the
 release (half a ``RUN`` spacing), no flit and no ``apb_pready`` came
 unasked, and ``RUN``, ``EPOCH``, ``TOP_STATUS`` and the configuration in the
@@ -688,23 +689,22 @@ APB block and in a partition read as after power-up.
      - class and fence readies unknown (16,736 samples), because the APB
        block was never reset
      - two as a power-up and one with a random ``EPOCH`` and the readies
-       up late. In five the APB block's random configuration is replayed
-       into the partitions and the readies of closed links never rise,
-       and in two of them ``apb_pready`` pulses without an access
+       up late (3.6 us). In five the APB block's random configuration is
+       replayed into the partitions, no ``RUN`` write is seen and the
+       readies of closed links never rise, and in one of them
+       ``apb_pready`` pulses without an access
    * - ``presetn`` alone
      - ``apb_pready`` unknown (393 samples), because the ``clk`` domain was
        never reset
-     - readies up 2,579 ns after the release (one ``RUN`` spacing after
-       the ``presetn``) in seven, five of them with a random ``EPOCH``. In
-       one the ``clk`` domain's random state closes two links and sets the
-       ledger error
+     - two as a power-up; five with the readies up 1.4 to 3.6 us after the
+       release and a random ``EPOCH``, because the ``RUN`` spacing counter
+       starts from its random value; in one the ``clk`` domain's random
+       state closes links and sends stray flits
    * - ``trst_n``, ``presetn``, ``rst_n`` in turn
-     - every control output known, readies up at the end (the window is
-       one ``RUN`` spacing longer), ``EPOCH`` unknown
-     - readies up 2,564 ns after the release (one ``RUN`` spacing after
-       the ``presetn``) and configuration as after power-up in all eight,
-       with ``EPOCH`` at its random start value, or one more where the
-       random used flag was set (six not 0)
+     - class readies unknown (33,865 samples), because ``EPOCH`` and the
+       ``RUN`` spacing counter keep their unknown power-up contents
+     - two as a power-up; six with the readies up 1.3 to 3.9 us after the
+       release and a random ``EPOCH``, the configuration as after power-up
 
 Note that a reset synchronizer whose two stages do not both start at 1
 holds its own domain in reset for an edge or two at power-up. In the
@@ -865,8 +865,8 @@ at a fixed offset from them, the balance point:
 
 The partition's views carry its registers' mean latency from the clock pin
 at each corner, beside the timing model (``niu_part_ss.latency`` and the
-others), because the model's own tree paths end at the SRAM clock pins, 60
-to 80 ps after the registers. After the tree, the top pads each partition's
+others), because the model's own tree paths end at the SRAM clock pins, 65
+to 85 ps after the registers. After the tree, the top pads each partition's
 clock pin with delay buffers until the pin's arrival plus that latency meets
 the point at SS. In the ECO stage, on extracted wires, each of those
 buffers is sized again (BUFx4 to BUFx16f, strong cells only, so that the
@@ -879,7 +879,11 @@ boundary paths on the placed top with its tree (stage ``3_cts``) and on the
 routed top, once with the partitions' registers 30 ps ahead (the point of
 releases 1.0 to 1.2, reached by the views' tree midpoint) and once at equal
 latency. The worst slack of each group is below, setup at SS and hold at
-FF; the runs are recorded in ``runs/clock_balance.rst``.
+FF; the runs are described in the run record *Clock balance of the
+partitions at the top*. The tree columns come from one placement and tree
+with only the padding changed. The routed columns also carry each run's
+own setup and hold repair and routing, so they differ from the tree
+columns by more than the offset alone.
 
 .. list-table::
    :header-rows: 1
@@ -927,10 +931,12 @@ FF; the runs are recorded in ``runs/clock_balance.rst``.
      - +16.2
 
 The core-link inputs run from the top's ports straight to the partition
-pins with a hold budget of 0. With the partitions' registers at the top's,
-hold repair puts about 780 buffers on those feedthroughs, and their setup
-falls to +16 ps. Moving the partitions 30 ps ahead gives the requests and
-flits less room and the grants more, and every group keeps more than 25 ps.
+pins with a hold budget of 0 from the top's registers. With the
+partitions' registers at the top's, hold repair puts about 780 buffers on
+those feedthroughs, and their setup falls to +16 ps. Moving the partitions
+30 ps ahead gives the paths out of them (requests and flits) 30 ps more
+and the grants 30 ps less, and the grants keep +70 ps after repair, so
+every group keeps more than 25 ps.
 So the point stays where the earlier releases had it, now stated and held
 by the partitions' own latency instead of the views' tree midpoint.
 
@@ -971,14 +977,6 @@ extracted) reads as follows.
    * - ``pclk`` / ``tck`` registers, mean latency and spread
      - 151.1, 7.4 / 95.5, 1.5
      - 90.3, 7.5 / 57.0, 1.5
-
-The tree of the release 1.1 partition needs two delay buffers to reach its
-target on estimated wires, and its extracted mean of 313.4 ps lies inside
-the band of 315 +/- 10 ps. The top balances each partition's clock pin to
-the midpoint of the view's shortest and longest tree path, and the longest
-ends at an SRAM clock pin, so the partitions' registers sit 27 to 28 ps
-ahead of the top's at SS in the flat top (design review, row 41). Flat
-timing and both sign-off runs are met with this skew.
 
 Test
 ----
@@ -1208,13 +1206,16 @@ counted as synthesized cells, and their leakage is part of every power
 figure.
 
 Every register must have a cell of each kind within 15 um of wire
-(Manhattan distance between cell centres). The rule comes from an added
-wire's delay at SS. A 15 um wire on M2 or M3 carries about 2.6 fF (0.17
+(Manhattan distance from the register's centre to the nearest spare of
+that kind). ``make spare-check`` measures it on the final database of each
+level and fails above 15 um. The rule comes from an added wire's delay at
+SS. A 15 um wire on M2 or M3 carries about 2.6 fF (0.17
 fF/um) and 0.5 kOhm, so it adds about 17 ps behind an x1 spare gate
 (6.5 ps/fF at SS) and about 5 ps behind the ``BUFx4``, plus under 1 ps of
-its own. A change that takes a spare gate between two registers therefore
-spends about 40 ps of a path, within the setup margin that the levels keep
-at SS. The placement aims at 12 um, because a group's cells spread over the
+its own. The rule bounds the wire only: a change that puts a spare gate
+between two registers adds two such wires (about 34 ps) and the gate
+itself, so it suits paths with about 50 ps of slack or more, and every
+metal change is timed again before it is taken. The placement aims at 12 um, because a group's cells spread over the
 nearest free sites around its centre.
 
 The groups are placed after global placement and legalization, into sites
@@ -1349,7 +1350,9 @@ router credits and acknowledgment events, and 40% of the period on APB,
 JTAG and the scan ports. In ``shift`` every port takes 40% of the 10 ns
 shift period. Every input is driven by ``BUFx2_ASAP7_75t_R`` and every
 output carries 5 fF. Port budgets count from the mean clock arrival at the
-port registers.
+port registers: at the top these are the top's own registers, also for the
+core links that run straight through to the partition pins, so the
+partitions' offset (see Clock tree) comes out of those budgets.
 
 The critical path is the reservation loop. In one 952 ps cycle the requests
 leave the partition registers, cross up to about 200 um of the band, are
