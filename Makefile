@@ -921,7 +921,7 @@ ci-early-top: $(BUILD)/$(TOP)/place.done
 	$(SIGNOFF) run signoff/$(TOP).toml -j $(CI_EARLY_CORES) --early $(BUILD)/$(TOP)/2_4_place.def --out $(CHECKS)/$(TOP)_early
 
 # The whole sign-off, one level at a time, then the project's own scripts
-signoff: signoff-part signoff-top own-checks
+signoff: signoff-part signoff-top own-checks hold-buffers lef-compare
 
 signoff-part: route-part handoff
 	$(SIGNOFF) run signoff/$(PART).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
