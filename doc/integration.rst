@@ -316,6 +316,10 @@ one for the block (``niu``). A clean checkout builds them with
      - the abstract, with pins, obstructions and the open M6 stripes
      - the abstract, signal pins on their edges, every M9 strap of ``VDD``
        and ``VSS`` as a pin, and obstructions on M1 to M9
+   * - Latency
+     - the registers' mean clock latency from the clock pin, by corner
+       (``niu_part_<corner>.latency``)
+     - none
    * - Liberty
      - one timing model per corner (SS, TT and FF)
      - one timing model per corner (SS, TT and FF), the partitions inside
@@ -332,6 +336,27 @@ one for the block (``niu``). A clean checkout builds them with
        constraints (``views``) at each corner (SS, TT and FF), named
        ``niu_part_<mode>_<corner>.sdc``
      - the same for the block, ``niu_<mode>_<corner>.sdc``
+
+Release 2.0
+~~~~~~~~~~~
+
+Release 2.0 is laid out again from RTL at both levels, so every view of
+both levels is new and must be taken again: GDS, LEF, Liberty by corner,
+netlist, SPEF and the SDC of each mode and corner. Its function, ports,
+register map and outline are release 1.2's. What changes for an integrator:
+
+* The partition's views carry a fourth file per corner,
+  ``niu_part_<corner>.latency``, the mean clock latency of its registers
+  from the clock pin. A top that places the partition elsewhere balances
+  the pin by it (see the specification, section Clock tree).
+* Both levels hold spare cells, listed in *Spare cells of niu_part* and
+  *Spare cells of niu*. Their leakage is in every power figure.
+* Power-up must assert ``rst_n`` and ``presetn`` together (see Resets).
+
+``make lef-compare`` builds release 1.2's partition abstract from its own
+commit and compares it with this release's. The size and the pins must
+agree; the obstructions are reported by layer, and differ, since every
+layer is laid out again.
 
 Release 1.2
 ~~~~~~~~~~~
@@ -600,7 +625,8 @@ and at the top only in the rows of the north band and the east region that
 hold registers, never in the strip under the partitions or in the channels.
 A new group is placed until every register has a cell of each kind within
 15 um (Manhattan, cell centre to cell centre), and one group serves at most
-100 registers, so the dense staging rows get more groups.
+200 registers in the partition and 100 in the top, so the dense staging
+rows get more groups.
 
 Each group holds regular-VT cells, named ``spare_<group>_<kind>_<index>``:
 

@@ -289,6 +289,26 @@ proc block_balance_error {inst clock targets} {
   return $worst
 }
 
+# Each buffer of a chain in turn takes the size that brings the block closest
+# to its targets; returns the error left
+proc size_chain {inst clock targets chain masters} {
+  set error [block_balance_error $inst $clock $targets]
+  foreach buffer $chain {
+    set cell [get_cells [string map {\\ {}} [$buffer getName]]]
+    set best [[$buffer getMaster] getName]
+    foreach master $masters {
+      replace_cell $cell $master
+      set trial [block_balance_error $inst $clock $targets]
+      if {$trial < $error} {
+        set best $master
+        set error $trial
+      }
+    }
+    replace_cell $cell $best
+  }
+  return $error
+}
+
 proc trim_blocks {clock buffer_masters tolerance} {
   set targets [dict create]
   foreach corner {ss ff} {
@@ -311,21 +331,31 @@ proc trim_blocks {clock buffer_masters tolerance} {
 
     set error [block_balance_error $inst $clock $targets]
     if {$error > $tolerance} {
-      foreach buffer $chain {
-        set cell [get_cells [string map {\\ {}} [$buffer getName]]]
-        set original [[$buffer getMaster] getName]
-        set best $original
-        foreach master $buffer_masters {
-          replace_cell $cell $master
-          set trial [block_balance_error $inst $clock $targets]
-          if {$trial < $error} {
-            set best $master
-            set error $trial
-          }
+      set error [size_chain $inst $clock $targets $chain $buffer_masters]
+    }
+
+    # A block still early gets one more delay buffer, and the chain is sized
+    # again from there, since the sizes alone cannot slow it (a weaker buffer
+    # sharpens the edge it drives less than it slows its own). The longer
+    # chain stays only where it ends closer to the point.
+    if {$error > $tolerance && [block_register_latency $inst $clock ss] < [dict get $targets ss]} {
+      set sizes [lmap buffer $chain {[$buffer getMaster] getName}]
+      set added [insert_buffer -load_pins [get_pins $name/clk] -buffer_cell [lindex $buffer_masters 0] \
+        -buffer_name ${name}_clk_delay_trim -net_name ${name}_clk_delay_trim]
+      set longer [linsert $chain 0 [[block] findInst [get_full_name $added]]]
+      set trial [size_chain $inst $clock $targets $longer $buffer_masters]
+      if {$trial < $error} {
+        set error $trial
+        set chain $longer
+      } else {
+        remove_buffers [list $added]
+        foreach buffer $chain size $sizes {
+          replace_cell [get_cells [string map {\\ {}} [$buffer getName]]] $size
         }
-        replace_cell $cell $best
-        if {$best ne $original} { lappend trimmed [$buffer getName] }
       }
+    }
+    foreach buffer $chain {
+      lappend trimmed [$buffer getName]
     }
     set after [lmap corner {ss ff} {block_register_latency $inst $clock $corner}]
     puts [format "clock trim: %s registers %.1f / %.1f -> %.1f / %.1f ps at ss / ff, targets %.1f / %.1f, %d delay buffers" \

@@ -102,6 +102,8 @@ def partition_outline(settings, netlist):
     width = snap(math.sqrt(core_area / plan["aspect"]), SITE_WIDTH)
     height = snap(core_area / width, ROW_HEIGHT)
     width = fit_east_pins(width, settings, sizes)
+    if "core" in plan:
+        width, height = plan["core"]
     return {
         "width": width, "height": height, "cell_area": cell_area,
         "macro_area": macro_area, "flops": flops,
