@@ -1065,7 +1065,7 @@ clock-gate-count-selftest: clock-gate-count
 # Partition port signatures over the bench runs, of this RTL against release
 # 1.2's (the RTL of its commit with the ECO's patch applied), which must agree
 # in every cycle. PORTS_BEFORE names another commit to compare with,
-# PORTS_BEFORE_PATCH a patch applied on it or none, and PORTS_BEFORE_GATES
+# PORTS_BEFORE_PATCH a patch of that commit applied on it or none, and PORTS_BEFORE_GATES
 # its own count of clock gates where that differs from the specification's
 # table (release 1.0 has 147), which the bench's probe must find there.
 PORTS_DIR := $(BUILD)/ports
@@ -1077,8 +1077,8 @@ PORTS_BEFORE_GATES ?=
 
 port-signature:
 	rm -rf $(PORTS_DIR)/before_tree && mkdir -p $(PORTS_DIR)/before_tree
-	git archive $(PORTS_BEFORE) rtl designs | tar -x -C $(PORTS_DIR)/before_tree
-	$(if $(PORTS_BEFORE_PATCH),patch -s -p1 -d $(PORTS_DIR)/before_tree < $(PORTS_BEFORE_PATCH))
+	git archive $(PORTS_BEFORE) rtl designs $(PORTS_BEFORE_PATCH) | tar -x -C $(PORTS_DIR)/before_tree
+	$(if $(PORTS_BEFORE_PATCH),patch -s -p1 -d $(PORTS_DIR)/before_tree < $(PORTS_DIR)/before_tree/$(PORTS_BEFORE_PATCH))
 	$(PYTHON) tests/ports/run_signature.py --tree $(PORTS_DIR)/before_tree --out $(PORTS_DIR)/before \
 	  $(if $(PORTS_BEFORE_GATES),--clock-gates $(PORTS_BEFORE_GATES)) > $(PORTS_DIR)/before.log 2>&1 & \
 	  $(PYTHON) tests/ports/run_signature.py --tree . --out $(PORTS_DIR)/after > $(PORTS_DIR)/after.log 2>&1; after=$$?; \

@@ -354,9 +354,13 @@ register map and outline are release 1.2's. What changes for an integrator:
 * Power-up must assert ``rst_n`` and ``presetn`` together (see Resets).
 
 ``make lef-compare`` builds release 1.2's partition abstract from its own
-commit and compares it with this release's. The size and the pins must
-agree; the obstructions are reported by layer, and differ, since every
-layer is laid out again.
+commit and compares it with this release's. In run 7 the size is the same
+(74.682 by 173.880 um) and so are the 684 signal pins by name, direction,
+edge and layer, but not their places: the floorplan placed them afresh,
+they moved by 7.1 um on average and up to 37.7 um, and their order along
+the north and south edges changed, so the check fails. A block that uses
+the partition must take its new LEF and route to the new pins. The
+obstructions differ on every layer, since every layer is laid out again.
 
 Release 1.2
 ~~~~~~~~~~~
@@ -690,27 +694,26 @@ places, the nearest chain link and the nearest clock leaf of each spare
 flop into the lists *Spare cells of niu_part* and *Spare cells of niu*
 in this folder.
 
-.. list-table:: Spares in the final databases of a489a91 with the spare groups added (not a sign-off run)
+.. list-table:: Spares in the final databases of release 2.0 (run 7)
    :header-rows: 1
 
    * - Level
      - Groups
      - Cells
      - Share of cells
-     - Largest distance from a register
+     - Largest distance from a register, by kind
    * - ``niu_part``
-     - 103
-     - 1,236
-     - 2.81% of 43,952
-     - 11.56 um
+     - 70
+     - 840
+     - 1.88% of 44,629
+     - 11.93 um (limit 15)
    * - ``niu``
-     - 60
-     - 720
-     - 3.33% of 21,631
-     - 11.56 um
+     - 56
+     - 672
+     - 2.95% of 22,749
+     - 11.88 um (limit 15)
 
 The share counts the cells of the final database without taps and fill.
-The lists' numbers name the same build.
 
 Not included
 ------------

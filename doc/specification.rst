@@ -865,8 +865,8 @@ at a fixed offset from them, the balance point:
 
 The partition's views carry its registers' mean latency from the clock pin
 at each corner, beside the timing model (``niu_part_ss.latency`` and the
-others), because the model's own tree paths end at the SRAM clock pins, 65
-to 85 ps after the registers. After the tree, the top pads each partition's
+others), because the model's own tree paths end at the SRAM clock pins, 60
+to 80 ps after the registers. After the tree, the top pads each partition's
 clock pin with delay buffers until the pin's arrival plus that latency meets
 the point at SS. In the ECO stage, on extracted wires, each of those
 buffers is sized again (BUFx4 to BUFx16f, strong cells only, so that the
@@ -945,9 +945,8 @@ before the tree is built and then joined, as ICGx4 cells, to the register
 leaf net nearest each of them. Each SRAM is thus clocked from the register
 tree with its own registers, and there is no separate macro tree.
 
-The clock report of the routed levels (``make clock-report`` on
-``route_part_11`` and ``route_top_23``, run 5 of the release record,
-extracted) reads as follows.
+The clock report of the routed levels (``make clock-report``, run 7 of the
+release record, extracted) reads as follows.
 
 .. list-table::
    :header-rows: 1
@@ -957,26 +956,29 @@ extracted) reads as follows.
      - SS (ps)
      - FF (ps)
    * - partition registers, mean latency
-     - 313.4
-     - 192.8
+     - 306.2
+     - 185.9
    * - partition registers, spread
-     - 25.2
-     - 14.2
+     - 15.9
+     - 13.9
    * - partition SRAM clock pins, after the registers' mean
-     - +68.9 to +86.0
-     - +34.5 to +43.6
+     - +61.6 to +78.3
+     - +33.1 to +47.2
    * - top ``clk`` registers, mean latency and spread
-     - 510.0, 20.5
-     - 312.3, 12.7
-   * - partition tree by the views, midpoints after the top's mean
-     - +5.9 to +7.1
-     - +1.0 to +1.9
+     - 504.3, 22.3
+     - 305.9, 9.9
+   * - partition registers by the views, after the top's mean
+     - -28.7 to -27.5
+     - -15.4 to -13.9
    * - partition registers in the flat top, after the top's mean
-     - -28.4 to -27.2
-     - -15.0 to -14.1
+     - -26.8 to -25.5
+     - -14.5 to -13.0
    * - ``pclk`` / ``tck`` registers, mean latency and spread
-     - 151.1, 7.4 / 95.5, 1.5
-     - 90.3, 7.5 / 57.0, 1.5
+     - 149.6, 7.0 / 95.9, 1.8
+     - 90.1, 7.6 / 57.3, 1.4
+
+The flat top reads the partitions about 2 ps later than the views, because
+their latency is taken with a sharp edge at the clock pin.
 
 Test
 ----
@@ -1232,6 +1234,14 @@ no free site within 15 um of its group's centre is placed there and
 legalized with the rest, inside the centre's region. The groups and their places are listed in the
 integration notes, section Spare cells, with each spare flop's nearest scan
 chain link and clock leaf.
+
+The rule gives 70 groups in the partition (840 cells, 1.9% of its 44,629
+placed cells) and 56 in the top (672 cells, 3.0% of 22,749), in run 7 of
+the release record. The top's share is higher because its registers are
+spread thinly along the band, where the distance, not the cap, sets the
+count. A uniform lattice of the same reach would need about 45 groups in
+the partition; the placement takes more because it centres each group on
+the registers still open.
 
 Power grid and IR drop
 ----------------------

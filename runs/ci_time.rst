@@ -59,3 +59,9 @@ beside a four-thread build of the testbench. CI now also builds release
 1.2's ECO through its routing (patched synthesis, the netlist comparison
 with its SMT proofs, the ECO stage at both levels, GDS and views) and
 proves the ECO's netlists equal to the patched RTL.
+
+At 3fb975a (release 2.0), a clean-clone ``.ci/run`` passed in 924 s, with
+the release run's layout and sign-off of the partition on the same machine
+beside it. CI now also runs the spare check and its self-test and the ECO
+scripts' self-tests, and no longer builds release 1.2's ECO, whose patches
+left ``eco/``.

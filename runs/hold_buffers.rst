@@ -384,3 +384,43 @@ Not checked
   on the partition is given under Changes.
 * The chains were classed by a scratch script that is not part of the
   project, so the group counts cannot be redone from the repository alone.
+
+Release 2.0
+-----------
+
+``make hold-buffers`` now classes every hold buffer of a routed level
+(``flow/hold_buffers.tcl``): the chain of hold buffers that a buffer stands
+in is classed by the worst hold path through its first buffer over every
+scene, both modes included, read with the final extraction. It fails when
+the buffers counted down the chains differ from those named, so a chain
+that forks or a buffer it cannot place in a class stops it. The classes are
+not those of the scratch script above, so the two tables cannot be set side
+by side row by row.
+
+Release 1.1 had 1,635 hold buffers at the top (``route_top_23``). Release
+2.0 (run 7) has more, for two reasons that the table gives: the top now
+repairs hold to 10 ps after routing instead of 3 ps, so that sign-off and
+flat timing keep at least +5 ps at FF, and the partitions' registers stand
+30 ps ahead of the top's at SS, which the paths from partition outputs
+into the top's registers pay for at FF.
+
+.. list-table:: Hold buffers of the routed top, run 7 (2,569 in all)
+   :header-rows: 1
+
+   * - Path padded
+     - Buffers
+   * - into the ledger's SRAMs (their inputs need about 50 ps of hold)
+     - 1,334
+   * - partition outputs into top registers (boundary)
+     - 600
+   * - partition outputs to the top's output ports (boundary)
+     - 76
+   * - scan links between top registers
+     - 414
+   * - other ports
+     - 124
+   * - between top registers
+     - 21
+
+The partition of run 7 has 6,006 hold buffers, most of them on scan
+links (3,915) and on the inputs of its SRAMs (1,218).

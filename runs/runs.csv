@@ -118,3 +118,7 @@ route_top_23_detailed_route,niu,synthesis of 1993374,detailed_route,47.4,0.0,16.
 route_top_23_final,niu,synthesis of 1993374,final,53.3,0.0,15.2,,0,21475,73.5,340.740 x 222.210,staging_recovery.rst,257.5,0.0,0.0,3.5,0.0,0,2876.4,510.0
 eco_part_1,niu_part,synthesis of 7488ac9 with eco/rtl.patch,final,18.1,0.0,46.5,,0,43272,68.2,74.682 x 173.880,eco_release_1_2.rst,77.9,0.0,0.0,13.8,0.0,0,6315.3,313.6
 eco_top_1,niu,synthesis of 7488ac9 with eco/rtl.patch,final,53.3,0.0,15.2,,0,21475,73.5,340.740 x 222.210,eco_release_1_2.rst,257.5,0.0,0.0,3.5,0.0,0,2876.4,510.0
+route_part_12_global_route,niu_part,synthesis of 3fb975a,global_route,11.9,0.0,39.2,0,0,43996,68.8,74.682 x 173.880,signoff_release.rst,79.3,0.0,0.0,11.3,0.0,,6398.8,
+route_top_24_global_route,niu,synthesis of 3fb975a,global_route,11.4,0.0,15.7,0,0,21672,73.5,340.740 x 222.210,signoff_release.rst,236.6,0.0,0.0,-1.0,-1.8,,2916.0,
+route_part_12_final,niu_part,synthesis of 3fb975a,final,11.0,0.0,41.6,,0,44629,69.2,74.682 x 173.880,signoff_release.rst,81.1,0.0,0.0,12.3,0.0,0,6451.8,306.2
+route_top_24_final,niu,synthesis of 3fb975a,final,37.5,0.0,26.3,,0,22749,73.6,340.740 x 222.210,signoff_release.rst,260.7,0.0,0.0,11.9,0.0,0,2999.0,504.4

@@ -9,7 +9,9 @@ the project's own scripts (``make own-checks``: flow gate, floorplan check,
 equivalence, scan shift, reset simulation, clock report, power, IR, SLVT
 share, flat timing and the Liberty check, each with its self-test; from
 run 4 also the ECO stage's and the hand-off constraints' checks, from run 5
-the listed-miss reader's self-test). Make stops at the first failure.
+the listed-miss reader's self-test; from run 7 the spare check, the
+clock balance check, the escape-edge self-test, the hold-buffer count and
+the abstract comparison with release 1.2). Make stops at the first failure.
 
 Run 1: commit 452aaa7
 ---------------------
@@ -550,3 +552,131 @@ Flat timing's FF hold fell from +3.5 to +2.3 ps, on a path inside the top
 (``u_arbiter.grant_vc_q`` to the ledger's scan input), which the ECO did
 not touch; the partitions' new Liberty moved the top's clock balance by a
 picosecond. It is the thinnest margin of the release.
+
+Run 7: commit 3fb975a (release 2.0)
+-----------------------------------
+
+Run 7 is the release run of release 2.0, the next base laid out again from
+RTL with spare cells (see the README, section Release 2.0). ``make
+signoff`` builds both levels from RTL, signs off each, runs the project's
+scripts (``make own-checks``, now with the spare check, the clock balance
+check and the escape-edge self-test), counts the hold buffers and compares
+the partition's abstract with release 1.2's, which it builds from commit
+5c8e5dc. From the clean clone it signed off both levels and passed every
+project script and the hold-buffer count, with a CI run beside its first
+half hour and the release bars beside its last part. The last step, the
+abstract comparison, fails: the partition keeps its size and its 684
+signal pins by name, edge and layer, but the floorplan placed the pins
+afresh, 7.1 um from release 1.2's on average and up to 37.7 um, and in
+another order along the north and south edges. The comparison was read on
+the same layout in the working folder (its databases are byte for byte
+the run's), where it ended as the release run's was ending::
+
+   SIGNOFF PASS niu_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS niu: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   ok   niu_part: 0 misses (spare check); niu: 0 misses
+   PASS: 36 chains of niu shift with their traced length and polarity
+   PASS: every control output of niu is known after each reset run, apart from the listed misses
+   balance: every partition within 5 ps of the balance point at every corner
+   ok   standard-cell idle/full 11.3% (limit 15%), with SRAMs 16.6%
+   ok   standard-cell one_core/full 39.6% (limit 40%), with SRAMs 37.8%
+   PASS: niu_ss within 4.0 ps of the block at every port and clock
+   PASS: 24 hand-off files give the flow's figures and constraints
+   hold buffers: niu 2569
+   DIFFERS pins: 672, such as cfg_rd_addr[0] cfg_rd_addr[1] cfg_rd_addr[2] ...
+
+``signoff run --release`` on both levels, on the same databases, one after
+the other beside the project's scripts: ``SIGNOFF PASS niu_part: 29 passed``
+(985 s) and ``SIGNOFF PASS niu: 30 passed`` (1,517 s), record included.
+
+The final databases of the run are byte for byte those of the same commit
+built in the working folder (``final.def`` SHA-256 b57f9350746a for the
+partition and ff4a29e058d7 for the top), where the clock report, the flat
+timing and the port signatures were read first.
+
+.. list-table:: Run 7, sign-off figures
+   :header-rows: 1
+
+   * - Figure
+     - ``niu_part`` (release 1.2)
+     - ``niu`` (release 1.2)
+   * - Setup slack, SS (func)
+     - +41.5 ps (+33.8; release 1.1 +46.5)
+     - +42.3 ps (+47.2)
+   * - Hold slack, FF (every mode)
+     - +9.4 ps (+11.2)
+     - +11.8 ps (+3.7)
+   * - Placed cells, utilization
+     - 44,629, 69.2% (43,272)
+     - 22,749, 73.6% (21,475)
+   * - Die area
+     - 12,986 um2 (same outline)
+     - 75,716 um2 (same outline)
+   * - Clock latency, skew (sign-off)
+     - 305.9 ps, 15.8 ps
+     - 505.8 ps, 20.1 ps (port skew 16.0 ps)
+   * - Power (sign-off, TT, the bench's workload)
+     - 12.85 mW
+     - 61.38 mW
+   * - IR drop at full load (sign-off)
+     - 0.25%
+     - 0.67%
+   * - Coverage, lines / branches
+     - 100% / 99.3%
+     - 99.7% / 97.3%
+   * - Mutants caught, all / control
+     - 27 of 30 / 19 of 20
+     - 27 of 30 / 17 of 20
+   * - DRC
+     - 0
+     - 0
+
+Worst paths in sign-off, with their cause:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 48 30
+
+   * - Level
+     - Check
+     - Paths (slack)
+     - Cause
+   * - ``niu_part``
+     - setup, SS
+     - ``request`` of channel 1, 0 and 2 of the reply class (``g_wide[1]``)
+       to ``inj_req[4]``, ``inj_req[3]``, ``inj_req[5]`` (+41.5, +51.9,
+       +52.1 ps)
+     - the request output's budget (770 ps of the cycle go to the top's
+       arbiter) leaves 182 ps for the register and the port buffer
+   * - ``niu_part``
+     - hold, FF
+     - ``u_packetizer.flit_data[17]``, ``[30]``, ``[29]`` to the write data
+       of a store SRAM (+9.4, +10.0, +10.9 ps)
+     - the SRAM's hold requirement on a typical-only view with a 10% derate;
+       repair kept 12 ps on the layout's own estimate
+   * - ``niu``
+     - setup, SS
+     - ``ack_epoch[2]`` to ``u_ledger.ack_take[1]`` and ``[0]``,
+       ``rt0_credit_vc[0]`` to the arbiter's ``credit_take`` (+42.3,
+       +62.7, +57.9 ps)
+     - the 430 ps input budget of the router and acknowledgment ports; the
+       ``ack_*`` inputs also carry the layout's 15 ps of hold padding
+   * - ``niu``
+     - hold, FF
+     - scan links ``u_mbist.mbist_addr[0]`` to ``[1]``,
+       ``u_bridge.cfg_wr_addr[5]`` to ``cfg_wr_data[7]``,
+       ``u_bridge.cfg_wr_data[21]`` to ``mbist_fail_any`` (+11.8, +12.8,
+       +13.1 ps)
+     - scan links between top registers, repaired to the top's 10 ps margin
+
+The partition's setup is 5.0 ps under release 1.1's and 7.7 ps over
+release 1.2's ECO, on request outputs bound by their port budget; the
+layout now repairs setup to 20 ps on its own estimate, without which the
+same netlist signed off at +31.8 ps on ``cfg_wr_valid`` behind three hold
+buffers. The top's setup is 4.9 ps under release 1.1's, on its input
+budgets. Both lie within the 5 ps that release 2.0 allows.
+
+The partition's hold at FF (+9.4 ps) is under the specification's 10 ps
+margin for a partition, on SRAM write-data inputs; flat timing reads
++12.3 ps for the same partition in the top, and +11.9 ps for the whole
+chip. This is listed as a weakness.
