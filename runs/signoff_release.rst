@@ -568,9 +568,8 @@ half hour and the release bars beside its last part. The last step, the
 abstract comparison, fails: the partition keeps its size and its 684
 signal pins by name, edge and layer, but the floorplan placed the pins
 afresh, 7.1 um from release 1.2's on average and up to 37.7 um, and in
-another order along the north and south edges. The comparison was read on
-the same layout in the working folder (its databases are byte for byte
-the run's), where it ended as the release run's was ending::
+another order along the north and south edges. ``make signoff`` ended
+with rc 2 after 7,409 s, at that step::
 
    SIGNOFF PASS niu_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
    SIGNOFF PASS niu: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
@@ -583,7 +582,10 @@ the run's), where it ended as the release run's was ending::
    PASS: niu_ss within 4.0 ps of the block at every port and clock
    PASS: 24 hand-off files give the flow's figures and constraints
    hold buffers: niu 2569
+   same size 74.682 BY 173.88
    DIFFERS pins: 672, such as cfg_rd_addr[0] cfg_rd_addr[1] cfg_rd_addr[2] ...
+   make: *** [Makefile:955: lef-compare] Error 1
+   make signoff rc 2 after 7409 s
 
 ``signoff run --release`` on both levels, on the same databases, one after
 the other beside the project's scripts: ``SIGNOFF PASS niu_part: 29 passed``
