@@ -23,6 +23,8 @@ SYNTH_SDC_MODES_niu := func shift mbist views
 # place and route (OpenROAD's command line and Tcl), pinned to eight threads
 PNR_THREADS := 8
 PNR := laypnr -no_init -no_splash -exit -threads $(PNR_THREADS)
+# settings that the flow asks of the router by name, in its own commands
+PNR_HOOK := tools/pnr_hook.tcl
 
 # simulation, four-state, and its Verilator front end
 SIM := poppy sim --threads $(TOOL_THREADS) --build-threads $(TOOL_THREADS)
