@@ -32,7 +32,7 @@ BLOCK_VIEWS_$(PART) :=
 BLOCK_VIEWS_$(TOP) := $(abspath $(PART_VIEWS))
 PLAN_ARGS_$(TOP) := --partition-lef $(BUILD)/$(PART)/$(PART).lef
 
-COMMON_SCRIPTS := flow/common.tcl flow/platform.tcl flow/timing.tcl
+COMMON_SCRIPTS := flow/common.tcl flow/platform.tcl flow/timing.tcl $(PNR_HOOK)
 FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/floorplan_procs.tcl flow/taps.tcl flow/scan_swap.tcl
 PLACE_SCRIPTS := flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl flow/report.tcl
 PICTURE_SCRIPTS := flow/picture.tcl flow/picture_scale.py
@@ -60,7 +60,7 @@ pictures: runs/$(PART)_placed.png runs/$(TOP)_placed.png
 define run_stage
 cd $(BUILD)/$(1) && FLOW_DIR=$(CURDIR)/flow LEVEL=$(1) OUT=$(CURDIR)/$(BUILD)/$(1) \
   NETLIST=$(abspath $(NETLIST_$(1))) SDC=$(abspath $(SDC_$(1))) VIEW_SDC=$(abspath $(VIEW_SDC_$(1))) \
-  SHIFT_SDC=$(abspath $(SHIFT_SDC_$(1))) \
+  SHIFT_SDC=$(abspath $(SHIFT_SDC_$(1))) PNR_HOOK=$(abspath $(PNR_HOOK)) \
   SETTINGS_TCL=$(CURDIR)/$(BUILD)/$(1)/settings.tcl PLAN_TCL=$(CURDIR)/$(BUILD)/$(1)/plan.tcl \
   BLOCK_VIEWS="$(BLOCK_VIEWS_$(1))" CORNERS="$(3)" \
   CLOCK_SETTINGS_TCL=$(or $(CLOCK_SETTINGS_OVERRIDE),$(CURDIR)/$(BUILD)/$(1)/clock_settings.tcl) \
@@ -78,7 +78,8 @@ $(BUILD)/$(1)/plan.tcl: $(BUILD)/$(1)/plan.inputs
 
 $(BUILD)/$(1)/floorplan.inputs: $(BUILD)/$(1)/plan.tcl $(SDC_$(1)) FORCE
 	@$(PYTHON) flow/stamp.py $$@ $(BUILD)/$(1)/plan.tcl $(BUILD)/$(1)/settings.tcl $(NETLIST_$(1)) \
-	  $(SDC_$(1)) $(COMMON_SCRIPTS) $(FLOORPLAN_SCRIPTS) flow/pdn_$(1).tcl $(if $(BLOCK_VIEWS_$(1)),$(PART_VIEWS))
+	  $(SDC_$(1)) $(COMMON_SCRIPTS) $(FLOORPLAN_SCRIPTS) flow/pdn_$(1).tcl $(if $(BLOCK_VIEWS_$(1)),$(PART_VIEWS)) \
+	  $(wildcard flow/pins/$(1).pins)
 
 $(BUILD)/$(1)/floorplan.done: $(BUILD)/$(1)/floorplan.inputs
 	$$(call run_stage,$(1),floorplan)
@@ -935,24 +936,31 @@ own-checks: flow-gate flow-gate-selftest eco-selftest check-floorplan spare-chec
   liberty-check liberty-check-selftest handoff-sdc-check handoff-sdc-check-selftest bench-misses-selftest \
   clock-gate-count clock-gate-count-selftest escape-edge-selftest
 
-# The partition's abstract against release 1.2's, which is built from its own
+# Both levels' abstracts against release 1.2's, which are built from its own
 # commit (the ECO of release 1.1's layout): size and pins must agree, and the
 # obstructions are reported by layer. The comparison must also reject an
-# abstract with one pin shape moved.
+# abstract with one pin shape moved. The floorplans place the pins from lists
+# that flow/pin_list.py writes from the same abstracts (make pin-lists).
 RELEASE_1_2 := 5c8e5dc
 RELEASE_1_2_DIR := $(BUILD)/release_1_2
-RELEASE_1_2_LEF := $(RELEASE_1_2_DIR)/tree/build/eco/tree/build/handoff/$(PART)/$(PART).lef
+RELEASE_1_2_HANDOFF := $(RELEASE_1_2_DIR)/tree/build/eco/tree/build/handoff
+RELEASE_1_2_LEFS := $(foreach level,$(LEVELS),$(RELEASE_1_2_HANDOFF)/$(level)/$(level).lef)
 LEF_BAD := $(CHECKS)/lef_compare
 
-.PHONY: lef-compare
-$(RELEASE_1_2_LEF):
+.PHONY: lef-compare pin-lists
+$(RELEASE_1_2_LEFS) &:
 	rm -rf $(RELEASE_1_2_DIR) && mkdir -p $(RELEASE_1_2_DIR)
 	git clone -q --no-checkout . $(RELEASE_1_2_DIR)/tree && git -C $(RELEASE_1_2_DIR)/tree checkout -q $(RELEASE_1_2)
 	$(MAKE) -C $(RELEASE_1_2_DIR)/tree eco-handoff > $(RELEASE_1_2_DIR)/make.log 2>&1 \
 	  || { tail -20 $(RELEASE_1_2_DIR)/make.log; exit 1; }
 
-lef-compare: handoff $(RELEASE_1_2_LEF)
-	$(PYTHON) flow/lef_compare.py $(RELEASE_1_2_LEF) $(HANDOFF)/$(PART)/$(PART).lef
+pin-lists: $(RELEASE_1_2_LEFS)
+	$(foreach level,$(LEVELS),$(PYTHON) flow/pin_list.py $(RELEASE_1_2_HANDOFF)/$(level)/$(level).lef \
+	  flow/pins/$(level).pins --release 1.2 && ) true
+
+lef-compare: handoff $(RELEASE_1_2_LEFS)
+	$(foreach level,$(LEVELS),$(PYTHON) flow/lef_compare.py $(RELEASE_1_2_HANDOFF)/$(level)/$(level).lef \
+	  $(HANDOFF)/$(level)/$(level).lef && ) true
 	@mkdir -p $(LEF_BAD) && sed '0,/^    PORT$$/{/^    PORT$$/{n;n;s/RECT  *\([0-9.]*\) /RECT 0.001 /}}' \
 	  $(HANDOFF)/$(PART)/$(PART).lef > $(LEF_BAD)/pin.lef
 	@if $(PYTHON) flow/lef_compare.py $(HANDOFF)/$(PART)/$(PART).lef $(LEF_BAD)/pin.lef > $(LEF_BAD)/pin.txt; then \

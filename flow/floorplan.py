@@ -151,6 +151,8 @@ def partition_script(settings, outline):
         f"{routing['stripe_height']} {routing['stripe_offset']}",
     ]
     pins = settings["pins"]
+    if "places" in pins:
+        return as_procs(lines, listed_pins_lines(pins))
     pin_lines = []
     for edge, region in (("south", "bottom:*"), ("north", "top:*")):
         pin_lines.append(f"constrain_pins {tcl_list(pins[edge])} {region}")
@@ -158,6 +160,12 @@ def partition_script(settings, outline):
                      f"top:{width - pins['north_east_span']:.2f}-{width:.2f}")
     pin_lines.append(place_pins_line(pins))
     return as_procs(lines, pin_lines)
+
+
+def listed_pins_lines(pins):
+    """Pins at the places of a released abstract (flow/pin_list.py wrote the file)."""
+    return ["# Every signal pin where the released abstract has it",
+            f"place_listed_pins [file join $::env(FLOW_DIR) {pins['places']}]"]
 
 
 def place_pins_line(pins):
@@ -217,6 +225,8 @@ def top_script(settings, partition_lef):
                   f"{width:.3f} {height:.3f} {tcl_list(region['instances'])}"]
 
     pins = settings["pins"]
+    if "places" in pins:
+        return as_procs(lines, listed_pins_lines(pins))
     pin_lines = ["# Core links under their partitions"]
     for index, x in enumerate(x_positions):
         pin_lines.append(f"constrain_pins {{cl{index}_*}} bottom:{x + 1:.2f}-{x + part_width - 1:.2f}")

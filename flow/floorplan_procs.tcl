@@ -150,3 +150,59 @@ proc shield_macro_pins {width density} {
   }
   puts "shield_macro_pins: $count blockages of $width um at $density% density"
 }
+
+# Place every signal pin where a released abstract had it (a file written by
+# flow/pin_list.py), so that a new layout keeps the pin places and their order.
+# The list and the netlist's ports must name the same pins, and the die must
+# have the released size.
+proc place_listed_pins {path} {
+  set handle [open $path]
+  set places [dict create]
+  set size {}
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^\s*(#|$)} $line]} { continue }
+    set words [regexp -all -inline {\S+} $line]
+    if {[lindex $words 0] eq "size" && [llength $words] == 3} {
+      set size [lrange $words 1 2]
+    } elseif {[llength $words] == 6} {
+      dict set places [lindex $words 0] [lrange $words 1 end]
+    } else {
+      close $handle
+      error "place_listed_pins: unreadable line in $path: $line"
+    }
+  }
+  close $handle
+  set die [[block] getDieArea]
+  set die_size [list [um [$die dx]] [um [$die dy]]]
+  if {[llength $size] != 2 || abs([lindex $size 0] - [lindex $die_size 0]) > 1e-4
+      || abs([lindex $size 1] - [lindex $die_size 1]) > 1e-4} {
+    error "place_listed_pins: $path is for a die of '$size', this one is $die_size"
+  }
+  set tech [ord::get_db_tech]
+  set missing {}
+  set placed 0
+  foreach bterm [[block] getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} { continue }
+    set name [$bterm getName]
+    if {![dict exists $places $name]} {
+      lappend missing $name
+      continue
+    }
+    lassign [dict get $places $name] layer_name x0 y0 x1 y1
+    set layer [$tech findLayer $layer_name]
+    if {$layer eq "NULL"} {
+      error "place_listed_pins: pin $name on unknown layer $layer_name"
+    }
+    foreach old [$bterm getBPins] { odb::dbBPin_destroy $old }
+    set pin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $pin $layer [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
+    $pin setPlacementStatus PLACED
+    dict unset places $name
+    incr placed
+  }
+  if {[llength $missing] || [dict size $places]} {
+    error "place_listed_pins: [llength $missing] ports not in $path (such as [lrange $missing 0 4]),\
+      [dict size $places] listed pins not ports (such as [lrange [dict keys $places] 0 4])"
+  }
+  puts "pins $placed placed from $path"
+}

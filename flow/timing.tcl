@@ -27,3 +27,14 @@ if {[info exists ::timing_port_hold_margin_ps]} {
   set_input_delay {*}$reference -min [expr {-$::timing_port_hold_margin_ps}] $ports
   puts "timing: [llength $ports] inputs padded for hold by $::timing_port_hold_margin_ps ps in the layout"
 }
+
+# Price of speed in cell area for the repairs, where the level gives one: the
+# percent of area that one percent of the period is worth. The setting is the
+# router's own, so its hook (PNR_HOOK, in tools/) applies it.
+if {[info exists ::timing_area_per_period]} {
+  if {![info exists ::env(PNR_HOOK)]} {
+    error "timing: the level sets area_per_period, but no router hook is given (PNR_HOOK)"
+  }
+  source $::env(PNR_HOOK)
+  router_area_per_period $::timing_area_per_period
+}
