@@ -146,6 +146,49 @@ proc pad_hold_ends {margin buffer_cell} {
   return [list $padded [dict keys $left]]
 }
 
+# The routing stage's hold repairs pad on estimated wires, and on the
+# extracted ones some ends keep several buffers' worth of hold slack that their
+# setup pays for: on the top, four hold buffers ahead of a ledger register
+# took 100 ps from an input's setup path with 40 ps of hold left. For each end
+# under the setup slack given, the hold buffer that drives it alone is taken
+# out, one at a time, as long as the end keeps the given hold slack at every
+# scene; the last one taken out against that is put back.
+proc unpad_hold_ends {setup_below hold_keep} {
+  global scenes
+  set removed {}
+  set ends {}
+  foreach path [find_timing_paths -path_delay max -scenes $scenes -group_path_count 1000 -endpoint_path_count 1 \
+      -slack_max $setup_below] {
+    lappend ends [get_full_name [get_property $path endpoint]]
+  }
+  foreach name $ends {
+    set end [get_pins $name]
+    while {true} {
+      set net [get_nets -quiet -of_objects $end]
+      if {![llength $net]} { break }
+      set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+      set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+      if {[llength $driver] != 1 || [llength $loads] != 1} { break }
+      set cell [get_cells -of_objects $driver]
+      set cell_name [get_full_name $cell]
+      set master [get_property $cell ref_name]
+      if {![string match hold* $cell_name] || ![[lindex [get_lib_cells $master] 0] is_buffer]} { break }
+      if {[get_property $end slack_min] < $hold_keep} { break }
+      set count [llength [[block] getInsts]]
+      remove_buffers [list $cell_name]
+      if {[llength [[block] getInsts]] != $count - 1} {
+        error "eco: removing $cell_name changed [expr {$count - [llength [[block] getInsts]]}] cells"
+      }
+      if {[get_property $end slack_min] < $hold_keep} {
+        insert_buffer -load_pins $end -buffer_cell $master -buffer_name eco_hold -net_name eco_hold_net
+        break
+      }
+      lappend removed $cell_name
+    }
+  }
+  return $removed
+}
+
 proc worst_slack_ps {side} {
   global scenes
   set worst inf
@@ -246,6 +289,15 @@ if {[llength [dict get $misses hold]]} {
     [worst_slack_ps min] ps"
   if {[llength $left]} {
     lappend repairs "hold: no buffer ahead of [join $left {, }], whose setup would fall under the margin"
+  }
+}
+
+if {[info exists route_unpad_setup_ps]} {
+  set unpadded [unpad_hold_ends $route_unpad_setup_ps $route_unpad_hold_keep_ps]
+  if {[llength $unpadded]} {
+    lappend repairs "setup: [llength $unpadded] hold buffers taken out ahead of ends under $route_unpad_setup_ps ps\
+      of setup that kept at least $route_unpad_hold_keep_ps ps of hold ([join $unpadded {, }]), worst setup slack\
+      then [worst_slack_ps max] ps, worst hold slack [worst_slack_ps min] ps"
   }
 }
 
