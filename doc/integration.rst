@@ -342,8 +342,8 @@ Release 2.0
 
 Release 2.0 is laid out again from RTL at both levels, so every view of
 both levels is new and must be taken again: GDS, LEF, Liberty by corner,
-netlist, SPEF and the SDC of each mode and corner. Its function, ports,
-register map and outline are release 1.2's. What changes for an integrator:
+netlist, SPEF and the SDC of each mode and corner. Its function, ports, pin
+places, register map and outline are release 1.2's. What changes for an integrator:
 
 * The partition's views carry a fourth file per corner,
   ``niu_part_<corner>.latency``, the mean clock latency of its registers
@@ -353,14 +353,16 @@ register map and outline are release 1.2's. What changes for an integrator:
   *Spare cells of niu*. Their leakage is in every power figure.
 * Power-up must assert ``rst_n`` and ``presetn`` together (see Resets).
 
-``make lef-compare`` builds release 1.2's partition abstract from its own
-commit and compares it with this release's. In run 7 the size is the same
-(74.682 by 173.880 um) and so are the 684 signal pins by name, direction,
-edge and layer, but not their places: the floorplan placed them afresh,
-they moved by 7.1 um on average and up to 37.7 um, and their order along
-the north and south edges changed, so the check fails. A block that uses
-the partition must take its new LEF and route to the new pins. The
-obstructions differ on every layer, since every layer is laid out again.
+``make lef-compare`` builds release 1.2's abstracts of both levels from
+its own commit and compares them with this release's. In run 8 both have
+the same size (74.682 by 173.880 um and 340.740 by 222.210 um) and the same
+pins, signal and supply, by name, direction, use, layer and rectangle (686
+and 1,817), because the floorplan places every signal pin from a list
+written from release 1.2's abstracts. A block built on release 1.2's
+abstract keeps its pins and routes; only the obstructions differ, on every
+layer, since every layer is laid out again. Release 2.0's first layout (run
+7, 3fb975a) placed the pins afresh and failed this comparison; it is not a
+release to integrate.
 
 Release 1.2
 ~~~~~~~~~~~
@@ -694,7 +696,7 @@ places, the nearest chain link and the nearest clock leaf of each spare
 flop into the lists *Spare cells of niu_part* and *Spare cells of niu*
 in this folder.
 
-.. list-table:: Spares in the final databases of release 2.0 (run 7)
+.. list-table:: Spares in the final databases of release 2.0 (run 8)
    :header-rows: 1
 
    * - Level
@@ -705,13 +707,13 @@ in this folder.
    * - ``niu_part``
      - 70
      - 840
-     - 1.88% of 44,629
-     - 11.93 um (limit 15)
+     - 1.92% of 43,719
+     - 11.85 um (limit 15)
    * - ``niu``
      - 56
      - 672
-     - 2.95% of 22,749
-     - 11.88 um (limit 15)
+     - 3.04% of 22,091
+     - 11.83 um (limit 15)
 
 The share counts the cells of the final database without taps and fill.
 

@@ -945,7 +945,7 @@ before the tree is built and then joined, as ICGx4 cells, to the register
 leaf net nearest each of them. Each SRAM is thus clocked from the register
 tree with its own registers, and there is no separate macro tree.
 
-The clock report of the routed levels (``make clock-report``, run 7 of the
+The clock report of the routed levels (``make clock-report``, run 8 of the
 release record, extracted) reads as follows.
 
 .. list-table::
@@ -956,26 +956,26 @@ release record, extracted) reads as follows.
      - SS (ps)
      - FF (ps)
    * - partition registers, mean latency
-     - 306.2
-     - 185.9
+     - 297.7
+     - 180.4
    * - partition registers, spread
-     - 15.9
-     - 13.9
+     - 16.6
+     - 11.0
    * - partition SRAM clock pins, after the registers' mean
-     - +61.6 to +78.3
-     - +33.1 to +47.2
+     - +62.3 to +74.4
+     - +31.8 to +41.6
    * - top ``clk`` registers, mean latency and spread
-     - 504.3, 22.3
-     - 305.9, 9.9
+     - 476.7, 21.9
+     - 292.4, 13.0
    * - partition registers by the views, after the top's mean
-     - -28.7 to -27.5
-     - -15.4 to -13.9
+     - -30.5 to -28.0
+     - -13.9 to -12.2
    * - partition registers in the flat top, after the top's mean
-     - -26.8 to -25.5
-     - -14.5 to -13.0
+     - -27.2 to -25.5
+     - -12.7 to -11.1
    * - ``pclk`` / ``tck`` registers, mean latency and spread
-     - 149.6, 7.0 / 95.9, 1.8
-     - 90.1, 7.6 / 57.3, 1.4
+     - 159.3, 3.7 / 96.3, 1.8
+     - 95.2, 6.0 / 57.9, 1.5
 
 The flat top reads the partitions about 2 ps later than the views, because
 their latency is taken with a sharp edge at the clock pin.
@@ -1153,6 +1153,16 @@ and the floorplan check confirm that none is left without a tap.
      - north
      - everything else (409), on M5, with the scan pins at the east end
 
+From release 2.0 on, every signal pin of both levels stands exactly where
+release 1.2's abstract has it: the same layer, the same rectangle and so
+the same order along each edge. The floorplan places the pins from a list
+per level (``flow/pins/``, written by ``flow/pin_list.py`` from release
+1.2's abstracts with ``make pin-lists``), and stops if a port is missing
+from the list, a listed pin is not a port or the die has another size.
+``make lef-compare`` compares both abstracts with release 1.2's. The rules
+of the table above are how release 1.1 chose those places; they are read
+only by a level whose settings name no list.
+
 Partitions route signals on M2 to M6. A third of the M6 tracks are kept free by
 routing blockages in horizontal stripes, a 3.6 um stripe in every 10.8 um
 of height, so that the top can route east and west over the partitions
@@ -1235,8 +1245,8 @@ legalized with the rest, inside the centre's region. The groups and their places
 integration notes, section Spare cells, with each spare flop's nearest scan
 chain link and clock leaf.
 
-The rule gives 70 groups in the partition (840 cells, 1.9% of its 44,629
-placed cells) and 56 in the top (672 cells, 3.0% of 22,749), in run 7 of
+The rule gives 70 groups in the partition (840 cells, 1.9% of its 43,719
+placed cells) and 56 in the top (672 cells, 3.0% of 22,091), in run 8 of
 the release record. The top's share is higher because its registers are
 spread thinly along the band, where the distance, not the cap, sets the
 count. A uniform lattice of the same reach would need about 45 groups in

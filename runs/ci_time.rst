@@ -65,3 +65,8 @@ the release run's layout and sign-off of the partition on the same machine
 beside it. CI now also runs the spare check and its self-test and the ECO
 scripts' self-tests, and no longer builds release 1.2's ECO, whose patches
 left ``eco/``.
+
+At 1959e1f (release 2.0, run 8), a clean-clone ``.ci/run`` with an empty
+``HOME`` passed in 748 s, on an otherwise idle machine after the release
+run. The floorplans now read the pin lists of ``flow/pins/``, and the top's
+layout runs its repairs at the higher price of speed.

@@ -398,29 +398,36 @@ not those of the scratch script above, so the two tables cannot be set side
 by side row by row.
 
 Release 1.1 had 1,635 hold buffers at the top (``route_top_23``). Release
-2.0 (run 7) has more, for two reasons that the table gives: the top now
-repairs hold to 10 ps after routing instead of 3 ps, so that sign-off and
-flat timing keep at least +5 ps at FF, and the partitions' registers stand
-30 ps ahead of the top's at SS, which the paths from partition outputs
-into the top's registers pay for at FF.
+2.0 (run 8, ``route_top_25``) has 2,221, for two reasons that the table
+gives: the top now repairs hold to 10 ps after routing instead of 3 ps, so
+that sign-off and flat timing keep at least +5 ps at FF, and the
+partitions' registers stand 30 ps ahead of the top's at SS, which the paths
+from partition outputs into the top's registers pay for at FF. Run 7
+(3fb975a, the first layout of release 2.0, with its pins placed afresh) had
+2,569: 1,334 into the SRAMs, 676 on partition outputs, 414 on scan links,
+124 on other ports and 21 between registers.
 
-.. list-table:: Hold buffers of the routed top, run 7 (2,569 in all)
+.. list-table:: Hold buffers of the routed top, run 8 (2,221 in all)
    :header-rows: 1
 
    * - Path padded
      - Buffers
    * - into the ledger's SRAMs (their inputs need about 50 ps of hold)
-     - 1,334
+     - 1,266
    * - partition outputs into top registers (boundary)
-     - 600
+     - 249
    * - partition outputs to the top's output ports (boundary)
-     - 76
+     - 54
+   * - input ports into the partitions (boundary)
+     - 100
    * - scan links between top registers
-     - 414
+     - 389
    * - other ports
-     - 124
+     - 119
    * - between top registers
-     - 21
+     - 44
 
-The partition of run 7 has 6,006 hold buffers, most of them on scan
-links (3,915) and on the inputs of its SRAMs (1,218).
+The partition of run 8 has 5,015 hold buffers: 3,028 on scan links, 1,192
+on the inputs of its SRAMs, 738 on other ports and 57 between registers
+(run 7: 6,006, of them 3,915 on scan links and 1,218 into the SRAMs). The
+counts come from ``make hold-buffers`` in run 8.

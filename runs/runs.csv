@@ -122,3 +122,7 @@ route_part_12_global_route,niu_part,synthesis of 3fb975a,global_route,11.9,0.0,3
 route_top_24_global_route,niu,synthesis of 3fb975a,global_route,11.4,0.0,15.7,0,0,21672,73.5,340.740 x 222.210,signoff_release.rst,236.6,0.0,0.0,-1.0,-1.8,,2916.0,
 route_part_12_final,niu_part,synthesis of 3fb975a,final,11.0,0.0,41.6,,0,44629,69.2,74.682 x 173.880,signoff_release.rst,81.1,0.0,0.0,12.3,0.0,0,6451.8,306.2
 route_top_24_final,niu,synthesis of 3fb975a,final,37.5,0.0,26.3,,0,22749,73.6,340.740 x 222.210,signoff_release.rst,260.7,0.0,0.0,11.9,0.0,0,2999.0,504.4
+route_part_13_global_route,niu_part,synthesis of 1959e1f,global_route,11.8,0.0,37.9,0,0,43719,68.5,74.682 x 173.880,signoff_release.rst,79.6,0.0,0.0,12.4,0.0,,6357.5,
+route_top_25_global_route,niu,synthesis of 1959e1f,global_route,16.7,0.0,19.9,0,0,21340,73.4,340.740 x 222.210,signoff_release.rst,241.8,0.0,0.0,5.2,0.0,,2861.6,
+route_part_13_final,niu_part,synthesis of 1959e1f,final,16.8,0.0,38.2,,0,43719,68.5,74.682 x 173.880,signoff_release.rst,81.0,0.0,0.0,12.8,0.0,0,6357.2,297.8
+route_top_25_final,niu,synthesis of 1959e1f,final,29.9,0.0,24.6,,0,22091,73.5,340.740 x 222.210,signoff_release.rst,265.7,0.0,0.0,12.2,0.0,0,2918.6,476.8

@@ -682,3 +682,160 @@ The partition's hold at FF (+9.4 ps) is under the specification's 10 ps
 margin for a partition, on SRAM write-data inputs; flat timing reads
 +12.3 ps for the same partition in the top, and +11.9 ps for the whole
 chip. This is listed as a weakness.
+
+Run 7 is superseded by run 8: its abstracts placed the pins afresh, so an
+integrator of release 1.2 could not take it.
+
+Run 8: commit 1959e1f (release 2.0)
+-----------------------------------
+
+Run 8 is the release run of release 2.0 as it stands: run 7's design with
+three flow changes and no RTL change. Both levels place every signal pin
+from a list written from release 1.2's abstracts (``flow/pins/``, ``make
+pin-lists``). On those pins the top's repairs first stopped with +14.7 ps
+of setup after routing, on the ledger's counter (grant to ``total``, a
+ripple of full adders in LVT cells), so the top now repairs to a 20 ps
+setup margin at a higher price of speed in cell area (10 % of area for 1 %
+of the period, the router's default being 1.2; the top's free area is six
+times its cells'). The ECO stage then takes out hold buffers that drive a
+setup-critical end alone while the end keeps 20 ps of hold on the extracted
+wires: four hold buffers ahead of ``u_ledger.ack_take[1]`` had left its
+``ack_epoch`` input path at +29.4 ps in sign-off, with 40.6 ps of hold at FF
+in the layout; with one of them taken out the path reads +54.1 ps.
+
+``make signoff`` from a clean clone of 1959e1f, with ``build/`` linked to an
+empty folder, ended with rc 0 after 6,574 s, with every step passing, the
+abstract comparison of both levels among them::
+
+   SIGNOFF PASS niu_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS niu: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   niu_part: 70 groups, 840 spare cells, 1.92% of 43719 placed cells (fill and taps left out), 8353 registers
+   niu: 56 groups, 672 spare cells, 3.04% of 22091 placed cells (fill and taps left out), 3076 registers
+   PASS: 36 chains of niu shift with their traced length and polarity
+   PASS: every control output of niu is known after each reset run, apart from the listed misses
+   clk   target 315 +- 10 ps at ss, extracted mean 297.8 ps, outside the band
+   balance: every partition within 5 ps of the balance point at every corner
+   ok   standard-cell idle/full 10.5% (limit 15%), with SRAMs 16.2%
+   ok   standard-cell one_core/full 39.3% (limit 40%), with SRAMs 37.7%
+   ok   niu_part VDD drop 0.46% at 1.25 x full load (limit 0.75%)
+   ok   niu VDD drop 1.27% at 1.25 x full load (limit 2.25%)
+   PASS: niu_ff within 4.0 ps of the block at every port and clock
+   PASS: 24 hand-off files give the flow's figures and constraints
+   hold buffers: niu_part 5015
+   hold buffers: niu 2221
+   same size 74.682 BY 173.88
+   same pins: 686, names, directions, uses and shapes
+   same size 340.74 BY 222.21
+   same pins: 1817, names, directions, uses and shapes
+   make signoff rc 0 after 6574 s
+
+``signoff run --release`` on both levels, on the same databases, one after
+the other beside the project's scripts: ``SIGNOFF PASS niu_part: 29
+passed`` (836 s) and ``SIGNOFF PASS niu: 30 passed`` (1,365 s), record
+included.
+
+The final databases of the run are byte for byte those of the same commit
+built in the working folder (``final.def`` SHA-256 5d557b42595e for the
+partition and ee34eebda61f for the top).
+
+.. list-table:: Run 8, sign-off figures
+   :header-rows: 1
+
+   * - Figure
+     - ``niu_part`` (run 7; release 1.1)
+     - ``niu`` (run 7; release 1.1)
+   * - Setup slack, SS (func)
+     - +45.3 ps (+41.5; +46.5)
+     - +51.6 ps (+42.3; +47.2)
+   * - Hold slack, FF (every mode)
+     - +12.9 ps (+9.4)
+     - +10.8 ps (+11.8)
+   * - Placed cells, utilization
+     - 43,719, 68.5% (44,629)
+     - 22,091, 73.5% (22,749)
+   * - Die area
+     - 12,986 um2 (same outline)
+     - 75,716 um2 (same outline)
+   * - Clock latency, skew (sign-off)
+     - 297.7 ps, 16.8 ps
+     - 476.9 ps, 21.0 ps (port skew 15.5 ps)
+   * - Power (sign-off, TT, the bench's workload)
+     - 12.65 mW
+     - 60.36 mW
+   * - IR drop at full load (sign-off)
+     - 0.22%
+     - 0.66%
+   * - Coverage, lines / branches
+     - 100% / 99.3%
+     - 99.7% / 97.3%
+   * - Mutants caught, all / control
+     - 27 of 30 / 19 of 20
+     - 27 of 30 / 17 of 20
+   * - DRC
+     - 0
+     - 0
+
+Worst paths in sign-off, with their cause:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 48 30
+
+   * - Level
+     - Check
+     - Paths (slack)
+     - Cause
+   * - ``niu_part``
+     - setup, SS
+     - ``request`` of channel 0 of the reply class (``g_wide[1]``) and of
+       channels 0 and 2 of the acknowledgment class to ``inj_req[3]``,
+       ``inj_req[6]``, ``inj_req[8]`` (+45.3, +48.1, +48.3 ps)
+     - the request output's budget (770 ps of the cycle go to the top's
+       arbiter) leaves 182 ps for the register and the port buffer
+   * - ``niu_part``
+     - hold, FF
+     - scan links ``slot_data[695]`` to ``u_promotion.source``,
+       ``slot_data[499]`` to ``slot_data[230]``, ``slot_data[507]`` to
+       ``slot_data[503]`` (+12.9, +14.2, +14.4 ps)
+     - scan links between neighbouring registers, repaired to the
+       partition's 12 ps margin after routing
+   * - ``niu``
+     - setup, SS
+     - ``forward_hit_q[1]`` to ``written_word[0][30]`` of ledger bank 1,
+       ``ack_epoch[2]`` to ``u_ledger.ack_take[1]``, ``forward_hit_q[1]``
+       to ``written_word[0][47]`` (+51.6, +54.1, +55.1 ps)
+     - the ledger's forwarding compare and merge, some 850 ps of logic in
+       one cycle; the ack input's 430 ps budget and its hold padding
+   * - ``niu``
+     - hold, FF
+     - ``scan_in[34]`` to ``u_apb.apb_pslverr`` (scan input),
+       scan links ``u_mbist.mbist_addr[5]`` to ``[6]`` and
+       ``u_arbiter.grant_vc_q[0][3]`` to ``[0][0]`` (+10.8, +11.9, +12.6 ps)
+     - the scan input port's budget and scan links between top registers,
+       repaired to the top's 10 ps margin
+
+Against release 1.1 the partition's setup is 1.2 ps lower and the top's
+4.4 ps higher. The partition's hold at FF (+12.9 ps) now meets the
+specification's 10 ps margin for a partition; the SRAM write-data paths
+that bound it in run 7 keep more.
+
+Project scripts of run 8 against run 7: flat timing +29.9 / +11.8 ps
+(setup at SS / hold at FF; run 7 +37.5 / +11.9); the flat setup is the
+ledger's forward path timed with the layout's constraints. The clock
+balance: views -30.5 to -28.0 ps at SS and -13.9 to -12.2 at FF, flat
+-27.2 to -25.5 and -12.7 to -11.1, against -30 / -16 within 5 ps; the
+closest is ``u_part1`` flat at FF, 0.1 ps inside the tolerance. Unit power
+59.98 / 23.58 / 6.31 mW at full load, one core and idle (ratios 39.3% and
+10.5%); IR at 1.25 times full load 0.46% / 1.27%; SLVT share 0.5% / 4.6%;
+Liberty views within 1.05 ps of the block.
+
+Not met: the partition's mean register latency at SS is 297.8 ps extracted
+against the specification's 315 +/- 10 ps. The tree step reached 311.9 ps
+on estimated wires, inside the band, so it added no delay buffer, and the
+extraction read 14.1 ps less (9.1 ps in run 7). A trial that aimed the
+estimate at the target plus 12 ps gave 313.1 ps extracted, but the top's
+clock trim, made on the extracted wires before the ECO reroutes the
+trimmed nets, then left two partitions 4.2 to 4.3 ps short of the balance
+point at SS after the reroute, and the clock report failed; that trial was
+not taken. A second trim after the final extraction is the fix, and is not
+made.
