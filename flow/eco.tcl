@@ -209,8 +209,12 @@ foreach inst [[block] getInsts] {
   dict set routed_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 set routed_nets [dict create]
+set wired_nets {}
 foreach net [[block] getNets] {
   dict set routed_nets [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getId}]]
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    lappend wired_nets [$net getName]
+  }
 }
 
 global_route -start_incremental
@@ -318,8 +322,21 @@ foreach inst [[block] getInsts] {
 }
 set removed [expr {[dict size $routed_cells] + [llength $added] - [llength [[block] getInsts]]}]
 
+# A repair step that is taken back restores its cells but not the wires of
+# the nets it tried, so those are routed again too.
+set unwired {}
+foreach name $wired_nets {
+  set net [[block] findNet $name]
+  if {$net ne "NULL" && [$net getWire] eq "NULL"} {
+    lappend unwired $name
+  }
+}
+if {[llength $unwired]} {
+  puts "eco: [llength $unwired] nets lost their wires in the repair and are routed again: [join [lrange $unwired 0 9] {, }]"
+}
+
 set rerouted 0
-if {[dict size $changed_cells] || $removed || $eco_list_count > 0} {
+if {[dict size $changed_cells] || $removed || $eco_list_count > 0 || [llength $unwired]} {
   # Only new and resized cells may move: the others are locked around the placer.
   set locked {}
   foreach inst [[block] getInsts] {
@@ -350,6 +367,9 @@ if {[dict size $changed_cells] || $removed || $eco_list_count > 0} {
     if {![dict exists $routed_nets $name] || [dict get $routed_nets $name] ne $pins} {
       dict set touched $name 1
     }
+  }
+  foreach name $unwired {
+    dict set touched $name 1
   }
   foreach name [dict keys $touched] {
     set net [[block] findNet $name]
