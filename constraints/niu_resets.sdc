@@ -1,8 +1,10 @@
 # Reset and test-mode inputs in functional and memory-test modes
 #
-# The three resets are asynchronous at the pins. Each reaches only its own
-# synchronizer, and the test-mode bypass behind it, so each is bounded like a
-# crossing by its own clock's period and has no hold check.
+# The three resets are asynchronous at the pins. Each reaches its own
+# synchronizer and the test-mode bypass behind it, so each is bounded like a
+# crossing by its own clock's period and has no hold check. The tck
+# synchronizer's clear also drops the memory-test request on its way into the
+# clk request synchronizer, which is a crossing, and nothing else in clk.
 
 # rst_n into the clk reset synchronizer
 set_max_delay -ignore_clock_latency -from [get_ports rst_n] $clk_period

@@ -202,7 +202,7 @@ module apb_regs
     top_status = word == 10'h080;
     top_read = top_status || word == 10'h082 || (word >= 10'h084 && word <= 10'h088) || part_status || part_register;
     listed = apb_paddr[1:0] == 2'd0 && (in_config || top_read || word == 10'h081);
-    copy_write = access && apb_pwrite && config_writable;
+    copy_write = access && apb_pwrite && config_writable && apb_paddr[1:0] == 2'd0;
     copy_index = word[4:0];
   end
 

@@ -2,10 +2,10 @@
 // The counters take the registered pin credit and the grant registered in the
 // previous cycle, so no decision path reaches them. Beside them we register
 // the eligibility that each kind of grant would leave after the pending one,
-// and the grant kind, registered one-hot by the arbiter, picks one for the
-// next decision. The credit being added is left out of that, so a returned
-// credit reaches the decisions one cycle after the counters, which only
-// delays a grant.
+// for each way in which the credit being registered at the pins can change
+// the reserve, and the grant kind and the credit's way, both registered
+// one-hot, pick one for the next decision. A credit registered at an edge
+// thus counts in the decision that loads the next grant.
 module credit_tracker
   import niu_pkg::*;
 (
@@ -34,6 +34,13 @@ module credit_tracker
   logic       credit_take;
   logic [3:0] credit_vc_q;
 
+  // How the registered credit changes the reserve, one-hot: 0 none, 1 the
+  // shared count, 2 + c the unused reserve of escape class c
+  localparam int WAYS = 2 + NUM_CLASSES;
+
+  logic [WAYS-1:0] credit_way;
+  logic [WAYS-1:0] credit_way_next;
+
   // A credit that would lift the free count over the buffer size, or an escape
   // occupancy below zero, is dropped before the pin register, so a stray
   // credit cannot widen the reserve. Any real credit passes because its flit
@@ -57,9 +64,11 @@ module credit_tracker
     if (!rst_n) begin
       credit_take <= 1'b0;
       credit_vc_q <= 4'd0;
+      credit_way <= WAYS'(1);
     end else begin
       credit_take <= pin_take;
       credit_vc_q <= credit_vc;
+      credit_way <= credit_way_next;
     end
   end
 
@@ -167,12 +176,21 @@ module credit_tracker
   logic [THRESHOLDS-1:0] shared_ge;
   logic [THRESHOLDS-1:0] total_ge [NUM_CLASSES];
 
+  // The same compares after the credit registered at the last edge, which
+  // the counters take only at this edge: a one step shift.
+  logic [THRESHOLDS-1:0] shared_now_ge;
+  logic [THRESHOLDS-1:0] total_now_ge [NUM_CLASSES];
+
   always_comb begin
     for (int n = 0; n < THRESHOLDS; n++) begin
       shared_ge[n] = shared_q >= 6'(n);
       for (int c = 0; c < NUM_CLASSES; c++) begin
         total_ge[c][n] = total_q[c] >= 6'(n);
       end
+    end
+    shared_now_ge = shared_up ? {shared_ge[THRESHOLDS-2:0], 1'b1} : shared_ge;
+    for (int c = 0; c < NUM_CLASSES; c++) begin
+      total_now_ge[c] = total_up[c] ? {total_ge[c][THRESHOLDS-2:0], 1'b1} : total_ge[c];
     end
   end
 
@@ -201,45 +219,60 @@ module credit_tracker
     endcase
   endfunction
 
-  logic [NUM_VCS-1:0] table_ok [KINDS][KINDS];
+  // Eligibility for each way of the next credit, pending grant and next
+  // kind. The pending grant takes its escape share with the credit of the
+  // last edge counted, the next credit adds one flit to the shared count or
+  // to one unused reserve, and the next grant then takes its share.
+  logic [NUM_VCS-1:0] table_ok [WAYS][KINDS][KINDS];
 
   always_comb begin
-    for (int pending = 0; pending < KINDS; pending++) begin
-      logic [1:0] pending_shared_less;
-      logic [1:0] pending_total_less [NUM_CLASSES];
-      logic [1:0] pending_unused [NUM_CLASSES];
-      pending_shared_less = kind_cost(pending, unused_q);
-      for (int c = 0; c < NUM_CLASSES; c++) begin
-        pending_unused[c] = (pending == 3 + c) ? escape_left(c, unused_q[c]) : unused_q[c];
-        pending_total_less[c] = (pending == 3 + c) ? 2'(packet_flits(2'(c))) : pending_shared_less;
-      end
-      for (int k = 0; k < KINDS; k++) begin
-        logic [1:0] shared_take;
-        logic [1:0] total_take;
-        logic [3:0] limit;
-        shared_take = kind_cost(k, pending_unused);
+    for (int way = 0; way < WAYS; way++) begin
+      for (int pending = 0; pending < KINDS; pending++) begin
+        logic [1:0] pending_shared_less;
+        logic [1:0] pending_total_less [NUM_CLASSES];
+        logic [1:0] next_unused [NUM_CLASSES];
+        logic       shared_more;
+        logic       total_more [NUM_CLASSES];
+        pending_shared_less = kind_cost(pending, unused_now);
+        shared_more = way == 1;
         for (int c = 0; c < NUM_CLASSES; c++) begin
-          total_take = (k == 3 + c) ? 2'(packet_flits(2'(c))) : shared_take;
-          limit = 4'(packet_flits(2'(c))) + {2'd0, pending_shared_less} + {2'd0, shared_take};
-          for (int h = 1; h < NUM_CHANNELS; h++) begin
-            table_ok[pending][k][3 * c + h] = shared_ge[limit];
+          next_unused[c] = (pending == 3 + c) ? escape_left(c, unused_now[c]) : unused_now[c];
+          if (way == 2 + c) begin
+            next_unused[c] = next_unused[c] + 2'd1;
           end
-          limit = 4'(packet_flits(2'(c))) + {2'd0, pending_total_less[c]} + {2'd0, total_take};
-          table_ok[pending][k][3 * c] = total_ge[c][limit];
+          total_more[c] = way == 1 || way == 2 + c;
+          pending_total_less[c] = (pending == 3 + c) ? 2'(packet_flits(2'(c))) : pending_shared_less;
+        end
+        for (int k = 0; k < KINDS; k++) begin
+          logic [1:0] shared_take;
+          logic [1:0] total_take;
+          logic [3:0] limit;
+          shared_take = kind_cost(k, next_unused);
+          for (int c = 0; c < NUM_CLASSES; c++) begin
+            total_take = (k == 3 + c) ? 2'(packet_flits(2'(c))) : shared_take;
+            limit = 4'(packet_flits(2'(c))) + {2'd0, pending_shared_less} + {2'd0, shared_take} - {3'd0, shared_more};
+            for (int h = 1; h < NUM_CHANNELS; h++) begin
+              table_ok[way][pending][k][3 * c + h] = shared_now_ge[limit];
+            end
+            limit = 4'(packet_flits(2'(c))) + {2'd0, pending_total_less[c]} + {2'd0, total_take} - {3'd0, total_more[c]};
+            table_ok[way][pending][k][3 * c] = total_now_ge[c][limit];
+          end
         end
       end
     end
   end
 
-  logic [NUM_VCS-1:0] kind_ok [KINDS];
-  logic [NUM_VCS-1:0] kind_ok_q [KINDS];
+  logic [NUM_VCS-1:0] kind_ok [WAYS][KINDS];
+  logic [NUM_VCS-1:0] kind_ok_q [WAYS][KINDS];
 
   always_comb begin
-    for (int k = 0; k < KINDS; k++) begin
-      kind_ok[k] = '0;
-      for (int pending = 0; pending < KINDS; pending++) begin
-        if (grant_kind[pending]) begin
-          kind_ok[k] = kind_ok[k] | table_ok[pending][k];
+    for (int way = 0; way < WAYS; way++) begin
+      for (int k = 0; k < KINDS; k++) begin
+        kind_ok[way][k] = '0;
+        for (int pending = 0; pending < KINDS; pending++) begin
+          if (grant_kind[pending]) begin
+            kind_ok[way][k] = kind_ok[way][k] | table_ok[way][pending][k];
+          end
         end
       end
     end
@@ -247,8 +280,10 @@ module credit_tracker
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      for (int k = 0; k < KINDS; k++) begin
-        kind_ok_q[k] <= '1;
+      for (int way = 0; way < WAYS; way++) begin
+        for (int k = 0; k < KINDS; k++) begin
+          kind_ok_q[way][k] <= '1;
+        end
       end
     end else begin
       kind_ok_q <= kind_ok;
@@ -260,9 +295,14 @@ module credit_tracker
   always_comb begin
     vc_ok = '0;
     for (int k = 0; k < KINDS; k++) begin
-      kind_ok_flat[NUM_VCS*k +: NUM_VCS] = kind_ok_q[k];
+      kind_ok_flat[NUM_VCS*k +: NUM_VCS] = '0;
+      for (int way = 0; way < WAYS; way++) begin
+        if (credit_way[way]) begin
+          kind_ok_flat[NUM_VCS*k +: NUM_VCS] = kind_ok_flat[NUM_VCS*k +: NUM_VCS] | kind_ok_q[way][k];
+        end
+      end
       if (grant_kind[k]) begin
-        vc_ok = vc_ok | kind_ok_q[k];
+        vc_ok = vc_ok | kind_ok_flat[NUM_VCS*k +: NUM_VCS];
       end
     end
   end
@@ -316,6 +356,23 @@ module credit_tracker
     end
   end
 
+  // An escape credit refills its reserve first, judged on the count that
+  // the counters hold when they take it.
+  always_comb begin
+    credit_way_next = '0;
+    if (!pin_take) begin
+      credit_way_next[0] = 1'b1;
+    end else begin
+      credit_way_next[1] = 1'b1;
+      for (int c = 0; c < NUM_CLASSES; c++) begin
+        if (credit_vc == 4'(3 * c) && escape_next[c] <= 6'(ESCAPE_RESERVE_FLITS)) begin
+          credit_way_next[1] = 1'b0;
+          credit_way_next[2 + c] = 1'b1;
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       free_q <= 6'(PORT_BUFFER_FLITS);
@@ -347,10 +404,10 @@ module credit_tracker
     end
   end
 
-  // What we register for each kind must be the rule applied to the counters
-  // after the pending grant and that kind of grant. The decision then sees
-  // the rule applied to the counters after the pending grant, except that a
-  // credit added since can only be missing from it.
+  // What we register for each way and kind must be the rule applied to the
+  // counters after the pending grant, a credit of that way and that kind of
+  // grant, and the decision must see the rule applied to the counters after
+  // the pending grant and the registered credit.
   function automatic logic [NUM_VCS-1:0] rule(input int free, input int escape [NUM_CLASSES]);
     int unused [NUM_CLASSES];
     int shared;
@@ -369,15 +426,21 @@ module credit_tracker
   endfunction
 
   logic [NUM_VCS-1:0] ok_check;
-  logic [NUM_VCS-1:0] kind_check [KINDS];
+  logic [NUM_VCS-1:0] kind_check [WAYS][KINDS];
+  logic               way_real [WAYS];
 
   always_comb begin
     int free_after;
     int escape_after [NUM_CLASSES];
+    int free_base;
+    int escape_base [NUM_CLASSES];
+    int escape_way [NUM_CLASSES];
     int escape_kind [NUM_CLASSES];
-    free_after = int'(free_q);
+
+    // the decision: counters, registered credit, pending grant
+    free_after = int'(free_q) + int'(credit_take);
     for (int c = 0; c < NUM_CLASSES; c++) begin
-      escape_after[c] = int'(escape_q[c]);
+      escape_after[c] = int'(escape_q[c]) - int'(credit_escape[c]);
     end
     if (grant_valid) begin
       free_after -= int'(grant_flits);
@@ -388,12 +451,34 @@ module credit_tracker
       end
     end
     ok_check = rule(free_after, escape_after);
-    for (int k = 0; k < KINDS; k++) begin
-      escape_kind = escape_after;
-      if (k >= 3) begin
-        escape_kind[k - 3] += packet_flits(2'(k - 3));
+
+    // what is registered for the next decision
+    free_base = int'(free_q) + int'(credit_take);
+    for (int c = 0; c < NUM_CLASSES; c++) begin
+      escape_base[c] = int'(escape_q[c]) - int'(credit_escape[c]);
+    end
+    if (grant_valid) begin
+      free_base -= int'(grant_flits);
+      for (int c = 0; c < NUM_CLASSES; c++) begin
+        if (grant_escape[c]) begin
+          escape_base[c] += int'(grant_flits);
+        end
       end
-      kind_check[k] = rule(free_after - ((k == 0) ? 0 : (k == 2 || k == 5) ? 1 : 3), escape_kind);
+    end
+    for (int way = 0; way < WAYS; way++) begin
+      escape_way = escape_base;
+      way_real[way] = 1'b1;
+      if (way >= 2) begin
+        escape_way[way - 2] -= 1;
+        way_real[way] = escape_base[way - 2] >= 1 && escape_base[way - 2] <= ESCAPE_RESERVE_FLITS;
+      end
+      for (int k = 0; k < KINDS; k++) begin
+        escape_kind = escape_way;
+        if (k >= 3) begin
+          escape_kind[k - 3] += packet_flits(2'(k - 3));
+        end
+        kind_check[way][k] = rule(free_base + ((way == 0) ? 0 : 1) - ((k == 0) ? 0 : (k == 2 || k == 5) ? 1 : 3), escape_kind);
+      end
     end
   end
 
@@ -416,9 +501,14 @@ module credit_tracker
       end
       assert ({1'b0, free_q} == {1'b0, shared_q} + {5'd0, unused_q[0]} + {5'd0, unused_q[1]} + {5'd0, unused_q[2]});
       assert (free_q <= 6'(PORT_BUFFER_FLITS));
-      assert ((vc_ok & ~ok_check) == '0);
-      for (int k = 0; k < KINDS; k++) begin
-        assert (kind_ok[k] == kind_check[k]);
+      assert ($onehot(credit_way));
+      assert (vc_ok == ok_check);
+      for (int way = 0; way < WAYS; way++) begin
+        if (way_real[way]) begin
+          for (int k = 0; k < KINDS; k++) begin
+            assert (kind_ok[way][k] == kind_check[way][k]);
+          end
+        end
       end
     end
   end

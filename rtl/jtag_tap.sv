@@ -1,8 +1,10 @@
 // IEEE 1149.1 TAP with a 4-bit instruction register, IDCODE, BYPASS and the
 // two memory-test registers. An update of MBIST_CTRL raises a request to the
-// memory test engine with the command held, until the engine acknowledges.
-// Every output is masked by the synchronized tck reset, so a TAP that has
-// never been reset cannot start a test.
+// memory test engine, held until the engine acknowledges. The request and tdo
+// are masked by the synchronized tck reset, so a TAP that has never been reset
+// cannot start a test. The command that crosses with the request is a copy
+// that only the next request loads and no reset clears, because trst_n can
+// cut a request that the engine is still sampling.
 module jtag_tap (
   input  logic        tck,
   input  logic        rst_n,
@@ -85,6 +87,7 @@ module jtag_tap (
   logic [39:0] dr_shift;
   logic        request;
   logic [1:0]  command;
+  logic [1:0]  command_held;
 
   always_ff @(posedge tck) begin
     if (!rst_n) begin
@@ -139,6 +142,12 @@ module jtag_tap (
     end
   end
 
+  always_ff @(posedge tck) begin
+    if (state == UPDATE_DR && ir == IR_MBIST_CTRL && (|dr_shift[1:0]) && !request && !ack_sync && rst_n) begin
+      command_held <= dr_shift[1:0];
+    end
+  end
+
   // TDO changes on the falling edge
   logic tdo_q;
 
@@ -156,7 +165,7 @@ module jtag_tap (
 
   assign tdo = tdo_q && rst_n;
   assign mbist_req = request && rst_n;
-  assign mbist_start = command[0] && rst_n;
-  assign mbist_clear = command[1] && rst_n;
+  assign mbist_start = command_held[0];
+  assign mbist_clear = command_held[1];
 
 endmodule

@@ -1,7 +1,9 @@
 // Memory test engine: March C- over 128 addresses, broadcast to every SRAM.
 // The TAP's command (start, clear) is held stable while its request is high.
 // We run it once, raise the acknowledge when it is finished and drop it when
-// the request falls. A test that has started runs to its end.
+// the request falls. rst_n ends a test, and a request that is already high
+// when rst_n ends is acknowledged without acting on it, because the TAP keeps
+// the request of a test that rst_n cut, or that was written during rst_n.
 module mbist_ctrl (
   input  logic       clk,
   input  logic       rst_n,
@@ -43,6 +45,8 @@ module mbist_ctrl (
   } test_state_t;
 
   test_state_t state;
+  logic [1:0]  settle;
+  logic        armed;
   logic [2:0]  element;
   logic [6:0]  address;
   logic        second;
@@ -73,6 +77,8 @@ module mbist_ctrl (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= TEST_IDLE;
+      settle <= 2'd0;
+      armed <= 1'b0;
       ack <= 1'b0;
       done <= 1'b0;
       element <= 3'd0;
@@ -89,9 +95,20 @@ module mbist_ctrl (
       mbist_clear <= 1'b0;
       mbist_write <= 1'b0;
       mbist_read <= 1'b0;
+
+      // The request synchronizer reads the TAP two edges after the reset
+      // ends. A request is taken only once it has been seen low after that.
+      settle <= {settle[0], 1'b1};
+      if (settle[1] && !req_sync) begin
+        armed <= 1'b1;
+      end
+
       case (state)
         TEST_IDLE: begin
-          if (req_sync) begin
+          if (req_sync && !armed) begin
+            ack <= 1'b1;
+            state <= TEST_ACKED;
+          end else if (req_sync) begin
             if (cmd_clear) begin
               mbist_clear <= 1'b1;
               done <= 1'b0;
@@ -147,6 +164,25 @@ module mbist_ctrl (
           end
         end
       endcase
+    end
+  end
+
+  // The command must have settled before the request synchronizer shows the
+  // request, and hold while it does.
+  logic       checks_armed = 1'b0;
+  logic [1:0] cmd_before [2];
+
+  always_ff @(posedge clk) begin
+    cmd_before[0] <= {cmd_clear, cmd_start};
+    cmd_before[1] <= cmd_before[0];
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_armed && req_sync) begin
+      assert ({cmd_clear, cmd_start} == cmd_before[0] && cmd_before[0] == cmd_before[1]);
     end
   end
 

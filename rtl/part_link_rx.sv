@@ -1,8 +1,9 @@
 // Core link receiver with class readies and the fence handshake
 //
 // Every accepted beat is registered here and handed to the packetizer. Each class keeps a flit credit for its queue, and a ready is
-// raised only with credit for three packets, because up to two headers may still be on their way to the credit count when the next one
-// is accepted. Once a packet has started its ready stays high until the last beat. A fence waits until no store accepted before it is
+// raised only with credit for three flits. A header reaches the credit count two edges after it is accepted, so up to two one-flit
+// acknowledgments may be missing from the count when the next is accepted, while a store or reply of three beats has always been
+// counted before the next header of its class. Once a packet has started its ready stays high until the last beat. A fence waits until no store accepted before it is
 // still in the partition (a store leaves with its tail flit on the flit bus), and is then passed to the ledger until it is answered.
 module part_link_rx
   import niu_pkg::*;
@@ -128,7 +129,7 @@ module part_link_rx
     logic reserve;
 
     assign reserve = beat_valid & beat_first & (beat_kind == 2'(c));
-    assign credit_ok[c] = credit[c] >= 8'(3 * PACKET);
+    assign credit_ok[c] = credit[c] >= 8'd3;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin

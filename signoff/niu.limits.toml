@@ -90,6 +90,11 @@ min = 2.0
 figure = "bench_idle_store_latency_cycles"
 max = 8
 
+# A credit registered at the router pins at edge c: the first grant that can use it, and the counter update, at c+1
+[[goal]]
+figure = "bench_credit_grant_cycles"
+max = 1
+
 # Outline at RTL freeze: four partitions at 62% utilization in a row, 12 um
 # channels and the top band (373.572 x 241.650 um)
 [[goal]]

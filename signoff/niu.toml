@@ -112,7 +112,7 @@ reason = "two-flop synchronizer of four independent levels into pclk"
 scheme = "synchroniser"
 from = ["clk_running"]
 to = ["u_apb.u_power_sync.stage1"]
-reason = "two-flop synchronizer of the clk domain's reset level into pclk; the level only selects whether the APB block's epoch registers take their power-up values"
+reason = "two-flop synchronizer of the clk domain's reset level into pclk; its level selects whether presetn returns the epoch registers to their power-up values, and its fall, seen at two successive pclk edges, advances EPOCH once per clk-domain reset; a reset held for at least 3 pclk cycles, as the interface requires, is seen"
 
 # The APB request into clk, and the TAP's memory test request into clk; the
 # TAP's request is masked by the tck reset synchronizer's output
@@ -156,15 +156,15 @@ reason = "held from the acknowledge until the request falls; the APB block reads
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_tap.command", "u_tck_reset.stage2"]
-reason = "the command is held while the request is high, and the engine reads it only in the cycle that its request synchronizer rises; the tck reset mask falls with the request"
+from = ["u_tap.command_held"]
+reason = "loaded only at the update that raises a request, which waits until the previous request has fallen and its acknowledge has crossed back low, and changed by no reset; the engine reads it only once its request synchronizer shows the request, two clk edges or more after the load, and an RTL assertion checks that it holds while the synchronizer shows the request"
 
 # Fail flags into the TAP's status capture
 [[crossing]]
 scheme = "static"
 from = ["u_ledger.g_bank[*].u_bank.u_sram.mbist_fail", "u_part*.mbist_fail", "mbist_fail_any"]
 to = ["u_tap.dr_shift"]
-reason = "sticky fail flags change only while the memory test runs; the status is captured after done has crossed, and rst_n clears them only after the result is read"
+reason = "sticky fail flags change only while the memory test runs and at rst_n; the status is read after done has crossed, and an rst_n that cuts a test clears done with the flags, so no capture reads them as a result"
 
 # Supply bumps as the IR sources (specification, section Power grid and IR
 # drop): a 50 um checkerboard of VDD and VSS pads on M9, on the grid of the

@@ -53,6 +53,25 @@ module jtag_driver (
     move(0);
   endtask
 
+  // shift a data register and wait in Pause-DR, so that the update can be
+  // placed later at a chosen time
+  task automatic shift_dr_pause(input int bits, input logic [63:0] value, output logic [63:0] captured);
+    captured = '0;
+    move(1);
+    move(0);
+    move(0);
+    for (int i = 0; i < bits; i++) step(i == bits - 1, value[i], captured[i]);
+    move(0);
+  endtask
+
+  // from Pause-DR through Update-DR to Run-Test/Idle; returns at the tck edge
+  // that acts on the update
+  task automatic update_dr();
+    move(1);
+    move(1);
+    move(0);
+  endtask
+
   task automatic instruction(input logic [3:0] code);
     logic [3:0] captured;
     shift_ir(code, captured);

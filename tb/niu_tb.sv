@@ -1072,6 +1072,32 @@ module niu_tb;
     u_apb.expect_read(TOP_STATUS, 32'h3, 32'h7, "TOP_STATUS after a reset in operation");
   endtask
 
+  // A write to a byte address inside a writable word ends with pslverr and
+  // must change neither the APB copy nor, through the next replay, the
+  // partitions.
+  task automatic refused_byte_writes();
+    logic [11:0] addresses [4] = '{12'h001, 12'h002, 12'h003, 12'h042};
+    logic [31:0] unused;
+    logic [31:0] value;
+    bit error;
+    foreach (addresses[i]) begin
+      value = (niu_ref_pkg::apb_reg[addresses[i][11:2]][7:0] == 8'h5A) ? 32'hA5 : 32'h5A;
+      u_apb.access(1, addresses[i], value, unused, error);
+      if (!error) fail($sformatf("APB write of %02x to %03x ended without pslverr", value, addresses[i]));
+    end
+    for (int index = 0; index < 32; index++)
+      if (index < 3 || index >= 16)
+        u_apb.expect_read(12'(4 * index), niu_ref_pkg::apb_reg[index], 32'hFFFF_FFFF, "register after refused byte writes");
+    check_partition_copies("after refused byte writes");
+    assert_rst_n(20);
+    wait_run();
+    niu_ref_pkg::replay();
+    for (int index = 0; index < 32; index++)
+      if (index < 3 || index >= 16)
+        u_apb.expect_read(12'(4 * index), niu_ref_pkg::apb_reg[index], 32'hFFFF_FFFF, "register after the replay that follows refused byte writes");
+    check_partition_copies("after the replay that follows refused byte writes");
+  endtask
+
   // each reset alone in mid-traffic
   task automatic run_reset();
     logic [7:0]  hot_tile;
@@ -1174,6 +1200,7 @@ module niu_tb;
     epoch_wrap(hot_tile);
     replay_cut_by_rst_n();
     reset_in_operation();
+    refused_byte_writes();
     final_checks();
   endtask
 
@@ -2038,6 +2065,102 @@ module niu_tb;
     core_gap(0, 0);
   endtask
 
+  // With every credit held, core 0 offers stores and replies until its
+  // readies stay low. The queues must then hold 42 packets of each (126 of
+  // 128 flits), because a ready stays high while a whole packet fits.
+  task automatic queues_fill_up();
+    logic [31:0] level;
+    int stores;
+    int replies;
+    int stores_before;
+    int replies_before;
+    longint last_change;
+    set_credit_hold(1);
+    stores_before = u_core0.accepted[0];
+    replies_before = u_core0.accepted[1];
+    stores = stores_before;
+    replies = replies_before;
+    repeat (60) begin
+      core_push(0, 0);
+      core_push(0, 1);
+    end
+    last_change = cycle;
+    while (cycle - last_change < 300) begin
+      cycles(1);
+      if (u_core0.accepted[0] + u_core0.accepted[1] != stores + replies) begin
+        stores = u_core0.accepted[0];
+        replies = u_core0.accepted[1];
+        last_change = cycle;
+      end
+    end
+    u_apb.read(status_address(0, 0), level);
+    $display("with credits held, core 0 got %0d stores and %0d replies accepted, partition 0 queues %0d and %0d flits, ready %b",
+             stores - stores_before, replies - replies_before, level[7:0], level[15:8], cl_ready[0]);
+    if (level[7:0] !== 8'd126 || level[15:8] !== 8'd126)
+      fail($sformatf("partition 0 QUEUE_LEVEL %06x with every credit held, expected 126 store and 126 reply flits", level[22:0]));
+    if (cl_ready[0][1:0] !== 2'b00) fail($sformatf("core 0 ready %b with full queues", cl_ready[0]));
+    set_credit_hold(0);
+    drain(20000);
+  endtask
+
+  // Credit return to grant. Both ports are filled to their last flit with
+  // credits held, acknowledgments wait, and the router returns one adaptive
+  // credit on port 0. The credit is registered at the edge after the router
+  // drives it, and the grant that it allows is loaded two edges before its
+  // flit shows on the port.
+  localparam int CREDIT_GRANT_LIMIT = 1;
+
+  task automatic credit_to_grant();
+    longint waited;
+    longint registered;
+    longint grant;
+    set_credit_delay(1, 4);
+    set_credit_hold(1);
+    all_traffic(4, 150, 150, 0, 0, 0);
+    waited = 0;
+    while ((u_router0.free_count != 0 || u_router1.free_count != 0) && waited < 5000) begin
+      cycles(1);
+      waited++;
+    end
+    all_traffic(0, 0, 0, 0, 0, 0);
+    if (u_router0.free_count != 0 || u_router1.free_count != 0) begin
+      fail($sformatf("ports not full with credits held: free %0d %0d", u_router0.free_count, u_router1.free_count));
+      set_credit_hold(0);
+      drain(20000);
+      return;
+    end
+    for (int c = 0; c < 4; c++) repeat (2) core_push(c, 2);
+    cycles(200);
+    if (expected.num() == 0) fail("no packet waits for the returned credit");
+
+    // one adaptive credit on port 0
+    u_router0.release_adaptive = 1;
+    waited = 0;
+    while (rt_flit_valid[0] !== 1'b1 && waited < 100) begin
+      cycles(1);
+      waited++;
+      if (rt_flit_valid[1] === 1'b1) fail("a flit left port 1, which got no credit");
+    end
+    if (u_router0.released_cycle < 0 || rt_flit_valid[0] !== 1'b1) begin
+      fail("no flit left port 0 after one returned credit");
+    end else begin
+      registered = u_router0.released_cycle + 1;
+      grant = cycle - 2;
+      $display("credit registered at edge %0d, grant at %0d, its flit on port 0 at %0d on VC %0d",
+               registered, grant, cycle, rt_flit_vc[0]);
+      if (rt_flit_vc[0] / 3 != 2 || rt_flit_tail[0] !== 1'b1)
+        fail($sformatf("the packet that the credit let through is on VC %0d, not a one-flit acknowledgment", rt_flit_vc[0]));
+      $display("FIGURE credit_grant_cycles %0d", grant - registered);
+      if (grant - registered != CREDIT_GRANT_LIMIT)
+        fail($sformatf("a credit registered at edge %0d is used by the grant at %0d, %0d edges later, expected %0d",
+                       registered, grant, grant - registered, CREDIT_GRANT_LIMIT));
+    end
+    cycles(1);
+    if (rt_flit_valid[0] === 1'b1) fail("port 0 sent a second flit on one returned credit");
+    set_credit_hold(0);
+    drain(20000);
+  endtask
+
   // credit exhaustion, spaced credits and single-flit acknowledgments
   task automatic run_credit();
     logic [31:0] value;
@@ -2114,7 +2237,146 @@ module niu_tb;
     niu_ref_pkg::ledger_error = 0;
     u_apb.expect_read(TOP_STATUS, 32'h3, 32'h7, "TOP_STATUS after clearing the error");
     queued_behind_open_store();
+    queues_fill_up();
+    credit_to_grant();
     final_checks();
+  endtask
+
+  // MBIST_STATUS through the TAP
+  task automatic read_mbist_status(output logic [39:0] status);
+    logic [63:0] captured;
+    u_jtag.instruction(4'h9);
+    u_jtag.shift_dr(40, 64'h0, captured);
+    status = captured[39:0];
+  endtask
+
+  // No test may run after an rst_n that cut one, or that was asserted when the
+  // start was written, and the packets that pass through the class queues in
+  // the SRAMs must leave intact. We look a while after a whole March C- would
+  // have ended (about 1,310 cycles from the release).
+  localparam int MBIST_QUIET_CYCLES = 1500;
+
+  task automatic mbist_after_rst_n(string what);
+    logic [39:0] status;
+    set_credit_delay(20, 60);
+    all_traffic(3, 300, 300, 0, 0, 0);
+    wait_run();
+    niu_ref_pkg::replay();
+    while (cycle < release_cycle + MBIST_QUIET_CYCLES) cycles(1);
+    u_apb.expect_read(TOP_STATUS, 32'h03, 32'h1F, $sformatf("TOP_STATUS %0d cycles after %s", cycle - release_cycle, what));
+    read_mbist_status(status);
+    if (status !== 40'd0) fail($sformatf("MBIST_STATUS reads %010x after %s, expected 0000000000", status, what));
+    all_traffic(0, 0, 0, 0, 0, 0);
+    set_credit_delay(1, 6);
+    drain(20000);
+    u_apb.expect_read(TOP_STATUS, 32'h03, 32'h1F, $sformatf("TOP_STATUS after the traffic that follows %s", what));
+  endtask
+
+  // rst_n about 300 cycles into a March C-
+  task automatic mbist_cut_by_rst_n();
+    logic [63:0] captured;
+    u_jtag.instruction(4'h8);
+    u_jtag.shift_dr(2, 64'h1, captured);
+    cycles(300);
+    assert_rst_n(20);
+    mbist_after_rst_n("an rst_n 300 cycles into the memory test");
+  endtask
+
+  // start written while rst_n is held
+  task automatic mbist_start_in_rst_n(int lead, int low_cycles);
+    logic [63:0] captured;
+    longint asserted;
+    longint updated;
+    string what;
+    u_jtag.instruction(4'h8);
+    u_jtag.shift_dr_pause(2, 64'h1, captured);
+    // The update acts at the third tck edge of update_dr, so rst_n falls at
+    // the first, about two tck cycles before it.
+    @(posedge tck);
+    fork
+      begin
+        u_jtag.update_dr();
+        updated = cycle;
+      end
+      begin
+        @(posedge tck);
+        cycles(lead);
+        asserted = cycle + 1;
+        assert_rst_n(low_cycles);
+      end
+    join
+    what = $sformatf("a start written %0d cycles into rst_n, %0d cycles before its end", updated - asserted, release_cycle - updated);
+    $display("memory test: %s", what);
+    if (updated <= asserted || updated >= release_cycle) fail($sformatf("the start was not written while rst_n was held (%s)", what));
+    mbist_after_rst_n(what);
+  endtask
+
+  // a start after the reset has ended runs to done, and the clear drops it
+  task automatic mbist_start_after_rst_n();
+    logic [63:0] captured;
+    logic [39:0] status;
+    int polls;
+    u_jtag.instruction(4'h8);
+    u_jtag.shift_dr(2, 64'h1, captured);
+    polls = 0;
+    do begin
+      read_mbist_status(status);
+      polls++;
+      if (polls > 20) begin
+        fail("memory test started after rst_n never finished");
+        break;
+      end
+    end while (status[0] !== 1'b1);
+    if (status[39:1] !== '0) fail($sformatf("memory test started after rst_n ends with status %010x", status));
+    u_apb.expect_read(TOP_STATUS, 32'h0B, 32'h1F, "TOP_STATUS after a memory test started after rst_n");
+    u_jtag.instruction(4'h8);
+    u_jtag.shift_dr(2, 64'h2, captured);
+    read_mbist_status(status);
+    if (status !== '0) fail($sformatf("MBIST_STATUS reads %010x after the clear", status));
+    u_apb.expect_read(TOP_STATUS, 32'h03, 32'h1F, "TOP_STATUS after the clear");
+  endtask
+
+  // trst_n 0 to 6 clk cycles after the Update-DR of a start, while the
+  // request crosses to the engine. Either a whole test runs or none does.
+  task automatic mbist_request_cut_by_trst_n();
+    logic [63:0] captured;
+    logic [39:0] status;
+    logic [31:0] value;
+    int ran;
+    ran = 0;
+    for (int offset = 0; offset <= 6; offset++) begin
+      longint start;
+      u_jtag.instruction(4'h8);
+      u_jtag.shift_dr_pause(2, 64'h1, captured);
+      u_jtag.update_dr();
+      start = cycle;
+      cycles(offset);
+      trst_n = 0;
+      @(negedge tck);
+      @(negedge tck);
+      trst_n = 1;
+      u_jtag.reset_tap();
+      while (cycle < start + MBIST_QUIET_CYCLES) cycles(1);
+      u_apb.read(TOP_STATUS, value);
+      read_mbist_status(status);
+      if (value[4] !== 1'b0 || status[39:1] !== '0)
+        fail($sformatf("memory test cut by trst_n %0d cycles after the update: TOP_STATUS %02x, MBIST_STATUS %010x",
+                       offset, value[4:0], status));
+      else if (value[3] !== status[0])
+        fail($sformatf("TOP_STATUS %02x and MBIST_STATUS %010x disagree after trst_n %0d cycles after the update",
+                       value[4:0], status, offset));
+      if (value[3] === 1'b1) begin
+        ran++;
+        u_jtag.instruction(4'h8);
+        u_jtag.shift_dr(2, 64'h2, captured);
+        u_apb.expect_read(TOP_STATUS, 32'h03, 32'h1F, $sformatf("TOP_STATUS after the clear (trst_n %0d cycles after the update)", offset));
+      end
+    end
+    $display("trst_n 0 to 6 cycles after the update of a start: %0d of 7 tests ran", ran);
+
+    // traffic after rst_n
+    assert_rst_n(20);
+    mbist_after_rst_n("an rst_n that follows starts cut by trst_n");
   endtask
 
   // March C- through the TAP, after a power-up with the TAP clock stopped
@@ -2173,6 +2435,15 @@ module niu_tb;
       u_apb.expect_read(status_address(p, 4), 32'd0, 32'h1FF, $sformatf("partition %0d MBIST_FAIL after rst_n", p));
     all_traffic(6, 40, 40, 0, 0, 0);
     cycles(800);
+    all_traffic(0, 0, 0, 0, 0, 0);
+    drain(20000);
+
+    // rst_n against the memory test
+    mbist_cut_by_rst_n();
+    mbist_start_in_rst_n(0, 80);
+    mbist_start_in_rst_n(0, 230);
+    mbist_start_after_rst_n();
+    mbist_request_cut_by_trst_n();
     final_checks();
   endtask
 

@@ -27,6 +27,10 @@ module router_model #(
   bit hold = 0;
   bit hold_adaptive = 0;
 
+  // one adaptive credit returned while the rest are held
+  bit     release_adaptive = 0;
+  longint released_cycle = -1;
+
   int        free_count = niu_ref_pkg::PORT_FLITS;
   int        held [9] = '{default: 0};
   credit_t   credits [$];
@@ -175,6 +179,18 @@ module router_model #(
             break;
           end
           if (!hold_adaptive) break;
+        end
+      end
+      if (hold && release_adaptive) begin
+        foreach (credits[i]) begin
+          if (credits[i].vc % 3 != 0) begin
+            next_credit = i;
+            break;
+          end
+        end
+        if (next_credit >= 0) begin
+          release_adaptive = 0;
+          released_cycle = cycle;
         end
       end
       if (next_credit >= 0) begin
