@@ -301,7 +301,8 @@ as such.
      - The bridge broadcasts a ``RUN`` write only once ``EPOCH`` has been
        written since the reset and the sweep is done, and drops it
        otherwise. The APB block replays again once it sees the reset,
-       which a reset of the required 16 ``clk`` cycles guarantees.
+       which a reset of the required width (16 ``clk`` cycles and 3
+       ``pclk`` cycles) guarantees.
      - ``reset_run_write`` run, which passes: ``rst_n`` of 16 and of 40
        cycles at four points of the ``RUN`` write's crossing (before the
        bridge takes it, broadcast but not applied, just written into the

@@ -33,11 +33,13 @@ Clocks
      - TAP
 
 The three clocks are asynchronous to each other, and the block needs no
-phase or ratio between them. ``pclk`` must run whenever ``rst_n`` is used,
-because the APB block advances the epoch and replays the configuration
-after every ``rst_n``, and the core links stay closed until it has done so.
-``tck`` may be stopped while ``trst_n`` is held low. In scan shift all three
-clocks run at up to 100 MHz.
+phase between them. Each clock may run slower than its frequency in the
+table. A slow ``pclk`` lengthens the shortest ``rst_n`` (see Resets).
+``pclk`` must run whenever ``rst_n`` is used, because the APB block
+advances the epoch and replays the configuration after every ``rst_n``,
+and the core links stay closed until it has done so. ``tck`` may be
+stopped while ``trst_n`` is held low. In scan shift all three clocks run
+at up to 100 MHz.
 
 Each clock enters at one pin and has its own tree inside the block, so the
 chip's tree ends at the pin. The block's registers are clocked this long
@@ -92,10 +94,10 @@ Resets
 ``rst_n``, ``presetn`` and ``trst_n`` are active low and may be asserted
 asynchronously. Each has its own synchronizer inside the block.
 
-* ``rst_n`` must be held low for at least 16 ``clk`` cycles with ``clk``
-  running. ``presetn`` and ``trst_n`` have been tested held low for 4
-  cycles of their own clocks (``pclk`` and ``tck``), so hold them at least
-  that long.
+* ``rst_n`` must be held low for at least 16 ``clk`` cycles and at least 3
+  ``pclk`` cycles, with both clocks running. ``presetn`` and ``trst_n``
+  have been tested held low for 4 cycles of their own clocks (``pclk`` and
+  ``tck``), so hold them at least that long.
 * Assertion of ``rst_n`` must also reset the router side of both injection
   ports and the cores' link state. Credits and packet framing cannot
   survive a one-sided reset. After ``rst_n`` the block assumes that every
@@ -127,9 +129,10 @@ asynchronously. Each has its own synchronizer inside the block.
   cycles of one of its edges, may be taken as a power-up of the block:
   ``EPOCH`` then returns to 0, so no acknowledgment of the block's stores
   may still be in the mesh. Use it only at power-up.
-* ``trst_n`` should be held low whenever the TAP is not in use. Every TAP
-  output is masked while its synchronizer holds the TAP in reset, so a TAP
-  that was never reset cannot start a memory test.
+* ``trst_n`` should be held low whenever the TAP is not in use. The TAP's
+  request to the memory test engine is masked while its synchronizer holds
+  the TAP in reset, so a TAP that was never reset cannot start a memory
+  test.
 
 After ``rst_n`` the block replays its configuration, clears its ledger, and
 only then raises the core links' readies. ``TOP_STATUS`` bits 0 and 1 show

@@ -84,16 +84,23 @@ Link rules:
   its beats. The core may leave idle cycles between beats.
 * The beats of one packet are consecutive transfers on the link. A core never
   starts a packet of another class before the last beat of the current one.
-* ``cl_ready`` is low in every class while ``rst_n`` is asserted, and after
-  it until the configuration replay and the ledger sweep are done (``RUN``).
+* The reset reaches the link through registers (see the specification,
+  section Resets). ``cl_ready`` and ``cl_fence_ready`` are therefore still
+  loaded as in operation at the first two ``clk`` edges after ``rst_n`` is
+  asserted, and are low from the third. Counted from the ``rst_n`` input of
+  ``niu_part``, they are low from the second edge. A beat or fence that
+  transfers before they fall is dropped with the rest of the partition's
+  state. The readies stay low until the configuration replay and the
+  ledger sweep are done (``RUN``).
   Closing a link with ``LINK_ENABLE`` takes effect at the next packet
   boundary: a packet already started keeps its ready to its last beat.
 * ``cl_ready[0]`` (stores) is low while a fence of that core is pending.
 * One fence per core can be pending. ``cl_fence_ready`` is high when no fence
   is pending and the link is open. The fence is ordered behind every store
-  beat accepted before it, and a fence accepted between the beats of a store
-  is ordered behind that store. ``cl_fence_done`` pulses once for each
-  accepted fence.
+  beat accepted before it. A store whose first beat transfers at the same
+  edge as the fence is ordered ahead of it, and a fence accepted between the
+  beats of a store is ordered behind that store. ``cl_fence_done`` pulses
+  once for each accepted fence.
 
 Header beat (first beat of every packet):
 
@@ -215,9 +222,10 @@ Rules:
 * The top grants a partition at most once a cycle, and never while that
   partition is still streaming: after a grant of ``L`` flits at edge ``g`` the
   next grant to the same partition is at edge ``g+L`` or later.
-* ``inj_req[v]`` may still read 1 at edges ``g+1`` and ``g+2`` for a packet
-  granted at ``g``, because the request is registered. The top ignores
-  ``inj_req[v]`` of that partition for the two decisions after the grant.
+* The request is registered, so ``inj_req[v]`` loaded at edge ``g`` may
+  still show the packet granted at ``g``. From ``g+1`` it no longer does.
+  The top ignores ``inj_req[v]`` of that partition loaded at ``g`` and
+  ``g+1``.
 * A request is raised only when the head packet's header is staged and the
   rest of the packet is inside the partition, so the data flits never miss
   their cycle.
@@ -362,7 +370,7 @@ Partition fence, configuration and memory test ports
    * - ``mbist_addr``
      - in
      - 7
-     - Word address (the 64-word SRAM uses bits ``[5:0]``)
+     - Word address (the 64-word SRAM takes no access while bit 6 is set)
    * - ``mbist_data``
      - in
      - 1
@@ -371,7 +379,8 @@ Partition fence, configuration and memory test ports
    * - ``mbist_clear``
      - in
      - 1
-     - Clears the fail flags
+     - Clears the fail flags. The clear takes priority over a failing
+       compare in the same cycle.
    * - ``mbist_fail``
      - out
      - 9
@@ -436,9 +445,11 @@ The configuration registers are written through APB and broadcast on
      - 0
      - Written to 1 by the configuration bridge as the last step of the
        replay, at least 512 ``pclk`` cycles after the previous ``RUN``
-       write and after any lone ``presetn``, and taken only once ``EPOCH``
-       has been written since the reset and the ledger sweep is done.
-       Read-only on APB.
+       write (a lone ``presetn`` between them included), and taken only
+       once ``EPOCH`` has been written since the reset and the ledger sweep
+       is done. Read-only on APB. A read gives the ``clk`` domain's
+       ``RUN`` through a synchronizer, which a lone ``presetn`` does not
+       change.
    * - 0x10 + 2k
      - ``HASH_MASK_LO[k]``
      - ``[31:0]``
@@ -498,7 +509,10 @@ APB registers
 
 APB3 on ``pclk``. Reads and writes of registers in the ``clk`` domain take
 wait states (``apb_pready`` low) while they cross. An access to an address
-that is not listed ends with ``apb_pslverr`` high and reads 0.
+that is not listed, which includes any ``paddr[1:0]`` other than 0, is
+refused. It ends with ``apb_pslverr`` high, reads 0 and changes nothing.
+Configuration indices 0x05 to 0x0F read 0 and ignore writes. A write to a
+read-only address is ignored and ends without ``apb_pslverr``.
 
 The configuration registers at 0x000 are read from the APB block's own copy.
 The window at 0x400 reads what a partition holds, so software can confirm
@@ -527,10 +541,13 @@ as well as at 0x188.
      - R, bit 2 write 1 to clear
      - ``TOP_STATUS``: ``[0]`` replay done, ``[1]`` ledger sweep done,
        ``[2]`` ledger error (an acknowledgment for a zero count), ``[3]``
-       MBIST done, ``[4]`` MBIST fail
+       MBIST done, ``[4]`` MBIST fail. Read across the crossing from the
+       ``clk`` domain, so ``rst_n`` clears it and a lone ``presetn`` does
+       not change it.
    * - 0x204
      - R/W
-     - ``LEDGER_INDEX``: ``[7:0]`` tile, ``[9:8]`` core
+     - ``LEDGER_INDEX``: ``[7:0]`` tile, ``[9:8]`` core. Reads 0 after
+       ``presetn``.
    * - 0x208
      - R
      - ``LEDGER_COUNT``: ``[15:0]`` outstanding stores of that tile and core
@@ -568,20 +585,21 @@ boundary scan.
      - 0xF and every other code
      - 1 bit
 
-Every TAP output, the request to the memory test engine among them, is held
-low until the ``tck`` reset synchronizer has released, so a TAP that was never
-reset cannot start a test. ``rst_n`` clears the SRAM fail flags and the MBIST
-bits of ``TOP_STATUS``, so the result is read before the ``rst_n`` that
-follows a test.
+The request to the memory test engine and ``tdo`` are held low while the
+``tck`` reset synchronizer is asserted, so a TAP that was never reset cannot
+start a test. The command (start, clear) is held from the update that raises
+a request until the next such update, and no reset changes it, so the engine
+always samples a stable command. The result of a test must be read before
+the ``rst_n`` that follows it (see Resets).
 
 Resets
 ------
 
 ``rst_n``, ``presetn`` and ``trst_n`` are active low and asynchronous at the
 ports, each with its own synchronizer. ``rst_n`` must be held low for at
-least 16 ``clk`` cycles. At power-up ``rst_n`` and ``presetn`` must be low
-together for at least 3 ``pclk`` cycles (see the specification, section
-Resets).
+least 16 ``clk`` cycles and at least 3 ``pclk`` cycles. At power-up
+``rst_n`` and ``presetn`` must be low together for at least 3 ``pclk``
+cycles (see the specification, section Resets).
 
 .. list-table::
    :header-rows: 1
@@ -598,9 +616,17 @@ Resets).
        has advanced by one if the replay wrote ``RUN`` since its last
        advance (at power-up, when ``presetn`` is also asserted, it is 0).
        The ``RUN`` write waits until 512 ``pclk`` cycles have passed since
-       the previous one. An APB write updates the APB copy at once and its
-       crossing waits; a status read waits until the ``clk`` domain is out
-       of reset.
+       the previous one. An APB write updates the APB copy at once, its
+       crossing waits, and the write ends (``apb_pready``) once the ``clk``
+       domain is out of reset. A status read also waits until then.
+       ``rst_n`` ends a running memory test, and the SRAMs return to the
+       functional path at once. A memory test request (start or clear)
+       that is pending through the TAP while ``rst_n`` is asserted, or that
+       reaches the engine within two ``clk`` cycles after ``rst_n`` is
+       released, is acknowledged without effect. No test runs and no flag
+       is cleared, so after the reset ``TOP_STATUS`` bits 3 and 4 and
+       ``MBIST_STATUS`` read 0 until a start is written after the reset has
+       ended.
    * - ``presetn``
      - Resets the APB registers to their reset values and the bridge,
        except ``EPOCH``, its used flag and the ``RUN`` spacing counter,

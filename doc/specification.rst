@@ -182,7 +182,9 @@ A packet leaves its class queue (or the bypass) into an adaptive channel
 that has room for all of it, alternating between the two, and else into
 the escape channel. With no room anywhere it waits in the queue, and the
 link's class ready falls when the queue can no longer take a whole packet,
-counting the packets still in the packetizer.
+counting the packets still in the packetizer. The store and reply queues
+thus fill to 42 packets (126 of their 128 flits), and the acknowledgment
+queue to all of its 64 entries.
 
 A channel reserves room for the whole packet when the packet is admitted,
 and gives all of it back at the edge at which the header shifts out, two
@@ -388,16 +390,16 @@ A credit that would lift ``F`` above 32, or take an escape count below zero,
 is dropped at the pin register, so a stray credit cannot widen the reserve.
 The reserve of 3 flits holds on every escape VC, the acknowledgments' VC 6
 included. The check of a decision reads the counters after every earlier
-grant (the pending one through the registered eligibility) but without the
-credits of its last two edges (see Pipeline), so it can refuse a grant that
-fits but never allows one that does not.
+grant and every credit registered at the pins, the pending grant and the
+last credit through the registered eligibility (see Pipeline). An RTL
+assertion compares it with the rule applied to the counters in every cycle.
 
 The arbiter decides once a cycle for both ports, from 36 channel requests
 (nine per partition). A request is left out of the decision in these cases.
 
 * Its channel was granted in one of the two previous decisions, because the
   registered request still shows the granted packet. After a grant at edge
-  ``g`` the requests loaded at ``g+1`` and ``g+2`` are ignored, for every
+  ``g`` the requests loaded at ``g`` and ``g+1`` are ignored, for every
   class.
 * Its partition is still streaming. After a grant of ``L`` flits at edge
   ``g`` the next grant to that partition is at ``g + L`` or later.
@@ -465,17 +467,18 @@ count. A core's store grants pause once its total reaches 65,531, which
 leaves room for the grants already on their way, so no count overflows.
 
 A fence enters on the core link behind the store beats accepted before it.
-A fence accepted between the beats of a store is ordered behind that
-store, whose ready stays high to its last beat, and no new store starts
-while the core's fence is pending. The partition counts the stores it holds
-(headers accepted less tails sent). ``ldg_fence_valid`` rises at the edge
-after that count reads zero with the fence pending, so no earlier than the
-edge after the last store flit of the core has left the flit register. The
-top registers the fence and takes its marker at least two edges after
-``ldg_fence_valid`` rises. By then the increment of every earlier store is
-in the bank queue, or arrives at the same edge and is ordered ahead of the
-marker. An RTL assertion checks that no store header of the core is in a
-port register when its marker is taken.
+A store whose first beat is accepted at the same edge as the fence is
+ordered ahead of the fence. A fence accepted between the beats of a store
+is ordered behind that store, whose ready stays high to its last beat, and
+no new store starts while the core's fence is pending. The partition counts
+the stores it holds (headers accepted less tails sent). ``ldg_fence_valid``
+rises at the edge after that count reads zero with the fence pending, so no
+earlier than the edge after the last store flit of the core has left the
+flit register. The top registers the fence and takes its marker at least
+two edges after ``ldg_fence_valid`` rises. By then the increment of every
+earlier store is in the bank queue, or arrives at the same edge and is
+ordered ahead of the marker. An RTL assertion checks that no store header
+of the core is in a port register when its marker is taken.
 
 A core-wide fence is answered with ``ldg_fence_done`` once the core's total,
 read from before the edge, is zero. A tile-scoped fence enters its bank
@@ -489,7 +492,9 @@ Both forms answer no earlier than the zero is written.)
 
 Markers, their repeated reads and ``LEDGER_COUNT`` reads through the APB
 window share one query slot per bank, with the two cores' markers taking
-turns ahead of the window read. A query is admitted to a bank queue only
+turns ahead of the window read. A marker is posted again only after its
+read has returned, so a window read waits only a few cycles while the
+queue is below the pause level. A query is admitted to a bank queue only
 while the queue is below the pause level. They wait
 otherwise, so they cannot take the room that granted stores and
 acknowledgments need.
@@ -539,9 +544,15 @@ them can be a scan flop. A partition's reset input comes from the top's
 ``clk`` synchronizer through one register stage, and the partition registers
 it once more per unit (see Pipeline). The registered reset opens every
 clock gate, so gated registers see it, and ``rst_n`` must be held low for
-at least 16 ``clk`` cycles. The reset simulation holds ``presetn`` and
-``trst_n`` for 4 cycles of their own clocks, and these are the widths that
-have been tested.
+at least 16 ``clk`` cycles. It must also be held low for at least 3
+``pclk`` cycles, because the APB block samples the ``clk`` domain's
+registered reset as a level in ``pclk``, through one synchronizer for the
+replay and one for the ``EPOCH`` advance. Against a slow ``pclk`` a
+shorter reset can be missed by both synchronizers, which leaves the links
+closed, or by one of them, which reopens the links with the old ``EPOCH``.
+At 200 MHz a reset of 16 ``clk`` cycles spans more than 3 ``pclk`` cycles.
+The reset simulation holds ``presetn`` and ``trst_n`` for 4 cycles of their
+own clocks, and these are the widths that have been tested.
 
 ``rst_n`` alone
    Every ``clk``-domain register is reset, including the configuration
@@ -559,8 +570,9 @@ have been tested.
    it. An APB write updates the APB copy at once, and its crossing waits
    while the ``clk`` domain is in reset and behind a replay in progress.
    Because the replay sends the APB copies, the new value is never
-   overwritten by an older one. A status read waits until the ``clk``
-   domain is out of reset. ``pclk`` must run while ``rst_n`` is used.
+   overwritten by an older one. A write made during the reset ends
+   (``apb_pready``) once the ``clk`` domain is out of reset, and a status
+   read waits until then. ``pclk`` must run while ``rst_n`` is used.
 ``presetn`` alone
    The APB registers return to their reset values, except ``EPOCH``, its
    used flag and the ``RUN`` spacing counter (see the rules below), and the
@@ -576,11 +588,14 @@ have been tested.
 
 The following rules are settled for resets that meet traffic.
 
-* The TAP's MBIST request and every TAP output (``tdo`` and both MBIST
-  requests) are masked by the ``tck`` reset synchronizer's output. A TAP
-  that has never been reset (``trst_n`` low, ``tck`` stopped, registers in
-  their power-up state) therefore cannot start a test, because the
-  synchronizer's asynchronous clear holds the mask without a clock.
+* The TAP's request to the memory test engine and ``tdo`` are masked by
+  the ``tck`` reset synchronizer's output. A TAP that has never been reset
+  (``trst_n`` low, ``tck`` stopped, registers in their power-up state)
+  therefore cannot start a test, because the synchronizer's asynchronous
+  clear holds the mask without a clock. The command (start, clear) is not
+  masked. It is held from the update that raises a request until the next
+  such update, and no reset changes it, so the engine always samples a
+  stable command.
 * A lone ``rst_n`` in operation would lose the acknowledgments and replies
   that this NIU has accepted but not yet sent, and other tiles' fences wait
   for them. A reset in operation is therefore done by software in steps.
