@@ -883,11 +883,19 @@ at each corner, beside the timing model (``niu_part_ss.latency`` and the
 others), because the model's own tree paths end at the SRAM clock pins, 60
 to 80 ps after the registers. After the tree, the top pads each partition's
 clock pin with delay buffers until the pin's arrival plus that latency meets
-the point at SS. In the ECO stage, on extracted wires, each of those
-buffers is sized again (BUFx4 to BUFx16f, strong cells only, so that the
-pin sees a sharp edge as the views assume) to bring the worse of SS and FF
-closest to the point. ``make clock-report`` fails when the figure by the
-views or by the flat top lies more than 5 ps from the point.
+the point at SS, less 23 ps, because on estimated wires the top's
+registers come out later than routed by more than the partitions' do. In
+the ECO stage, on extracted wires, each of those buffers is sized again
+(BUFx4 to BUFx16f, strong cells only, so that the pin sees a sharp edge as
+the views assume, in low or regular VT, which slows SS more than FF) to
+bring the worse of SS and FF closest to the point. The flat top puts the
+partitions' registers about 2 ps (SS) and 1 ps (FF) later than the views
+do, so the sizing aims half of that earlier. After the ECO's own routing
+the chains are measured again on a new extraction and, where a partition
+lies more than 4 ps from that aim, sized again (the buffer on the shared
+clock net keeps its size after the first pass) and routed again. ``make
+clock-report`` fails when the figure by the views or by the flat top lies
+more than 5 ps from the point.
 
 The point is a deliberate offset from equal latency. We measured the
 boundary paths on the placed top with its tree (stage ``3_cts``) and on the

@@ -203,6 +203,14 @@ proc balance_offset_ps {corner} {
   return [expr {[info exists $name] ? [set $name] : 0}]
 }
 
+# The point that the trim aims at on the views. The flat top puts the blocks'
+# registers a little later than their views do (the pin's real edge), so the
+# trim aims half of that earlier, and both figures keep the same room.
+proc balance_aim_ps {corner} {
+  set name ::clock_balance_flat_later_${corner}_ps
+  return [expr {[balance_offset_ps $corner] - ([info exists $name] ? [set $name] / 2.0 : 0)}]
+}
+
 # Each block's clock pin is delayed, one buffer at a time, until its
 # registers' mean arrival comes within half a buffer of the top's own
 # registers at the slow corner. The tree builder balances a block by its
@@ -210,11 +218,12 @@ proc balance_offset_ps {corner} {
 # top's at SS and 12 at FF, and hold repair then buffered the paths from
 # partition outputs to the top's ports.
 proc balance_blocks {clock buffer_master} {
+  set excess [expr {[info exists ::clock_balance_estimate_excess_ps] ? $::clock_balance_estimate_excess_ps : 0}]
   foreach inst [[block] getInsts] {
     if {![[$inst getMaster] isBlock] || [string match fakeregfile_* [[$inst getMaster] getName]]} { continue }
     set name [string map {\\ {}} [$inst getName]]
     set pads 0
-    set target [expr {[mean_latency $clock ss] + [balance_offset_ps ss]}]
+    set target [expr {[mean_latency $clock ss] + [balance_offset_ps ss] - $excess}]
     set latency [block_register_latency $inst $clock ss]
     set before $latency
     while {$pads < 8} {
@@ -309,10 +318,12 @@ proc size_chain {inst clock targets chain masters} {
   return $error
 }
 
-proc trim_blocks {clock buffer_masters tolerance} {
+# With keep_source set, the buffer on the clock net that the chains share
+# keeps its size, so a new route of that net cannot move the other blocks.
+proc trim_blocks {clock buffer_masters tolerance {keep_source 0}} {
   set targets [dict create]
   foreach corner {ss ff} {
-    dict set targets $corner [expr {[mean_latency $clock $corner] + [balance_offset_ps $corner]}]
+    dict set targets $corner [expr {[mean_latency $clock $corner] + [balance_aim_ps $corner]}]
   }
   set trimmed {}
   foreach inst [[block] getInsts] {
@@ -329,9 +340,10 @@ proc trim_blocks {clock buffer_masters tolerance} {
       set driver [[$buffer findITerm A] getNet]
     }
 
+    set sized [expr {$keep_source ? [lrange $chain 0 end-1] : $chain}]
     set error [block_balance_error $inst $clock $targets]
     if {$error > $tolerance} {
-      set error [size_chain $inst $clock $targets $chain $buffer_masters]
+      set error [size_chain $inst $clock $targets $sized $buffer_masters]
     }
 
     # A block still early gets one more delay buffer, and the chain is sized
@@ -342,11 +354,11 @@ proc trim_blocks {clock buffer_masters tolerance} {
       set sizes [lmap buffer $chain {[$buffer getMaster] getName}]
       set added [insert_buffer -load_pins [get_pins $name/clk] -buffer_cell [lindex $buffer_masters 0] \
         -buffer_name ${name}_clk_delay_trim -net_name ${name}_clk_delay_trim]
-      set longer [linsert $chain 0 [[block] findInst [get_full_name $added]]]
-      set trial [size_chain $inst $clock $targets $longer $buffer_masters]
+      set added_inst [[block] findInst [get_full_name $added]]
+      set trial [size_chain $inst $clock $targets [linsert $sized 0 $added_inst] $buffer_masters]
       if {$trial < $error} {
         set error $trial
-        set chain $longer
+        set chain [linsert $chain 0 $added_inst]
       } else {
         remove_buffers [list $added]
         foreach buffer $chain size $sizes {

@@ -203,6 +203,77 @@ extract_for_timing $out/eco_before.spef
 set before [eco_figures before]
 set misses [eco_misses $before]
 
+# Legalizes the new and resized cells with every other cell locked, routes
+# again every net whose pins changed, moved or lost their wires against the
+# snapshot, and ends the incremental global route; returns the nets routed.
+proc route_changes {routed_cells routed_nets changed_cells unwired} {
+  global out routing_top_layer
+  # Only new and resized cells may move: the others are locked around the placer.
+  set locked {}
+  foreach inst [[block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed_cells [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  # Wires of every net whose pins changed or moved are routed anew
+  set touched [dict create]
+  foreach inst [[block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $changed_cells $name]
+        || [lrange [dict get $routed_cells $name] 1 2] ne [list [$inst getLocation] [$inst getOrient]]} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL"} { dict set touched [[$iterm getNet] getName] 1 }
+      }
+    }
+  }
+  foreach net [[block] getNets] {
+    set name [$net getName]
+    set pins [lsort [lmap iterm [$net getITerms] {$iterm getId}]]
+    if {![dict exists $routed_nets $name] || [dict get $routed_nets $name] ne $pins} {
+      dict set touched $name 1
+    }
+  }
+  foreach name $unwired {
+    dict set touched $name 1
+  }
+  foreach name [dict keys $touched] {
+    set net [[block] findNet $name]
+    if {[$net isSpecial]} {
+      dict unset touched $name
+      continue
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  set rerouted [dict size $touched]
+  global_route -end_incremental
+
+  # An ECO route can stop on a pin without access (DRT-1231) on a net that the
+  # ECO did not touch. The fallback routes every signal net again on its guides.
+  if {[catch {detailed_route -top_routing_layer $routing_top_layer -output_drc $out/eco.drc.rpt} message]} {
+    if {![string match *DRT-1231* $message]} {
+      error $message
+    }
+    puts "eco: $message; every signal net is routed again"
+    set rerouted 0
+    foreach net [[block] getNets] {
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr rerouted
+      }
+    }
+    detailed_route -top_routing_layer $routing_top_layer -output_drc $out/eco.drc.rpt
+  }
+  return $rerouted
+}
+
 # Cells and pins as routed, so that the edits can be found afterwards
 set routed_cells [dict create]
 foreach inst [[block] getInsts] {
@@ -337,71 +408,71 @@ if {[llength $unwired]} {
 
 set rerouted 0
 if {[dict size $changed_cells] || $removed || $eco_list_count > 0 || [llength $unwired]} {
-  # Only new and resized cells may move: the others are locked around the placer.
-  set locked {}
-  foreach inst [[block] getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed_cells [$inst getName]]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-
-  # Wires of every net whose pins changed or moved are routed anew
-  set touched [dict create]
-  foreach inst [[block] getInsts] {
-    set name [$inst getName]
-    if {[dict exists $changed_cells $name]
-        || [lrange [dict get $routed_cells $name] 1 2] ne [list [$inst getLocation] [$inst getOrient]]} {
-      foreach iterm [$inst getITerms] {
-        if {[$iterm getNet] ne "NULL"} { dict set touched [[$iterm getNet] getName] 1 }
-      }
-    }
-  }
-  foreach net [[block] getNets] {
-    set name [$net getName]
-    set pins [lsort [lmap iterm [$net getITerms] {$iterm getId}]]
-    if {![dict exists $routed_nets $name] || [dict get $routed_nets $name] ne $pins} {
-      dict set touched $name 1
-    }
-  }
-  foreach name $unwired {
-    dict set touched $name 1
-  }
-  foreach name [dict keys $touched] {
-    set net [[block] findNet $name]
-    if {[$net isSpecial]} {
-      dict unset touched $name
-      continue
-    }
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  set rerouted [dict size $touched]
-  global_route -end_incremental
-
-  # An ECO route can stop on a pin without access (DRT-1231) on a net that the
-  # ECO did not touch. The fallback routes every signal net again on its guides.
-  if {[catch {detailed_route -top_routing_layer $routing_top_layer -output_drc $out/eco.drc.rpt} message]} {
-    if {![string match *DRT-1231* $message]} {
-      error $message
-    }
-    puts "eco: $message; every signal net is routed again"
-    set rerouted 0
-    foreach net [[block] getNets] {
-      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr rerouted
-      }
-    }
-    detailed_route -top_routing_layer $routing_top_layer -output_drc $out/eco.drc.rpt
-  }
+  set rerouted [route_changes $routed_cells $routed_nets $changed_cells $unwired]
 } else {
   global_route -end_incremental
+}
+
+# The new wires move the partitions' clock arrival by a few ps against the
+# trim, which was sized on the wires before them. Each pass extracts again and
+# stops once every partition lies within the settle limit of its point at both
+# corners; otherwise the chains are sized again and their nets routed again.
+# The first pass may size every buffer of a chain, the later ones keep the
+# buffer on the shared clock net, whose new route moved the other partitions.
+# Errors are taken from the aim (see balance_aim_ps), and the limit keeps 1 ps
+# of the tolerance in hand.
+if {[info exists clock_balance_blocks] && $clock_balance_blocks} {
+  set settle_limit [expr {$clock_balance_tolerance_ps - 1.0}]
+  for {set pass 1} {$pass <= 6} {incr pass} {
+    extract_for_timing $out/eco_settle.spef
+    set settle_targets [dict create]
+    foreach corner {ss ff} {
+      dict set settle_targets $corner [expr {[mean_latency clk $corner] + [balance_aim_ps $corner]}]
+    }
+    set settle_error 0
+    foreach inst [[block] getInsts] {
+      if {![[$inst getMaster] isBlock] || [string match fakeregfile_* [[$inst getMaster] getName]]} { continue }
+      set settle_error [expr {max($settle_error, [block_balance_error $inst clk $settle_targets])}]
+    }
+    puts [format "eco: clock settle pass %d, worst partition %.1f ps from its point, limit %.1f" $pass $settle_error $settle_limit]
+    if {$settle_error <= $settle_limit} {
+      break
+    }
+    set settle_cells [dict create]
+    foreach inst [[block] getInsts] {
+      dict set settle_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+    set settle_nets [dict create]
+    foreach net [[block] getNets] {
+      dict set settle_nets [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getId}]]
+    }
+    global_route -start_incremental
+    trim_blocks clk $clock_trim_buffers $clock_trim_tolerance_ps [expr {$pass > 1}]
+    set settle_changed [dict create]
+    foreach inst [[block] getInsts] {
+      set name [$inst getName]
+      if {![dict exists $settle_cells $name] || [lindex [dict get $settle_cells $name] 0] ne [[$inst getMaster] getName]} {
+        dict set settle_changed $name 1
+      }
+    }
+    set settle_nets_changed 0
+    foreach net [[block] getNets] {
+      set name [$net getName]
+      if {![dict exists $settle_nets $name]
+          || [dict get $settle_nets $name] ne [lsort [lmap iterm [$net getITerms] {$iterm getId}]]} {
+        incr settle_nets_changed
+      }
+    }
+    if {![dict size $settle_changed] && !$settle_nets_changed && [dict size $settle_cells] == [llength [[block] getInsts]]} {
+      global_route -end_incremental
+      puts "eco: no size brings the partitions closer to their points"
+      break
+    }
+    set settle_routed [route_changes $settle_cells $settle_nets $settle_changed {}]
+    incr rerouted $settle_routed
+    lappend repairs [format "clock: chains sized again on the routed wires in pass %d (worst partition %.1f ps from\
+      its point), %d cells changed and %d nets routed again" $pass $settle_error [dict size $settle_changed] $settle_routed]
+  }
 }
 
 # Fill every row gap; the taps stay
