@@ -32,6 +32,30 @@ estimate_parasitics -placement
 repair_design
 repair_test_inputs
 repair_timing -setup
+
+# Setup repair can move a critical load from a port's buffer onto the port
+# net itself (cl_valid to the link clock gate's enable in the partition), so
+# such loads get a buffer of their own again, as sign-off asks of every port.
+set clock_sources {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_sources [get_full_name $source]
+  }
+}
+foreach bterm [[block] getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL" || [$bterm getName] in $clock_sources} { continue }
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net isSpecial] || [$net isDoNotTouch]} { continue }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT" || [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} { continue }
+    lappend loads [get_pins [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
+  }
+  if {[llength $loads]} {
+    insert_buffer -load_pins $loads -buffer_cell BUFx3_ASAP7_75t_SL
+    puts "place: [llength $loads] loads of port [$bterm getName] given a buffer of their own"
+  }
+}
 write_stage 2_3_repair
 
 # Legal placement
