@@ -2110,6 +2110,41 @@ module niu_tb;
   // flit shows on the port.
   localparam int CREDIT_GRANT_LIMIT = 1;
 
+  // Scarce credits returned out of order: under traffic of every class the
+  // router holds its credits in bursts and returns them one at a time, on a
+  // random VC among those due, with random gaps. First both ports share the
+  // load, then each port in turn works alone while the other is held full,
+  // so that each port's counters sit near the packet sizes with every kind
+  // of grant pending and credits of every kind arriving. The router model
+  // checks every packet's head against the reserve rule.
+  task automatic scarce_credits();
+    set_credit_delay(0, 3);
+    u_router0.shuffle_credits = 1;
+    u_router1.shuffle_credits = 1;
+    all_traffic(3, 300, 400, 10, 0, 0);
+    for (int phase = 0; phase < 3; phase++) begin
+      u_router0.credit_gap_max = (phase == 2) ? 4 : 6;
+      u_router1.credit_gap_max = (phase == 1) ? 4 : 9;
+      for (int round = 0; round < 30; round++) begin
+        u_router0.hold = 1;
+        u_router1.hold = 1;
+        cycles($urandom_range(20, 120));
+        u_router0.hold = (phase == 2);
+        u_router1.hold = (phase == 1);
+        cycles($urandom_range(60, 240));
+      end
+    end
+    all_traffic(0, 0, 0, 0, 0, 0);
+    set_credit_hold(0);
+    u_router0.shuffle_credits = 0;
+    u_router1.shuffle_credits = 0;
+    u_router0.credit_gap_max = 0;
+    u_router1.credit_gap_max = 0;
+    set_credit_delay(1, 4);
+    drain(20000);
+    u_apb.expect_read(PORT_FREE, 32'h2020, 32'h3F3F, "PORT_FREE after scarce credits");
+  endtask
+
   task automatic credit_to_grant();
     longint waited;
     longint registered;
@@ -2239,6 +2274,7 @@ module niu_tb;
     queued_behind_open_store();
     queues_fill_up();
     credit_to_grant();
+    scarce_credits();
     final_checks();
   endtask
 

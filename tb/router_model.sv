@@ -27,6 +27,13 @@ module router_model #(
   bit hold = 0;
   bit hold_adaptive = 0;
 
+  // credits taken in random order among those due, and a random extra gap
+  // of up to credit_gap_max cycles after each
+  bit shuffle_credits = 0;
+  int credit_gap_max = 0;
+  int credit_gap = 0;
+  int due_credits [$];
+
   // one adaptive credit returned while the rest are held
   bit     release_adaptive = 0;
   longint released_cycle = -1;
@@ -172,13 +179,21 @@ module router_model #(
       // at most one credit a cycle, the escape VCs' alone while adaptive credits are held
       credit_valid <= 0;
       next_credit = -1;
-      if (!hold && cycle >= last_credit_cycle + credit_spacing) begin
-        foreach (credits[i]) begin
-          if (credits[i].due <= cycle && (!hold_adaptive || credits[i].vc % 3 == 0)) begin
-            next_credit = i;
-            break;
+      if (!hold && cycle >= last_credit_cycle + credit_spacing + credit_gap) begin
+        if (shuffle_credits) begin
+          due_credits.delete();
+          foreach (credits[i]) begin
+            if (credits[i].due <= cycle && (!hold_adaptive || credits[i].vc % 3 == 0)) due_credits.push_back(i);
           end
-          if (!hold_adaptive) break;
+          if (due_credits.size() > 0) next_credit = due_credits[$urandom_range(due_credits.size() - 1)];
+        end else begin
+          foreach (credits[i]) begin
+            if (credits[i].due <= cycle && (!hold_adaptive || credits[i].vc % 3 == 0)) begin
+              next_credit = i;
+              break;
+            end
+            if (!hold_adaptive) break;
+          end
         end
       end
       if (hold && release_adaptive) begin
@@ -202,6 +217,7 @@ module router_model #(
         free_count++;
         held[credit.vc]--;
         last_credit_cycle = cycle;
+        credit_gap = (credit_gap_max > 0) ? $urandom_range(credit_gap_max) : 0;
       end else if ($urandom_range(1) == 1) begin
         credit_vc <= 4'($urandom);
       end
