@@ -2112,25 +2112,30 @@ module niu_tb;
 
   // Scarce credits returned out of order: under traffic of every class the
   // router holds its credits in bursts and returns them one at a time, on a
-  // random VC among those due, with random gaps. First both ports share the
-  // load, then each port in turn works alone while the other is held full,
-  // so that each port's counters sit near the packet sizes with every kind
-  // of grant pending and credits of every kind arriving. The router model
-  // checks every packet's head against the reserve rule.
+  // random VC among those due, with random gaps. The phases give both ports
+  // the same treatment, then let one port work alone while the other is held
+  // full, then give one port its credits at once while the other stays
+  // scarce, so that the scarce port decides right after the other port has
+  // taken a long packet. Each port's counters then sit near the packet sizes
+  // with every kind of grant pending and credits of every kind arriving. The
+  // router model checks every packet's head against the reserve rule.
   task automatic scarce_credits();
+    bit scarce [2];
     set_credit_delay(0, 3);
     u_router0.shuffle_credits = 1;
     u_router1.shuffle_credits = 1;
     all_traffic(3, 300, 400, 10, 0, 0);
-    for (int phase = 0; phase < 3; phase++) begin
-      u_router0.credit_gap_max = (phase == 2) ? 4 : 6;
-      u_router1.credit_gap_max = (phase == 1) ? 4 : 9;
-      for (int round = 0; round < 30; round++) begin
-        u_router0.hold = 1;
-        u_router1.hold = 1;
+    for (int phase = 0; phase < 5; phase++) begin
+      scarce[0] = phase != 1 && phase != 3;
+      scarce[1] = phase != 2 && phase != 4;
+      u_router0.credit_gap_max = scarce[0] ? 6 : 0;
+      u_router1.credit_gap_max = scarce[1] ? 9 : 0;
+      for (int round = 0; round < 20; round++) begin
+        u_router0.hold = scarce[0] || phase == 1;
+        u_router1.hold = scarce[1] || phase == 2;
         cycles($urandom_range(20, 120));
-        u_router0.hold = (phase == 2);
-        u_router1.hold = (phase == 1);
+        u_router0.hold = phase == 1;
+        u_router1.hold = phase == 2;
         cycles($urandom_range(60, 240));
       end
     end
