@@ -126,3 +126,7 @@ route_part_13_global_route,niu_part,synthesis of 1959e1f,global_route,11.8,0.0,3
 route_top_25_global_route,niu,synthesis of 1959e1f,global_route,16.7,0.0,19.9,0,0,21340,73.4,340.740 x 222.210,signoff_release.rst,241.8,0.0,0.0,5.2,0.0,,2861.6,
 route_part_13_final,niu_part,synthesis of 1959e1f,final,16.8,0.0,38.2,,0,43719,68.5,74.682 x 173.880,signoff_release.rst,81.0,0.0,0.0,12.8,0.0,0,6357.2,297.8
 route_top_25_final,niu,synthesis of 1959e1f,final,29.9,0.0,24.6,,0,22091,73.5,340.740 x 222.210,signoff_release.rst,265.7,0.0,0.0,12.2,0.0,0,2918.6,476.8
+route_part_14_global_route,niu_part,synthesis of 0cb3a58,global_route,17.0,0.0,33.6,0,0,44096,68.9,74.682 x 173.880,signoff_release.rst,77.5,0.0,0.0,13.4,0.0,,6414.3,
+route_part_14_final,niu_part,synthesis of 0cb3a58,final,17.4,0.0,35.4,,0,44096,68.9,74.682 x 173.880,signoff_release.rst,79.0,0.0,0.0,12.7,0.0,0,6414.5,309.5
+route_top_26_global_route,niu,synthesis of 0cb3a58,global_route,-0.5,-0.5,17.8,0,0,23651,74.0,340.740 x 222.210,signoff_release.rst,223.5,0.0,0.0,-2.1,-8.7,,3272.7,
+route_top_26_final,niu,synthesis of 0cb3a58,final,39.3,0.0,28.0,,0,24813,74.1,340.740 x 222.210,signoff_release.rst,254.1,0.0,0.0,12.2,0.0,0,3363.5,505.7

@@ -1,19 +1,20 @@
 name,figure,value
+niu,bench_credit_grant_cycles,1
 niu,bench_idle_store_latency_cycles,6
 niu,bench_router_flits_per_cycle,2
-niu,cell_area_um2,2918.61
+niu,cell_area_um2,3363.55
 niu,core_area_um2,75715.8
 niu,die_area_um2,75715.8
-niu,excepted_endpoints,2248
+niu,excepted_endpoints,2252
 niu,exceptions,19
-niu,hold_slack_ns,0.010778
+niu,hold_slack_ns,0.0121
 niu,max_delays_ns,35.952
 niu,period_ns,0.952
-niu,power_mw,60.3577
-niu,setup_slack_ns,0.051629
-niu,synth_cells,13294
-niu,timed_endpoints,27968
-niu,wire_length_um,309529
+niu,power_mw,61.3301
+niu,setup_slack_ns,0.044564
+niu,synth_cells,14925
+niu,timed_endpoints,31097
+niu,wire_length_um,322920
 niu_eco,bench_idle_store_latency_cycles,6
 niu_eco,bench_router_flits_per_cycle,2
 niu_eco,cell_area_um2,2876.44
@@ -29,20 +30,21 @@ niu_eco,setup_slack_ns,0.047235
 niu_eco,synth_cells,13294
 niu_eco,timed_endpoints,27968
 niu_eco,wire_length_um,309512
+niu_part,bench_credit_grant_cycles,1
 niu_part,bench_idle_store_latency_cycles,6
 niu_part,bench_router_flits_per_cycle,2
-niu_part,cell_area_um2,6357.23
+niu_part,cell_area_um2,6414.46
 niu_part,core_area_um2,12985.7
 niu_part,die_area_um2,12985.7
 niu_part,excepted_endpoints,0
 niu_part,exceptions,5
-niu_part,hold_slack_ns,0.012911
+niu_part,hold_slack_ns,0.013219
 niu_part,period_ns,0.952
-niu_part,power_mw,12.6537
-niu_part,setup_slack_ns,0.045262
-niu_part,synth_cells,34059
+niu_part,power_mw,12.598
+niu_part,setup_slack_ns,0.053224
+niu_part,synth_cells,34245
 niu_part,timed_endpoints,61773
-niu_part,wire_length_um,298570
+niu_part,wire_length_um,306023
 niu_part_eco,bench_idle_store_latency_cycles,6
 niu_part_eco,bench_router_flits_per_cycle,2
 niu_part_eco,cell_area_um2,6315.34

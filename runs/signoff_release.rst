@@ -839,3 +839,95 @@ trimmed nets, then left two partitions 4.2 to 4.3 ps short of the balance
 point at SS after the reroute, and the clock report failed; that trial was
 not taken. A second trim after the final extraction is the fix, and is not
 made.
+
+Run 9: commits b92a9fd to 19e9f84 (release 2.1), in the working folder
+-----------------------------------------------------------------------
+
+Run 9 is not a clean-clone run. Release 2.1 changes the RTL in five places
+(README, section Release 2.1) and the flow in three, and each layout step
+was built with ``make`` in the working folder, its ``build/`` linked to a
+folder that started empty on this machine. The layouts are those of commit
+0cb3a58 (flow) on the RTL of b92a9fd; the testbench changed after them
+(a882a99, 19e9f84), and no layout input did.
+
+Three faults of the first layouts of the new RTL were mended in the flow
+before sign-off:
+
+* The ECO stage's setup repair took the wires off 2 nets of the partition
+  and 9 of the top in steps that it then took back, and the final check
+  found them open (``eco: 2 router markers``). The stage now routes again
+  every net that lost its wires (49d8e42).
+* The top's tree is larger (the credit tracker's 432 new registers), and
+  the clock report found six partition figures outside 5 ps of the balance
+  point (views -21.1 to -30.3 ps at SS, -6.5 to -10.2 at FF). The tree
+  stage now pads short of the point, the ECO's sizing may use regular-VT
+  buffers, aims between the views and the flat top, and sizes the chains
+  again after its own routing (1292195).
+* Sign-off's port-buffer check failed on the partition's ``cl_valid``,
+  which setup repair at placement had moved onto the link clock gate's
+  enable; placement now gives such loads their own buffer (0cb3a58).
+
+Whole sign-off, one level at a time (``make signoff-part signoff-top
+SIGNOFF_CORES=8 SIGNOFF_FLAGS=--record``)::
+
+   SIGNOFF PASS niu_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   OPEN  mutants      1 of 2 items passed, 1871 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent, 1 set aside)
+   SIGNOFF OPEN niu (not signed off): 28 passed; open: mutants; not applicable: frozen, antenna, rebuilt, faults, record
+
+The top's draw has two survivors in the credit tracker's eligibility
+tables (mutants 4 and 26) beside three of release 2.0's kind (3, 5, 16).
+The credit run's scarce-credit phases were added for them and did not
+catch them (the draw is the same before and after, 25 of 30), so the item
+stands in ``signoff/pending``.
+
+The project's scripts run on the same databases: the CI flow list
+(flow gate and its self-test, floorplan check, spare check and its
+self-test, equivalence and its self-test, the ECO self-tests) passed, as
+did ``make scan-sim`` (36 of 36 chains), ``make reset-sim`` (0 unknown at
+power-up; the listed misses unchanged at 393, 16,736 and 33,865 samples),
+``make hold-buffers``, ``make clock-report`` and ``make flat-timing``::
+
+   clk   target 315 +- 10 ps at ss, extracted mean 309.5 ps, inside the band
+   balance: every partition within 5 ps of the balance point at every corner
+   func   ss      39.3        0.0     28.0        0.0
+   func   ff     262.6        0.0     12.2        0.0
+   hold buffers: niu_part 5290
+   hold buffers: niu 2614
+
+Not run: a clean clone, ``signoff run --release``, ``make power``, ``make
+ir``, ``make slvt``, ``make liberty-check``, ``make handoff-sdc-check`` and
+``make lef-compare``. The partition's sign-off ran before 19e9f84 changed
+the credit run.
+
+.. list-table:: Run 9, sign-off figures
+   :header-rows: 1
+
+   * - Figure
+     - ``niu_part`` (run 8)
+     - ``niu`` (run 8)
+   * - Setup slack, SS (func)
+     - +53.2 ps (+45.3)
+     - +44.6 ps (+51.6)
+   * - Hold slack, FF (every mode)
+     - +13.2 ps (+12.9)
+     - +12.1 ps (+10.8)
+   * - Cells, synthesized / placed
+     - 34,245 / 44,096 (43,719 placed)
+     - 14,925 / 24,813 (22,091 placed)
+   * - Power (sign-off, TT, the bench's workload)
+     - 12.60 mW (12.65)
+     - 61.33 mW (60.36)
+   * - Coverage, lines / branches
+     - 100% / 99.3%
+     - 99.9% / 98.3%
+   * - Mutants caught, all / control
+     - 26 of 30 / 19 of 20
+     - 25 of 30 / 17 of 20
+   * - Bench figure ``credit_grant_cycles``
+     - 1
+     - 1
+
+The top's worst setup path in flat timing now starts at the credit way
+register (``credit_way[1]`` to ``port_kind_q``, +39.3 ps), the new credit
+path into the arbiter's decision.
