@@ -43,7 +43,10 @@ module apb_regs
   localparam int REPLAY_STEPS = 21;
   localparam logic [9:0] RUN_GAP = 10'(EPOCH_HOLD_CYCLES);
 
-  // crossing controls
+  // crossing controls: the clk domain's levels through a synchronizer with no
+  // reset of its own, so that from the first edge after a lone presetn the
+  // block reads the acknowledge, the clk domain's reset, RUN and the sweep as
+  // the clk domain holds them
   logic ack_sync;
   logic clk_up;
   logic run_seen;
@@ -51,7 +54,7 @@ module apb_regs
 
   sync_2ff #(.WIDTH(4)) u_level_sync (
     .clk   (pclk),
-    .rst_n (presetn),
+    .rst_n (1'b1),
     .d     ({ack, clk_rst_n, clk_run, clk_sweep_done}),
     .q     ({ack_sync, clk_up, run_seen, sweep_seen})
   );

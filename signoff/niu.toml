@@ -103,7 +103,7 @@ reason = "asynchronous assert, synchronous release after two tck edges; the test
 scheme = "synchroniser"
 from = ["u_bridge.ack", "part_rst_n", "u_bridge.run", "u_ledger.sweep_done"]
 to = ["u_apb.u_level_sync.stage1"]
-reason = "two-flop synchronizer of four independent levels into pclk"
+reason = "two-flop synchronizer of four independent levels into pclk, with no reset of its own: it reads through presetn, so the APB block sees the clk domain's levels as they are from its first edge after a lone presetn, and the handshake waits for a true low acknowledge before it issues again"
 
 # The clk domain's reset level, registered once more, into pclk through a
 # synchronizer with no reset of its own, which reads through presetn and
@@ -127,7 +127,7 @@ scheme = "synchroniser"
 from = ["u_tap.request"]
 to = ["u_mbist.u_req_sync.stage1"]
 gated_by = ["u_tck_reset.stage2"]
-reason = "two-flop synchronizer of the memory test request into clk; the tck reset synchronizer masks it, as every TAP output"
+reason = "two-flop synchronizer of the memory test request into clk; the request is masked by the tck reset synchronizer's output, so it falls with trst_n, while the command that crosses with it is held from the last update and is not masked"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -1169,8 +1169,10 @@ module niu_tb;
     promotion_limit = niu_ref_pkg::apb_reg[2];
     @(negedge pclk);
     presetn = 0;
-    repeat (4) @(negedge pclk);
+    repeat (6) @(negedge pclk);
     presetn = 1;
+    // RUN in the first access after the release, while the clk domain runs on
+    u_apb.expect_read(12'h010, 32'd1, 32'hFFFF_FFFF, "RUN in the first access after a lone presetn");
     status_mask = 32'h4;
     niu_ref_pkg::reset_apb_copy();
     for (int index = 0; index < 4; index++)
