@@ -134,7 +134,7 @@ as such.
        random power-up state, the MBIST request can be high and the test
        takes the SRAMs during traffic.
      - serious
-     - The MBIST request and every TAP output are masked by the ``tck``
+     - The MBIST request and ``tdo`` are masked by the ``tck``
        reset synchronizer's output, whose asynchronous clear needs no
        clock.
      - ``mbist`` run

@@ -622,7 +622,7 @@ cycles (see the specification, section Resets).
        ``rst_n`` ends a running memory test, and the SRAMs return to the
        functional path at once. A memory test request (start or clear)
        that is pending through the TAP while ``rst_n`` is asserted, or that
-       reaches the engine within two ``clk`` cycles after ``rst_n`` is
+       reaches the engine within five ``clk`` cycles after ``rst_n`` is
        released, is acknowledged without effect. No test runs and no flag
        is cleared, so after the reset ``TOP_STATUS`` bits 3 and 4 and
        ``MBIST_STATUS`` read 0 until a start is written after the reset has

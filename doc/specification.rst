@@ -132,15 +132,17 @@ The arbiter registers each port's grant kind one-hot beside the grant
 registers (none, adaptive of 3 or 1 flits, escape of class ``c``). The
 credit counters take that kind one edge after the grant, so no decision
 path reaches them. Beside the counters the arbiter registers, for every
-kind of next grant, whether each VC would still be eligible after the grant
-still pending, and the decision picks that eligibility with the registered
-kind. The decision at edge ``g+1`` therefore sees the grant of edge ``g``
-although the counters take it only at ``g+1``.
+kind of next grant and for each way in which the credit being registered
+at the pins changes the reserve (none, the shared count, or the unused
+reserve of one escape class), whether each VC would still be eligible
+after the grant still pending. The decision picks that eligibility with
+the registered kind and way. The decision at edge ``g+1`` therefore sees
+the grant of edge ``g`` although the counters take it only at ``g+1``.
 
-A returned credit is registered at the pins at edge ``c``, added to the
-counters at ``c+1`` and folded into the registered eligibility at ``c+2``,
-so the first grant that can use it is loaded at ``c+3``. The credit reaches
-the decision one cycle after the counters, which only delays a grant.
+A returned credit registered at the pins at edge ``c`` counts in the grant
+loaded at ``c+1``, when the counters take it. With every other credit
+withheld, the first flit that the freed credit lets go reaches the port at
+``c+3``.
 
 Messages
 --------
@@ -1576,12 +1578,11 @@ out, among others, replies, the second adaptive channel, class queues and
 staging deeper than one packet, four partitions and two banks, the router
 stalling in the pipeline model, core total saturation, ``LINK_ENABLE``,
 MBIST, the replay and the 128-cycle sweep. The design is also slower than
-the pipeline model at two places. A returned credit reaches a grant two
-edges later than in the model, which only delays the grant. An increment
-is counted in the bank queue six edges after its grant instead of three,
-so the queue depth above is counted for the design's own delay, and the
-fence hand-over rests on the later marker and an RTL assertion (see Ledger
-and fences) rather than on the model. The model's rule of promotion into
+the pipeline model at one place: an increment is counted in the bank
+queue six edges after its grant instead of three, so the queue depth
+above is counted for the design's own delay, and the fence hand-over
+rests on the later marker and an RTL assertion (see Ledger and fences)
+rather than on the model. The model's rule of promotion into
 an empty escape channel becomes here room for the whole packet, reserved
 at the drop, since a model channel holds one packet.
 
