@@ -801,16 +801,17 @@ module niu_tb;
     u_apb.expect_read(TOP_STATUS, 32'h3, 32'h7, "TOP_STATUS after an acknowledgment from two resets back");
   endtask
 
-  // presetn cuts the replay that follows rst_n, several times over, and each
-  // time a PROMOTIONS read of partition 0 starts in the first cycle after it,
-  // so that it crosses ahead of the restarted replay. About one replay write
-  // gets through between cuts, so the reads see the partition after 0, 1, 2
-  // and more clock edges of its configuration since rst_n, and every read
-  // must be 0. Replies are promoted in partition 0 beforehand, so a count
-  // kept across the reset would show. The first cut starts within a pclk
-  // cycle of the end of rst_n, so it counts as a power-up (EPOCH returns to
-  // 0, and the mesh must be empty), and the later ones, 10 pclk cycles on
-  // and more, as lone presetn.
+  // presetn cuts the replay that follows rst_n, several times over. The APB
+  // block sees the clk domain still without RUN and restarts the replay at
+  // once, and the gaps between cuts let 1 to 4 replay writes through before
+  // the next cut. Replies are promoted in partition 0
+  // beforehand, so a count kept across the reset would show. The first cut
+  // starts within a pclk cycle of the end of rst_n, so it counts as a
+  // power-up (EPOCH returns to 0, and the mesh must be empty), and the later
+  // ones, 10 pclk cycles on and more, as lone presetn. PROMOTIONS is read
+  // once the last replay is through, and again after a PROMO_LIMIT write and
+  // two more configuration writes, each of which clocks the partition's
+  // configuration once: the count's stages must read 0 at every step.
   task automatic replay_cut_by_presetn(int cuts);
     logic [31:0] value;
     logic [15:0] promotions_before;
@@ -846,25 +847,25 @@ module niu_tb;
         if (!u_mesh.idle()) fail("acknowledgments in the mesh at a presetn that counts as a power-up");
         power_up_epoch_state();
       end
-      fork
-        begin
-          repeat (4) @(negedge pclk);
-          presetn = 1;
-        end
-        begin
-          repeat (3) @(negedge pclk);
-          u_apb.expect_read(status_address(0, 2), 32'd0, 32'hFFFF,
-                            $sformatf("partition 0 PROMOTIONS in the first cycle after presetn cut %0d of the replay", cut));
-        end
-      join
-      repeat (5) @(negedge pclk);
+      repeat (4) @(negedge pclk);
+      presetn = 1;
+      repeat (5 + 6 * (cut % 4)) @(negedge pclk);
     end
 
     // the APB copies are back at their reset values, EPOCH at 0, and the replay sends them
     niu_ref_pkg::reset_apb_copy();
     wait_run();
     niu_ref_pkg::replay();
+    u_apb.expect_read(status_address(0, 2), 32'd0, 32'hFFFF, "partition 0 PROMOTIONS after a replay cut by presetn");
     check_partition_copies("after a replay cut by presetn");
+
+    // a restarted count, step by step
+    config_write(2, niu_ref_pkg::apb_reg[2]);
+    for (int step = 0; step < 3; step++) begin
+      u_apb.expect_read(status_address(0, 2), 32'd0, 32'hFFFF,
+                        $sformatf("partition 0 PROMOTIONS %0d configuration writes after a PROMO_LIMIT write", step));
+      config_write(0, 32'(niu_ref_pkg::tile_id));
+    end
   endtask
 
   // stores from one core to one tile until they have left, with their acknowledgments held in the mesh
