@@ -684,7 +684,7 @@ therefore leaves part of the block unknown, and it is outside these rules. The t
 gate-level reset simulation shows for each
 order, in four states (``make reset-sim``) and from eight random two-state
 starts, which stand for silicon (``make reset-sim-random``), both on the
-routed netlists of the release 2.0 layout before its release run. A start counts
+routed netlists of release 2.2. A start counts
 as a power-up when every class and fence ready is up within 1.28 us of the
 release (half a ``RUN`` spacing), no flit and no ``apb_pready`` came
 unasked, and ``RUN``, ``EPOCH``, ``TOP_STATUS`` and the configuration in the
@@ -700,7 +700,7 @@ APB block and in a partition read as after power-up.
    * - ``rst_n`` and ``presetn`` together, released at once or
        ``presetn`` 1 us later
      - every control output known, readies up at the end
-     - all eight as a power-up, readies up 634 ns (635 ns) after the last
+     - all eight as a power-up, readies up 625 ns (624 ns) after the last
        release
    * - ``rst_n`` alone
      - class and fence readies unknown (16,736 samples), because the APB
@@ -708,10 +708,9 @@ APB block and in a partition read as after power-up.
      - two as a power-up and one with a random ``EPOCH`` and the readies
        up late (3.6 us). In five the APB block's random configuration is
        replayed into the partitions, no ``RUN`` write is seen and the
-       readies of closed links never rise, and in one of them
-       ``apb_pready`` pulses without an access
+       readies of closed links never rise
    * - ``presetn`` alone
-     - ``apb_pready`` unknown (393 samples), because the ``clk`` domain was
+     - ``apb_pready`` unknown (395 samples), because the ``clk`` domain was
        never reset
      - two as a power-up; five with the readies up 1.4 to 3.6 us after the
        release and a random ``EPOCH``, because the ``RUN`` spacing counter

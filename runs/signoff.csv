@@ -2,19 +2,19 @@ name,figure,value
 niu,bench_credit_grant_cycles,1
 niu,bench_idle_store_latency_cycles,6
 niu,bench_router_flits_per_cycle,2
-niu,cell_area_um2,3363.55
+niu,cell_area_um2,3342.47
 niu,core_area_um2,75715.8
 niu,die_area_um2,75715.8
 niu,excepted_endpoints,2252
 niu,exceptions,19
-niu,hold_slack_ns,0.0121
+niu,hold_slack_ns,0.01182
 niu,max_delays_ns,35.952
 niu,period_ns,0.952
-niu,power_mw,61.3301
-niu,setup_slack_ns,0.044564
-niu,synth_cells,14925
+niu,power_mw,61.4292
+niu,setup_slack_ns,0.028065
+niu,synth_cells,14922
 niu,timed_endpoints,31097
-niu,wire_length_um,322920
+niu,wire_length_um,328555
 niu_eco,bench_idle_store_latency_cycles,6
 niu_eco,bench_router_flits_per_cycle,2
 niu_eco,cell_area_um2,2876.44
