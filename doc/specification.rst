@@ -1621,13 +1621,16 @@ that the free count is back to 32 on both ports when traffic drains.
        ``FIGURE idle_store_latency_cycles``, at most 8.
    * - ``reset``
      - each reset alone in mid-traffic, an access in the first cycle after
-       each, late acknowledgments of the old epoch during and after the
+       each (a read of ``RUN`` after ``presetn``), late acknowledgments of the old epoch during and after the
        replay, packets waiting in gated channels, and a fence and a hashed
        store after the reset. Then the epoch cases: acknowledgments held
        across a lone ``presetn`` and an ``rst_n``, sixteen used epochs with
        an ``rst_n`` that cuts a replay, eight more cuts 30 to 65 cycles into
-       the replay, APB accesses during the replay, and the reset procedure
-       in operation (links closed, queues drained, then ``rst_n``). A bench
+       the replay, ``presetn`` cutting the replay after 1 to 4 of its
+       writes, ``PROMOTIONS`` read after a ``PROMO_LIMIT`` write and after
+       each of the two writes that follow, APB accesses during the replay,
+       and the reset procedure in operation (links closed, queues drained,
+       then ``rst_n``). A bench
        monitor holds every header's epoch and the ``RUN`` spacing to the
        rules of Resets.
    * - ``promotion``

@@ -587,3 +587,53 @@ leaves these survivors.
 * Top 108 and 110 lose a reset value (the arbiter's age mask and a
   channel's registered pop) that the next edge inside the reset overwrites,
   as top 107 and 109 did in the earlier draws.
+
+Round on release 2.2
+--------------------
+
+Both levels ran the whole sign-off at 966d23f (run 10 of
+``runs/signoff_release.rst``), with the default draw.
+
+The partition's draw fell to 25 of 30 on the first run: mutant 21 inverts
+a bit of a ``PROMOTIONS`` stage's reset value (``promotions_low_seen``),
+which shows in ``PROMOTIONS`` only between the second and third clock edge
+of the partition's configuration after ``rst_n`` or a ``PROMO_LIMIT``
+write. The replay-cut task had read the count there because its reads
+crossed ahead of the restarted replay, which the APB block's repair
+(release 2.2) no longer allows. The task now reads the count after a
+``PROMO_LIMIT`` write and after each of the two writes that follow it. On
+a copy of the RTL whose reset value of ``promotions_low_seen[0]`` is 1 the
+``reset`` run fails::
+
+   BENCH FAIL @43006 APB partition 0 PROMOTIONS 2 configuration writes after a PROMO_LIMIT write at 108 reads 00000001, expected 00000000 under mask 0000ffff
+
+The partition then caught 26 of 30 and 19 of 20 (survivors 0, 12, 19, 32
+and control 96, as argued in the rounds above).
+
+The top catches 25 of 30 and 17 of 20, as in release 2.1. The survivors
+of the whole draw are these.
+
+* 4 inverts one registered eligibility bit of port 0 (way 2, next kind 4,
+  VC 2), and 26 reads one compare of port 1 as met (no pending grant, way
+  4, next kind 3, VC 8, against the limit of 4 that applies once the
+  store class's escape reserve is used). Kinds 1, 3 and 4 are the
+  three-flit grants. A port reads the eligibility of a kind only in the
+  decision after a grant of that kind, and after a three-flit grant it
+  waits two cycles with its eligibility forced to zero, so these entries
+  never reach a grant. The only other reader is the tracker's own
+  assertion, which the mutant build leaves out. A k-induction proof on a
+  copy of the arbiter and credit tracker, asserting that a port that does
+  not wait has no three-flit kind registered and that its eligibility lies
+  within that of kinds 0, 2 and 5, passed at depth 3. The same proof
+  failed at step 2 on a copy whose port never waits. It ran once and is
+  not kept in the project. The sign-off's own proof of both mutants ended
+  without an answer within its limit.
+* 3 and 5 hold a channel gate and a class gate open, as 3 and 4 did in
+  the earlier draws.
+* 16 keeps the functional term of the ``pclk`` reset select on in test
+  mode, where the same reset clears that term's flop.
+
+No bench can reach 26 on this draw. The eligibility of the three-flit
+kinds is 135 of the 270 eligibility registers of each port; removing it
+would change the design, which is not done to remove a mutant, and is
+listed as a weakness in the README.

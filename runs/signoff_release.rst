@@ -931,3 +931,106 @@ the credit run.
 The top's worst setup path in flat timing now starts at the credit way
 register (``credit_way[1]`` to ``port_kind_q``, +39.3 ps), the new credit
 path into the arbiter's decision.
+
+Run 10: commits 2defed4 to 966d23f (release 2.2), in the working folder
+-----------------------------------------------------------------------
+
+Run 10 is not a clean-clone run. Release 2.2 takes the APB block's level
+synchronizer off ``presetn`` (2defed4), and each step was built with
+``make`` in the working folder on this machine, whose ``build/`` still held
+run 9's databases. Synthesis of the partition gave the same netlist, so its
+layout is run 9's (built at 0cb3a58) and only the top was laid out again.
+
+The first top layout met timing in the flow's final report (setup
++22.8 ps at SS, hold +11.8 ps at FF), but flat timing read +1.7 ps of hold
+at FF on ``scan_in[32]`` into the engine's request synchronizer, against
+the top's margin of 5 ps::
+
+   func   ff  hold        1.7  scan_in[32] -> u_mbist.u_req_sync.stage2$_SDFF_PP0_/SI
+
+The port's budget is referenced to a partition register, whose clock
+arrives 53 ps earlier in the flat top than the synchronizer's. The level's
+own timing reads that register through the partition's view and saw
++11.8 ps. The top's ECO change list now puts one ``BUFx2`` ahead of the
+flop (9fba4f0), and the ECO stage was run again from the routed database:
+flat hold at FF is +11.8 ps in every mode.
+
+The partition's first sign-off on this RTL failed its mutant draw (25 of
+30): mutant 21, a reset value of a ``PROMOTIONS`` stage, survived. The
+replay-cut task of the ``reset`` run had caught it by reading
+``PROMOTIONS`` in the first cycle after each cut, which crossed ahead of
+the restarted replay only because the APB block saw the ``clk`` domain as
+in reset for two edges. With the repair the replay goes first, the first
+read waited for a whole replay, and no later cut met one. The task now cuts
+the replay after 1 to 4 of its writes and reads the count after a
+``PROMO_LIMIT`` write and two more writes (966d23f), which fails on a copy
+of the RTL with that mutant.
+
+Whole sign-off, one level at a time (``make signoff-part signoff-top
+SIGNOFF_CORES=8 SIGNOFF_FLAGS=--record``, at 966d23f)::
+
+   SIGNOFF PASS niu_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   OPEN  mutants      1 of 2 items passed, 1969 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent, 1 set aside)
+   SIGNOFF OPEN niu (not signed off): 28 passed; open: mutants; not applicable: frozen, antenna, rebuilt, faults, record
+
+The top's draw and survivors are run 9's (3, 4, 5, 16 and 26), none of
+which changes what the ports show (``runs/coverage_mutants.rst``).
+
+The project's scripts ran on the same databases: the CI flow list (flow
+gate and its self-test, floorplan check, spare check and its self-test,
+equivalence and its self-test), ``make scan-sim`` (36 of 36 chains),
+``make reset-sim`` (0 unknown at power-up; the listed misses at 395,
+16,736 and 33,865 samples), ``make reset-sim-random``, ``make
+hold-buffers``, ``make clock-report``, ``make flat-timing``, ``make
+liberty-check``, ``make handoff-sdc-check``, ``make lef-compare``, ``make
+ir`` and ``make slvt`` passed, and ``make power`` found one miss::
+
+   clk   target 315 +- 10 ps at ss, extracted mean 309.5 ps, inside the band
+   balance: every partition within 5 ps of the balance point at every corner
+   func   ss      25.2        0.0     24.3        0.0
+   func   ff     261.0        0.0     11.8        0.0
+   hold buffers: niu_part 5290
+   hold buffers: niu 2400
+   ok   standard-cell idle/full 12.0% (limit 15%), with SRAMs 16.7%
+   MISS standard-cell one_core/full 40.1% (limit 40%), with SRAMs 37.8%
+
+The one-core ratio was 39.3% on release 2.0 and was not measured on
+release 2.1. Since release 2.0 the top's standard-cell power rose by
+about 1 mW at every load (idle 2.33 to 3.29 mW, one core 6.13 to 7.27 mW, full load 9.98 to
+11.64 mW), and a power report of the credit trackers' 668 registers on the
+same activity gives 0.89, 0.91 and 0.94 mW: the per-credit eligibility of
+release 2.1 is clocked in every cycle. The miss is listed in
+``signoff/pending``. ``make power``, ``make ir`` and ``make slvt`` ran on
+the final databases of this run, with the testbench of 9fba4f0.
+
+Not run: a clean clone, ``signoff run --release`` and ``make
+port-signature``.
+
+.. list-table:: Run 10, sign-off figures
+   :header-rows: 1
+
+   * - Figure
+     - ``niu_part`` (run 9)
+     - ``niu`` (run 9)
+   * - Setup slack, SS (func)
+     - +53.2 ps (+53.2)
+     - +28.1 ps (+44.6)
+   * - Hold slack, FF (every mode)
+     - +13.2 ps (+13.2)
+     - +11.8 ps (+12.1)
+   * - Cells, synthesized / placed
+     - 34,245 / 44,096 (the same)
+     - 14,922 / 24,964 (14,925 / 24,813)
+   * - Power (sign-off, TT, the bench's workload)
+     - 12.60 mW (12.60)
+     - 61.43 mW (61.33)
+   * - Coverage, lines / branches
+     - 100% / 99.3%
+     - 99.9% / 98.3%
+   * - Mutants caught, all / control
+     - 26 of 30 / 19 of 20
+     - 25 of 30 / 17 of 20
+   * - Bench figure ``credit_grant_cycles``
+     - 1
+     - 1
