@@ -1004,8 +1004,14 @@ release 2.1 is clocked in every cycle. The miss is listed in
 ``signoff/pending``. ``make power``, ``make ir`` and ``make slvt`` ran on
 the final databases of this run, with the testbench of 9fba4f0.
 
-Not run: a clean clone, ``signoff run --release`` and ``make
-port-signature``.
+The partition's release bars ran on the same database after the whole
+sign-off (``signoff run signoff/niu_part.toml --release -j 8``, at
+88f0b2b, whose design and testbench are 966d23f's)::
+
+   SIGNOFF PASS niu_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Not run: a clean clone, the top's ``signoff run --release``, which cannot
+pass while its mutant row is open, and ``make port-signature``.
 
 .. list-table:: Run 10, sign-off figures
    :header-rows: 1
