@@ -620,7 +620,11 @@ The memory test runs through the TAP with traffic stopped and drained (steps
 2. Update it with bit 0 set, to start March C- on all 38 SRAMs.
 3. Shift instruction ``MBIST_STATUS`` (0x9) and read it until bit 0 (done)
    is set. Bit 1 is set if any SRAM failed, and the other bits name it.
-4. Apply ``rst_n``, which clears the ledger and the fail flags again.
+4. Apply ``rst_n``, which clears the ledger and the fail flags again. Read
+   the result before this step: ``MBIST_STATUS`` takes done through a
+   ``tck`` synchronizer and the flags directly, so a capture within two
+   ``tck`` cycles after ``rst_n`` can show done with the flags already
+   cleared.
 
 ``TOP_STATUS`` bits 3 and 4 show the same result on APB.
 

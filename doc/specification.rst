@@ -131,13 +131,20 @@ Three choices keep the grant and the staging writes off the slow paths.
 The arbiter registers each port's grant kind one-hot beside the grant
 registers (none, adaptive of 3 or 1 flits, escape of class ``c``). The
 credit counters take that kind one edge after the grant, so no decision
-path reaches them. Beside the counters the arbiter registers, for every
-kind of next grant and for each way in which the credit being registered
-at the pins changes the reserve (none, the shared count, or the unused
-reserve of one escape class), whether each VC would still be eligible
-after the grant still pending. The decision picks that eligibility with
-the registered kind and way. The decision at edge ``g+1`` therefore sees
-the grant of edge ``g`` although the counters take it only at ``g+1``.
+path reaches them. Beside the counters the arbiter registers, for each
+kind of next grant after which the port can grant again at once (none, an
+adaptive grant of one flit, an escape grant of the acknowledgment class)
+and for each way in which the credit being registered at the pins changes
+the reserve (none, the shared count, or the unused reserve of one escape
+class), whether each VC would still be eligible after the grant still
+pending. The decision picks that eligibility with the registered kind and
+way. The decision at edge ``g+1`` therefore sees the grant of edge ``g``
+although the counters take it only at ``g+1``. After a grant of three
+flits the port waits two cycles and its eligibility is held at zero, so
+nothing is registered for those kinds; an RTL assertion checks that a
+port waits whenever such a grant is pending. The counters, the pin
+registers and the eligibility take a gated clock that runs only while a
+credit or a grant can change them (see Clock gating).
 
 A returned credit registered at the pins at edge ``c`` counts in the grant
 loaded at ``c+1``, when the counters take it. With every other credit
@@ -511,6 +518,10 @@ The APB block on ``pclk`` holds the master copy of every configuration
 register. A write crosses to ``clk`` by a request and acknowledge handshake
 with the data held stable, and the top broadcasts it on ``cfg_wr_*`` to the
 four partitions and to its own units. Status reads cross back the same way.
+The read data is loaded before its acknowledge rises and kept through
+``rst_n``, so a read whose acknowledge is crossing back when ``rst_n`` is
+asserted returns the value that the acknowledge carried, and one that the
+reset meets earlier waits and returns the value after the reset.
 The bridge starts a crossing only while the returned acknowledge reads low,
 so a crossing cut by ``presetn`` has either taken effect or not, and is
 never mistaken for the next one.
@@ -787,13 +798,14 @@ is gated by that port's access enable in its wrapper, so a macro draws
 clock power only on access.
 At the top, the configuration copy, each ledger bank and each output port's
 data register have a gate: a port's 256 data flops are clocked only in a
-cycle that loads a flit (release 1.1; they were enable-muxed flops on the
-free-running clock before, two fifths of the top's ungated flops, and drew
-clock power on an idle unit). Clock gates, SRAMs and synchronizers sit behind the wrappers
+cycle that loads a flit. Each port's credit tracker has a gate that runs
+while a credit is at the pins or registered, while a grant is pending,
+in the cycle after either, and in and just after reset, so its counters
+and registered eligibility draw no clock power on an idle port. Clock gates, SRAMs and synchronizers sit behind the wrappers
 ``clock_gate``, ``sram_2p_128x64``, ``sram_2p_64x64`` and ``sync_2ff``, and
 each gate's test enable is driven by ``scan_en``.
 
-The RTL instantiates 149 gates through ``clock_gate``, counted below by
+The RTL instantiates 151 gates through ``clock_gate``, counted below by
 level and unit. The testbench takes its expected count from the unit total
 of this table, and its ``idle`` run counts the gates that carry its probe.
 
@@ -840,12 +852,15 @@ of this table, and its ``idle`` run counts the gates that carry its probe.
    * - top
      - port data registers, one for each port
      - 2
+   * - top
+     - credit trackers, one for each port
+     - 2
    * - top total
      - the top's own units
-     - 9
+     - 11
    * - unit total
      - four partitions and the top
-     - 149
+     - 151
 
 The root gate opens from the ungated input register, one cycle ahead of the
 hash stage, so gating adds nothing to the latency of an idle store. It is
@@ -1090,8 +1105,10 @@ test handshake between ``tck`` and ``clk`` with the engine's done flag, the
 synchronizer that brings the ``clk`` domain's reset, ``RUN`` and sweep done
 to ``pclk``, and the three reset synchronizers. The sweep done that crosses
 is a register in ``clk``, so that one flop launches it. The SRAM fail flags
-change only while a test runs and are read after done, so they cross as
-quasi-static signals; the any-fail bit of ``MBIST_STATUS`` is a register in
+change only while a test runs and at ``rst_n``, and are read after done and
+before the ``rst_n`` that follows a test, so they cross as quasi-static
+signals (a capture within two ``tck`` edges after that ``rst_n`` can still
+see done through its synchronizer with the flags cleared); the any-fail bit of ``MBIST_STATUS`` is a register in
 ``clk`` that ORs the 38 flags, and bit 4 of ``TOP_STATUS`` reads the same
 register. Each crossing is bounded by the period of the faster
 of its two clocks.

@@ -2,7 +2,11 @@
 // A command from the APB block is held stable while its request is high. We
 // carry it out once (a broadcast write, a fail-flag clear or a status read),
 // raise the acknowledge with the read data held, and drop the acknowledge
-// when the request falls. The top's own copies of EPOCH and RUN live here.
+// when the request falls. The read data keeps its value through rst_n: an
+// acknowledge that rst_n clears can still be in the APB block's
+// synchronizer, which then takes the data that this acknowledge carried.
+// Every read loads it before raising its acknowledge, so no reset value is
+// needed. The top's own copies of EPOCH and RUN live here.
 module cfg_bridge
   import niu_pkg::*;
 (
@@ -116,7 +120,6 @@ module cfg_bridge
     if (!rst_n) begin
       state <= BRIDGE_IDLE;
       ack <= 1'b0;
-      rdata <= 32'd0;
       wait_count <= 2'd0;
       read_part <= 2'd0;
       cfg_wr_valid <= 1'b0;

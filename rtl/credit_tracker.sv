@@ -5,12 +5,17 @@
 // for each way in which the credit being registered at the pins can change
 // the reserve, and the grant kind and the credit's way, both registered
 // one-hot, pick one for the next decision. A credit registered at an edge
-// thus counts in the decision that loads the next grant.
+// thus counts in the decision that loads the next grant. Eligibility is
+// registered only for the kinds that a decision can follow: after a grant of
+// three flits the port waits two cycles, so nothing reads what such a kind
+// would leave. Every register here takes a gated clock that runs only while
+// a credit or a grant is on its way through them.
 module credit_tracker
   import niu_pkg::*;
 (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       test_enable,
 
   input  logic       credit_valid,
   input  logic [3:0] credit_vc,
@@ -21,7 +26,8 @@ module credit_tracker
   input  logic [5:0] grant_kind,
 
   // eligibility registered for each kind of the next grant, picked by the
-  // arbiter with its own copies of the kind
+  // arbiter with its own copies of the kind; zero for the kinds of a
+  // three-flit grant, which no decision reads
   output logic [6*9-1:0] kind_ok_flat,
   output logic [5:0] free_count
 );
@@ -29,6 +35,9 @@ module credit_tracker
   // counters
   logic [5:0] free_q;
   logic [5:0] escape_q [NUM_CLASSES];
+
+  // gated clock of every register below
+  logic       track_clk;
 
   // credit pin registers
   logic       credit_take;
@@ -60,7 +69,7 @@ module credit_tracker
     pin_take = credit_valid && (credit_vc < 4'(NUM_VCS)) && pin_room;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge track_clk) begin
     if (!rst_n) begin
       credit_take <= 1'b0;
       credit_vc_q <= 4'd0;
@@ -153,6 +162,18 @@ module credit_tracker
 
   localparam int KINDS = 3 + NUM_CLASSES;
 
+  // kinds after which the port can grant in the next cycle: none, and a
+  // grant of one flit (an adaptive acknowledgment or the escape class of one)
+  function automatic logic kind_read(input int k);
+    if (k == 0 || k == 2) begin
+      return 1'b1;
+    end
+    if (k >= 3) begin
+      return packet_flits(2'(k - 3)) == 1;
+    end
+    return 1'b0;
+  endfunction
+
   // decoded grant
   logic                   grant_valid;
   logic                   grant_three;
@@ -164,6 +185,35 @@ module credit_tracker
     grant_adaptive = grant_kind[1] || grant_kind[2];
     grant_three = grant_kind[1] || grant_kind[3] || grant_kind[4];
     grant_escape = grant_kind[5:3];
+  end
+
+  // The registers change only in a cycle with a credit at the pins, a
+  // registered credit or a pending grant, and the eligibility once more in
+  // the cycle after one of the last two, when it takes the counters that
+  // they changed. The gate also runs in reset and in the first cycle after
+  // it, when the eligibility takes the reset counters.
+  logic active;
+  logic active_q;
+  logic track_enable;
+
+  always_comb begin
+    active = credit_take || grant_valid;
+    track_enable = !rst_n || credit_valid || active || active_q;
+  end
+
+  clock_gate u_track_gate (
+    .clk         (clk),
+    .enable      (track_enable),
+    .test_enable (test_enable),
+    .gated_clk   (track_clk)
+  );
+
+  always_ff @(posedge track_clk) begin
+    if (!rst_n) begin
+      active_q <= 1'b1;
+    end else begin
+      active_q <= active;
+    end
   end
 
   // Eligibility after the pending grant and each kind of next grant, as a
@@ -263,7 +313,6 @@ module credit_tracker
   end
 
   logic [NUM_VCS-1:0] kind_ok [WAYS][KINDS];
-  logic [NUM_VCS-1:0] kind_ok_q [WAYS][KINDS];
 
   always_comb begin
     for (int way = 0; way < WAYS; way++) begin
@@ -278,31 +327,45 @@ module credit_tracker
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      for (int way = 0; way < WAYS; way++) begin
-        for (int k = 0; k < KINDS; k++) begin
-          kind_ok_q[way][k] <= '1;
+  for (genvar k = 0; k < KINDS; k++) begin : g_kind
+    if (kind_read(k)) begin : g_read
+      logic [NUM_VCS-1:0] ok_q [WAYS];
+
+      always_ff @(posedge track_clk) begin
+        if (!rst_n) begin
+          for (int way = 0; way < WAYS; way++) begin
+            ok_q[way] <= '1;
+          end
+        end else begin
+          for (int way = 0; way < WAYS; way++) begin
+            ok_q[way] <= kind_ok[way][k];
+          end
         end
       end
-    end else begin
-      kind_ok_q <= kind_ok;
+
+      always_comb begin
+        kind_ok_flat[NUM_VCS*k +: NUM_VCS] = '0;
+        for (int way = 0; way < WAYS; way++) begin
+          if (credit_way[way]) begin
+            kind_ok_flat[NUM_VCS*k +: NUM_VCS] = kind_ok_flat[NUM_VCS*k +: NUM_VCS] | ok_q[way];
+          end
+        end
+      end
+    end else begin : g_unread
+      assign kind_ok_flat[NUM_VCS*k +: NUM_VCS] = '0;
     end
   end
 
   logic [NUM_VCS-1:0] vc_ok;
+  logic               pending_read;
 
   always_comb begin
     vc_ok = '0;
+    pending_read = 1'b0;
     for (int k = 0; k < KINDS; k++) begin
-      kind_ok_flat[NUM_VCS*k +: NUM_VCS] = '0;
-      for (int way = 0; way < WAYS; way++) begin
-        if (credit_way[way]) begin
-          kind_ok_flat[NUM_VCS*k +: NUM_VCS] = kind_ok_flat[NUM_VCS*k +: NUM_VCS] | kind_ok_q[way][k];
-        end
-      end
       if (grant_kind[k]) begin
         vc_ok = vc_ok | kind_ok_flat[NUM_VCS*k +: NUM_VCS];
+        pending_read = kind_read(k);
       end
     end
   end
@@ -373,7 +436,7 @@ module credit_tracker
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge track_clk) begin
     if (!rst_n) begin
       free_q <= 6'(PORT_BUFFER_FLITS);
       shared_q <= 6'(PORT_BUFFER_FLITS - NUM_CLASSES * ESCAPE_RESERVE_FLITS);
@@ -502,11 +565,17 @@ module credit_tracker
       assert ({1'b0, free_q} == {1'b0, shared_q} + {5'd0, unused_q[0]} + {5'd0, unused_q[1]} + {5'd0, unused_q[2]});
       assert (free_q <= 6'(PORT_BUFFER_FLITS));
       assert ($onehot(credit_way));
-      assert (vc_ok == ok_check);
+      if (pending_read) begin
+        assert (vc_ok == ok_check);
+      end else begin
+        assert (vc_ok == '0);
+      end
       for (int way = 0; way < WAYS; way++) begin
         if (way_real[way]) begin
           for (int k = 0; k < KINDS; k++) begin
-            assert (kind_ok[way][k] == kind_check[way][k]);
+            if (kind_read(k)) begin
+              assert (kind_ok[way][k] == kind_check[way][k]);
+            end
           end
         end
       end

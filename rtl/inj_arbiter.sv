@@ -13,6 +13,7 @@ module inj_arbiter
 (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          test_enable,
 
   input  logic [NUM_PARTS*NUM_VCS-1:0]  inj_req,
   input  logic [NUM_PARTS-1:0]          store_pause,
@@ -63,6 +64,7 @@ module inj_arbiter
     credit_tracker u_credit (
       .clk          (clk),
       .rst_n        (rst_n),
+      .test_enable  (test_enable),
       .credit_valid (credit_valid[j]),
       .credit_vc    (credit_vc[4*j +: 4]),
       .grant_kind   (port_kind_q[j]),
@@ -304,6 +306,11 @@ module inj_arbiter
         end
         assert (port_grant[j] == (|win[j]));
         assert ($onehot(port_kind[j]));
+        // The trackers register no eligibility for the kinds of a
+        // three-flit grant: the port waits while such a grant is pending.
+        if (port_kind_q[j][1] || port_kind_q[j][3] || port_kind_q[j][4]) begin
+          assert (port_wait[j] == 2'd2);
+        end
       end
     end
   end

@@ -351,6 +351,7 @@ module niu
   inj_arbiter u_arbiter (
     .clk          (clk),
     .rst_n        (part_rst_n),
+    .test_enable  (scan_en),
     .inj_req      (inj_req),
     .store_pause  (store_pause),
     .credit_valid ({rt1_credit_valid, rt0_credit_valid}),

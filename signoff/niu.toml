@@ -147,12 +147,12 @@ reason = "two-flop synchronizer of the memory test acknowledge and done into tck
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb.cmd_op", "u_apb.cmd_addr", "u_apb.cmd_data"]
-reason = "held stable from the request until the acknowledge returns; the bridge reads them only after its request synchronizer"
+reason = "loaded at the pclk edge that raises the request and held until the acknowledge has crossed back low; the bridge reads them once, at the first clk edge at which its request synchronizer shows the request: the third clk edge after the request rises, before the next pclk edge, or the third after the clk domain's reset ends when the request was held through it; presetn clears them with the request at one pclk edge, and the integration rules keep a lone presetn at least 8 pclk cycles clear of both edges of rst_n, so presetn never changes them at an edge where the bridge reads them"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_bridge.rdata"]
-reason = "held from the acknowledge until the request falls; the APB block reads it only after its acknowledge synchronizer"
+reason = "loaded by every read before its acknowledge rises and held from the acknowledge until the request falls; rst_n clears the acknowledge but not the data, so an acknowledge that the reset cuts while it is still in the APB block's synchronizer delivers the data that it was raised with; after the reset the bridge loads the data again no sooner than the third clk edge after a reset of at least 16 clk cycles, after that synchronizer's second pclk edge; the APB block reads it only after its acknowledge synchronizer"
 
 [[crossing]]
 scheme = "qualified"
@@ -164,7 +164,7 @@ reason = "loaded only at the update that raises a request, which waits until the
 scheme = "static"
 from = ["u_ledger.g_bank[*].u_bank.u_sram.mbist_fail", "u_part*.mbist_fail", "mbist_fail_any"]
 to = ["u_tap.dr_shift"]
-reason = "sticky fail flags change only while the memory test runs and at rst_n; the status is read after done has crossed, and an rst_n that cuts a test clears done with the flags, so no capture reads them as a result"
+reason = "sticky fail flags change only while the memory test runs and at rst_n, and the status capture takes them with done through its synchronizer; while a test runs done is low, and the specification has the result read before the rst_n that follows a test; a capture within two tck edges after an rst_n that follows a finished test can read done from the synchronizer with the flags already cleared, which the integration notes list"
 
 # Supply bumps as the IR sources (specification, section Power grid and IR
 # drop): a 50 um checkerboard of VDD and VSS pads on M9, on the grid of the

@@ -603,7 +603,7 @@ module niu_tb;
   initial begin
     string name;
     if ($value$plusargs("test=%s", name)) begin
-      if (name == "reset") watchdog_cycles = 200000;
+      if (name == "reset") watchdog_cycles = 300000;
       if (name == "saturation") watchdog_cycles = 400000;
       if (name == "promotion") watchdog_cycles = 200000;
       if (name == "reset_run_write") watchdog_cycles = 200000;
@@ -1099,6 +1099,70 @@ module niu_tb;
     check_partition_copies("after the replay that follows refused byte writes");
   endtask
 
+  // Status reads cut by rst_n. The interface makes a status read wait until
+  // the clk domain is out of reset, so a read that rst_n meets must return a
+  // value that the register held before the reset or after it. rst_n falls
+  // just after the k-th clk edge after the read's setup phase, for every k
+  // from the bridge's command to past the read's end, and is held low for
+  // 16 to 23 cycles. PORT_FREE reads 0x2020 on both sides of the reset,
+  // PROMO_LIMIT's partition copies 0x33 before and their reset value 16
+  // until the replay writes 0x33 again, and LINK_ENABLE's copy 0xF.
+  // one status read, with rst_n falling just after the k-th clk edge after
+  // its setup phase and held low for the given cycles
+  task automatic read_cut_by_rst_n(logic [11:0] address, int k, int low, output logic [31:0] value);
+    logic [31:0] result;
+    fork
+      u_apb.read(address, result);
+      begin
+        @(posedge pclk iff (apb_psel === 1'b1 && apb_penable === 1'b0 && apb_paddr === address));
+        repeat (k) @(posedge clk);
+        assert_rst_n(low);
+      end
+    join
+    value = result;
+  endtask
+
+  // The cuts go in groups of three, each group after the replay's RUN write,
+  // so that no RUN write falls between two cuts of a group (they are at
+  // least 512 pclk cycles apart) and EPOCH advances once per group, at its
+  // first cut.
+  task automatic status_reads_cut(logic [11:0] address, int first, logic [31:0] held_before, logic [31:0] held_after);
+    logic [31:0] value;
+    for (int k = first; k <= first + 16; k++) begin
+      int low;
+      low = 16 + k % 8;
+      if ((k - first) % 3 == 0) wait_run();
+      read_cut_by_rst_n(address, k, low, value);
+      if (value !== held_before && value !== held_after)
+        fail($sformatf("APB read of %03x cut by an rst_n of %0d cycles %0d clk edges after its setup phase reads %08x, expected %08x or %08x",
+                       address, low, k, value, held_before, held_after));
+    end
+  endtask
+
+  task automatic status_read_cut_by_rst_n();
+    config_write(2, 32'h33);
+    all_traffic(6, 40, 40, 5, 0, 0);
+    cycles(300);
+    all_traffic(0, 0, 0, 0, 0, 0);
+    drain(20000);
+    if (niu_ref_pkg::apb_reg[1][3:0] != 4'hF) fail("LINK_ENABLE is not at its reset value before the status reads cut by rst_n");
+    u_apb.expect_read(PORT_FREE, 32'h2020, 32'hFFFF_FFFF, "PORT_FREE ahead of the rst_n cuts");
+    u_apb.expect_read(register_address(0, 2), 32'h33, 32'hFFFF_FFFF, "partition 0 PROMO_LIMIT copy ahead of the rst_n cuts");
+    u_apb.expect_read(register_address(3, 2), 32'h33, 32'hFFFF_FFFF, "partition 3 PROMO_LIMIT copy ahead of the rst_n cuts");
+    u_apb.expect_read(register_address(1, 1), 32'hF, 32'hFFFF_FFFF, "partition 1 LINK_ENABLE copy ahead of the rst_n cuts");
+    // a RUN write just before the first group, whose cuts then meet none
+    assert_rst_n(20);
+    wait_run();
+    status_reads_cut(PORT_FREE, 16, 32'h2020, 32'h2020);
+    status_reads_cut(register_address(0, 2), 22, 32'h33, 32'd16);
+    status_reads_cut(register_address(3, 2), 22, 32'h33, 32'd16);
+    status_reads_cut(register_address(1, 1), 22, 32'hF, 32'hF);
+    wait_run();
+    niu_ref_pkg::replay();
+    check_partition_copies("after the status reads cut by rst_n");
+    u_apb.expect_read(PORT_FREE, 32'h2020, 32'hFFFF_FFFF, "PORT_FREE after the status reads cut by rst_n");
+  endtask
+
   // each reset alone in mid-traffic
   task automatic run_reset();
     logic [7:0]  hot_tile;
@@ -1204,6 +1268,7 @@ module niu_tb;
     replay_cut_by_rst_n();
     reset_in_operation();
     refused_byte_writes();
+    status_read_cut_by_rst_n();
     final_checks();
   endtask
 
