@@ -346,6 +346,31 @@ proc trim_blocks {clock buffer_masters tolerance {keep_source 0}} {
       set error [size_chain $inst $clock $targets $sized $buffer_masters]
     }
 
+    # A kept source may still change its threshold voltage at its own size,
+    # which leaves the load on the shared net as it was but moves the two
+    # corners by different amounts; the rest of the chain is sized again
+    # for each choice.
+    if {$keep_source && $error > $tolerance && [llength $chain] > [llength $sized]} {
+      set source [lindex $chain end]
+      set source_cell [get_cells [string map {\\ {}} [$source getName]]]
+      set best_source [[$source getMaster] getName]
+      set best_sizes [lmap buffer $sized {[$buffer getMaster] getName}]
+      foreach flavor [lsort -unique [lmap suffix {R L} {regsub {_ASAP7_75t_[A-Z]+$} $best_source _ASAP7_75t_$suffix}]] {
+        if {$flavor eq $best_source || [lsearch -exact $buffer_masters $flavor] < 0} { continue }
+        replace_cell $source_cell $flavor
+        set trial [size_chain $inst $clock $targets $sized $buffer_masters]
+        if {$trial < $error} {
+          set error $trial
+          set best_source $flavor
+          set best_sizes [lmap buffer $sized {[$buffer getMaster] getName}]
+        }
+      }
+      replace_cell $source_cell $best_source
+      foreach buffer $sized size $best_sizes {
+        replace_cell [get_cells [string map {\\ {}} [$buffer getName]]] $size
+      }
+    }
+
     # A block still early gets one more delay buffer, and the chain is sized
     # again from there, since the sizes alone cannot slow it (a weaker buffer
     # sharpens the edge it drives less than it slows its own). The longer

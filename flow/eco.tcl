@@ -443,11 +443,24 @@ if {[info exists clock_balance_blocks] && $clock_balance_blocks} {
       dict set settle_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
     }
     set settle_nets [dict create]
+    set settle_wired {}
     foreach net [[block] getNets] {
       dict set settle_nets [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getId}]]
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        lappend settle_wired [$net getName]
+      }
     }
     global_route -start_incremental
     trim_blocks clk $clock_trim_buffers $clock_trim_tolerance_ps [expr {$pass > 1}]
+    # A chain that is sized back to what it was leaves the same cells but
+    # takes the wires of its nets, which are routed again all the same.
+    set settle_unwired {}
+    foreach name $settle_wired {
+      set net [[block] findNet $name]
+      if {$net ne "NULL" && [$net getWire] eq "NULL"} {
+        lappend settle_unwired $name
+      }
+    }
     set settle_changed [dict create]
     foreach inst [[block] getInsts] {
       set name [$inst getName]
@@ -464,11 +477,15 @@ if {[info exists clock_balance_blocks] && $clock_balance_blocks} {
       }
     }
     if {![dict size $settle_changed] && !$settle_nets_changed && [dict size $settle_cells] == [llength [[block] getInsts]]} {
-      global_route -end_incremental
+      if {[llength $settle_unwired]} {
+        incr rerouted [route_changes $settle_cells $settle_nets $settle_changed $settle_unwired]
+      } else {
+        global_route -end_incremental
+      }
       puts "eco: no size brings the partitions closer to their points"
       break
     }
-    set settle_routed [route_changes $settle_cells $settle_nets $settle_changed {}]
+    set settle_routed [route_changes $settle_cells $settle_nets $settle_changed $settle_unwired]
     incr rerouted $settle_routed
     lappend repairs [format "clock: chains sized again on the routed wires in pass %d (worst partition %.1f ps from\
       its point), %d cells changed and %d nets routed again" $pass $settle_error [dict size $settle_changed] $settle_routed]

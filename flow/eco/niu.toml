@@ -7,12 +7,5 @@
 #   { type = "connect", pin = "INSTANCE/PIN", net = "NET" }
 #   { type = "disconnect", pin = "INSTANCE/PIN" }
 # Names are written as the timing reports print them.
-#
-# scan_in[32] reaches the engine's request synchronizer (the chain's first
-# flop) with +11.8 ps of hold at FF in the level's own timing, but +1.7 ps in
-# flat timing, where the port's budget follows a partition register's flat
-# clock arrival. One more buffer ahead of the flop gives flat timing the top's
-# 5 ps hold margin.
-changes = [
-  { type = "buffer", net = "net11636", cell = "BUFx2_ASAP7_75t_R", loads = ["u_mbist.u_req_sync.stage2$_SDFF_PP0_/SI"], name = "eco_hold_scan_in_32" },
-]
+
+changes = []
