@@ -618,7 +618,10 @@ cycles (see the specification, section Resets).
        The ``RUN`` write waits until 512 ``pclk`` cycles have passed since
        the previous one. An APB write updates the APB copy at once, its
        crossing waits, and the write ends (``apb_pready``) once the ``clk``
-       domain is out of reset. A status read also waits until then.
+       domain is out of reset. A status read also waits until then, and
+       returns a value that the register held before the reset or after
+       it: one whose answer is already crossing back when ``rst_n`` is
+       asserted ends with that answer.
        ``rst_n`` ends a running memory test, and the SRAMs return to the
        functional path at once. A memory test request (start or clear)
        that is pending through the TAP while ``rst_n`` is asserted, or that

@@ -132,3 +132,7 @@ route_top_26_global_route,niu,synthesis of 0cb3a58,global_route,-0.5,-0.5,17.8,0
 route_top_26_final,niu,synthesis of 0cb3a58,final,39.3,0.0,28.0,,0,24813,74.1,340.740 x 222.210,signoff_release.rst,254.1,0.0,0.0,12.2,0.0,0,3363.5,505.7
 route_top_27_global_route,niu,synthesis of 2defed4,global_route,-57.5,-784.6,8.7,0,0,23871,74.0,340.740 x 222.210,signoff_release.rst,183.9,0.0,0.0,-5.7,-67.5,,3257.6,
 route_top_27_final,niu,synthesis of 2defed4,final,22.8,0.0,24.3,,0,24964,74.1,340.740 x 222.210,signoff_release.rst,246.8,0.0,0.0,11.8,0.0,0,3342.5,510.3
+route_top_28_global_route,niu,synthesis of 1c707c3,global_route,6.1,0.0,15.8,0,0,22458,73.7,340.740 x 222.210,signoff_release.rst,235.3,0.0,0.0,6.6,0.0,,3076.6,
+route_top_28_final,niu,synthesis of 1c707c3,final,30.3,0.0,27.8,,0,23421,73.8,340.740 x 222.210,signoff_release.rst,263.3,0.0,0.0,11.8,0.0,0,3149.5,502.0
+route_part_15_global_route,niu_part,synthesis of 0cb3a58,global_route,17.0,0.0,33.6,0,0,44096,68.9,74.682 x 173.880,signoff_release.rst,77.5,0.0,0.0,13.4,0.0,,6414.3,
+route_part_15_final,niu_part,synthesis of 0cb3a58,final,17.4,0.0,35.4,,0,44096,68.9,74.682 x 173.880,signoff_release.rst,79.0,0.0,0.0,12.7,0.0,0,6414.5,309.5
