@@ -637,3 +637,34 @@ No bench can reach 26 on this draw. The eligibility of the three-flit
 kinds is 135 of the 270 eligibility registers of each port; removing it
 would change the design, which is not done to remove a mutant, and is
 listed as a weakness in the README.
+
+Round on release 2.3
+--------------------
+
+Both levels ran the whole sign-off at 6c37dd4 (run 11 of
+``runs/signoff_release.rst``), with the default draw. Release 2.3 changed
+the top's RTL (the credit trackers and the bridge), so the top's draw is a
+new one; the partition's RTL is unchanged.
+
+The partition catches 27 of 30 and 19 of 20. The survivors of the whole
+draw are 0, 12 and 19, and control 96, as argued in the rounds above.
+
+The top catches 27 of 30 and 17 of 20, over its bar of 26, so the pending
+row ``niu:mutants:all`` of release 2.2 was taken off. None of the
+survivors lies in the credit trackers.
+
+* 3 holds a channel slot's write enable on (``write_commit`` stuck at 1 in
+  ``slot_enable`` of one store channel of partition 3), and 4 holds a
+  class clock gate of partition 2 open (``channel_busy != 0`` stuck at 1 in
+  ``class_enable``). Both load or clock slots that nothing reads while the
+  channel or class is idle, as the gate and enable mutants of the earlier
+  draws did.
+* 16 keeps the functional term of the ``pclk`` reset select on in test
+  mode, as in the round above.
+* Control 90 is the acknowledgment channel's slot shift at a count of 5
+  argued above; control 108 and 110 lose a reset value (the arbiter's age
+  mask and a channel's registered pop) that the next edge inside the
+  reset overwrites.
+
+The survivors were read from the sign-off's report; no new probe was run
+for them in this round.

@@ -104,3 +104,26 @@ power-up where the ``pclk`` synchronizer reset itself; a random start's
 draw depends on the netlist, so start n of one netlist is not start n of
 another; no bench run checks the ``RUN`` write's wait after a lone
 ``presetn`` beyond the port signatures.
+
+Run 11 (release 2.3)
+--------------------
+
+``make reset-sim`` and ``make reset-sim-random`` ran again on the routed
+netlists of run 11 of ``runs/signoff_release.rst`` (the top synthesized
+from 1c707c3's RTL), with the reset testbench of 6c37dd4. The table above
+stays release 2.0's; these are the figures that changed or were read
+again.
+
+* Four states at the top: ``presetn`` alone from an unknown state, 800
+  samples and none unknown, so it left ``tests/reset/pending``;
+  ``rst_n`` alone 16,736 of 29,414 (listed); the three resets in turn
+  33,080 of 69,112 (listed); both power-up orders and each reset alone
+  from a running state, 0 unknown.
+* Random starts at the top: both power-up orders 8 of 8 as a power-up;
+  ``rst_n`` alone, ``presetn`` alone and the three in turn 2 of 8 each.
+  The other starts were reported, not classified by hand.
+* The partition passes every order in four states.
+
+The gates of the lone ``presetn`` run were not traced, so it is not known
+which part of the new top netlist took away the unknown ``apb_pready`` of
+release 2.0 to 2.2.

@@ -2,19 +2,19 @@ name,figure,value
 niu,bench_credit_grant_cycles,1
 niu,bench_idle_store_latency_cycles,6
 niu,bench_router_flits_per_cycle,2
-niu,cell_area_um2,3342.47
+niu,cell_area_um2,3149.45
 niu,core_area_um2,75715.8
 niu,die_area_um2,75715.8
 niu,excepted_endpoints,2252
 niu,exceptions,19
-niu,hold_slack_ns,0.01182
+niu,hold_slack_ns,0.01169
 niu,max_delays_ns,35.952
 niu,period_ns,0.952
-niu,power_mw,61.4292
-niu,setup_slack_ns,0.028065
-niu,synth_cells,14922
-niu,timed_endpoints,31097
-niu,wire_length_um,328555
+niu,power_mw,63.4282
+niu,setup_slack_ns,0.063743
+niu,synth_cells,13831
+niu,timed_endpoints,29061
+niu,wire_length_um,315745
 niu_eco,bench_idle_store_latency_cycles,6
 niu_eco,bench_router_flits_per_cycle,2
 niu_eco,cell_area_um2,2876.44
@@ -40,7 +40,7 @@ niu_part,excepted_endpoints,0
 niu_part,exceptions,5
 niu_part,hold_slack_ns,0.013219
 niu_part,period_ns,0.952
-niu_part,power_mw,12.598
+niu_part,power_mw,13.303
 niu_part,setup_slack_ns,0.053224
 niu_part,synth_cells,34245
 niu_part,timed_endpoints,61773
